@@ -1,0 +1,184 @@
+=============
+Design review
+=============
+
+The plan was reviewed twice on the requirements and the plan alone. Each row
+below gives a failing case that was shown, its severity, the fix now in the
+specification, and the testbench run or flow run that covers it. A row stays
+open until that test or run has passed.
+
+Review of the plan
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 20 7
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R1
+     - One slice per line with 37-byte chunks at one word per cycle.
+       Chunks that start on a word boundary need 1.3 buffer writes per cycle,
+       so bytes are lost while the frame is still committed. With address bit
+       7 as the row select a read also waits for a whole burst.
+     - serious
+     - Chunks are packed at byte granularity, descriptors hold the start byte
+       and length, and address bit 0 selects the row, so a read waits at most
+       one cycle.
+     - chunk_sizes, buffer_edge, and the buffer's wait assertion
+     - open
+   * - R2
+     - With an idle sink, the last chunk of a frame breaks the decoder model
+       or ``in_eof`` ends the frame a line short. The commit marker leaves
+       before the model's report arrives, and the report drops the next,
+       good frame.
+     - serious
+     - The model result is final before the chunk can be read and travels in
+       its read beats. The bookkeeping sends an end-of-frame verdict, and the
+       merge commits only on a good verdict with every chunk clean. Events
+       carry the frame's entry.
+     - late_result
+     - open
+   * - R3
+     - Fast corner, shift mode. With ``scan_en`` held at 1 on the clock gates'
+       test enable, OpenSTA passes no clock through the gates, repair skips
+       the gated registers and sign-off fails them on hold.
+     - serious
+     - The flow's SDC leaves ``scan_en`` and ``test_mode`` free. Only the
+       sign-off mode SDCs hold them. Every gate's test enable is ``scan_en``.
+     - Early sign-off of the placed partition in shift mode at the fast
+       corner
+     - open
+   * - R4
+     - Fast corner. A macro clocked 50 ps after its address register needs
+       about 70 ps of hold buffering on each of its inputs, 292 per
+       partition and some 14,000 buffers over the die.
+     - serious
+     - Macro clock pins are taken off the tree 30 to 40 ps ahead of the
+       registers that drive them.
+     - Hold report on the routed partition, with the hold buffers on macro
+       inputs counted
+     - open
+   * - R5
+     - Macros stacked in two pairs at the east corners leave a 13.6 um window
+       for about 360 east-edge pins, past macros that block M1 to M4.
+     - serious
+     - The four macros stand in one row along the outer edge, in pairs that
+       face a shared pin-access channel. The west and east edges are free for
+       chain pins on M4 and M6.
+     - Partition floorplan and global route
+     - open
+   * - R6
+     - A 92 x 100 um core sized for 52% at synthesis ends at 58 to 67% once
+       scan, the tree, repair and hold buffers are in.
+     - serious
+     - The 52% is the routed figure. The outline is 100 x 108 um (44% at
+       floorplan) and the die 480 x 238 um, both recomputed from the first
+       placed trial.
+     - Utilization check
+     - open
+   * - R7
+     - A 2,560-pixel slice at 13 bits per pixel gives 4,160-byte chunks, which
+       can never be reserved, so every frame is dropped without a flag.
+       480-byte chunks use at most 8 of 32 descriptors.
+     - serious
+     - Chunks from 16 to 4,096 bytes are supported. Any other parameter set
+       is flagged and its frames are dropped whole. A partition holds at most
+       ``DESC_DEPTH`` chunks and 4,096 bytes.
+     - oversize, and the descriptor occupancy printed by workload
+     - open
+   * - R8
+     - ``rst_main_n`` falls between two edges in traffic. The registered
+       ``in_ready`` is still high at the next edge, so the receiver counts a
+       word that the cleared skid buffer drops. ``eg_valid`` and
+       ``ring_out_valid`` behave alike.
+     - minor
+     - The three handshake outputs are gated by their reset synchronizer
+       outputs, which assert at once.
+     - reset_main, reset_sink, reset_ring, reset_min
+     - open
+   * - R9
+     - ``in_ready`` held high gives 100% acceptance even while bytes are lost
+       inside the block.
+     - minor
+     - The figure stays, and the same run compares every committed frame byte
+       for byte and prints link use and descriptor occupancy.
+     - workload
+     - open
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 20 7
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - C1
+     - A 4,096-byte chunk granted whole returns 256 words in 241 ns while the
+       link removes at most 60. The egress FIFO would need 4 KB of flops, and
+       a smaller one either loses data or waits forever for room.
+     - serious
+     - Grants cover at most eight beats and are sent only when the FIFO has
+       room reserved for them and their headers. The FIFO holds 64 words.
+     - buffer_edge
+     - open
+   * - C2
+     - With 4,090-byte chunks the second chunk occupies words 255 to 511, 257
+       words. Its last word is written to address 255 and overwrites the
+       chunk's first six bytes before they are read.
+     - serious
+     - The partial last word stays in the aligner and is written only when
+       full, and reads of it are served from there. Reservations and
+       releases count words per chunk, which keeps every written address
+       free.
+     - buffer_edge
+     - open
+   * - C3
+     - A frame cut inside a 960-byte chunk of slice 0 keeps its 60-word
+       reservation. After four such cuts slice 0 can reserve no chunk until
+       the main reset.
+     - serious
+     - ``in_eof`` or ``in_sof`` inside a chunk ends it with a cut, which is
+       always refused, returns the reservation and is rolled back in the
+       partition.
+     - late_result
+     - open
+   * - C4
+     - A commit marker waits in the egress FIFO while the merge works on the
+       next frame, and ``rst_sink_n`` is pulsed. The marker is lost, the
+       frame stays open at the store, and the credits reload while the store
+       still holds words.
+     - serious
+     - The sink reset resets both ends of the link. The block first sends a
+       reset abort, the store discards the open frame and returns no credit
+       for earlier words, and the merge drops its frame without a marker.
+     - reset_sink, reset_min
+     - open
+   * - C5
+     - Full-rate 1080p frames overflow the buffers and are all dropped, yet
+       ``in_ready`` stays high and the workload passes with no frame
+       committed. No rate at which frames must get through is stated.
+     - serious
+     - The specification states the egress rate and, per slice count, the
+       burst and spacing at which every frame must be committed.
+     - paced, workload
+     - open
+   * - C6
+     - Picture width 7,680 with slice width 640 gives 12 slices per line, for
+       which no partition exists, and a zero slice width never ends the
+       slice count.
+     - serious
+     - More than eight slices per line or a zero size is unsupported, flagged
+       and dropped whole. The slice count stops after eight steps.
+     - oversize
+     - open

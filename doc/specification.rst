@@ -1,0 +1,884 @@
+=========================
+Lautoka-VSA specification
+=========================
+
+Lautoka-VSA is the DisplayPort DSC ingress speed adapter of the emulator video
+interface chip. It takes the compressed stream of one receive port as 128-bit
+words at up to one word per ``clk_main`` cycle (1.06 GHz), keeps the whole
+frames that the emulator-side frame store can take, and sends them to the store
+over a 64-bit credit link at 250 MHz. A frame that cannot be kept is dropped at
+chunk granularity and never reaches the store in part. Every frame that the
+store sees ends in one commit or one abort marker.
+
+The block is built in ASAP7 as the top level ``lautoka_vsa`` with eight
+identical hardened partitions ``vsa_slice`` (instances ``u_slice0`` to
+``u_slice7``), each owning one slice column of the picture and four
+``fakeram7_128x64`` macros. The ports, word formats and registers are given in
+the Lautoka-VSA interface document. This document describes how the block works
+and how it is built.
+
+
+Function and data flow
+======================
+
+A DSC picture is cut into slices, ``S`` of them side by side on each line
+(1 to 8 here). Every line of every slice is coded as one chunk of
+``chunk_size`` bytes, and the stream carries the chunks in order: line 0
+slice 0 to slice ``S`` - 1, then line 1, and so on. Partition ``s`` handles the
+chunks of slice ``s``.
+
+.. table:: Units and their places
+
+   ============================  ==================  ==========================================================
+   Unit                          Place               Job
+   ============================  ==================  ==========================================================
+   Ingress skid buffer           west column         Registers ``in_*`` at the pins, two entries deep.
+   Parameter-set parser          west column         Takes the 128-byte picture parameter set (PPS) from words
+                                                     0 to 7 and derives ``S``, the drain per line and the
+                                                     support check.
+   Chunk splitter                west column         Marks, for every word, the one or two chunk pieces
+                                                     (segments) that it holds.
+   Frame bookkeeping             west column         Keeps the drop table and the per-slice credits, and
+                                                     decides whether each chunk is kept and admitted.
+   Slice partition               ``u_slice0`` to 7   Chunk aligner, chunk buffer of 256 words of 128 bits,
+                                                     descriptor queue of ``DESC_DEPTH`` entries, decoder
+                                                     model, registers.
+   Egress merge                  east column         Grants slices in chunk order and writes headers, data
+                                                     and markers into the egress FIFO.
+   Egress FIFO and credit link   east column         Crosses to ``clk_sink`` and sends words on ``eg_*``
+                                                     while credits are available.
+   Ring node                     west column         Turns ring packets (``clk_ring``) into register
+                                                     accesses in ``clk_main``.
+   ============================  ==================  ==========================================================
+
+The partitions are joined by four register chains. In each row the ingress and
+read chains run west to east and the request and event chains run east to west.
+Every partition registers each chain input at its edge and drives the next
+partition from that register, so a beat takes exactly one cycle per partition
+and no top-level net spans more than one partition and one channel. Row 0
+(south) holds slices 0 to 3 and row 1 (north) slices 4 to 7, west to east.
+
+Normal operation of one frame runs as follows.
+
+1. The receiver sends the frame with ``in_sof`` on word 0. Words 0 to 7 are the
+   PPS, and the compressed data starts at word 8, lane 0.
+2. The bookkeeping gives the frame one of four drop-table entries. The parser
+   checks the PPS and sends a parameter beat on the ingress chain with the
+   beat that carries PPS word 7.
+3. The splitter walks the data in chunk order. At each chunk start the
+   bookkeeping reserves the chunk's words in its slice. At each chunk end it
+   admits the chunk if the frame is still kept and a descriptor entry is free.
+4. The addressed partition packs the chunk's bytes back to back into its
+   buffer, writes a descriptor when the chunk is admitted, and runs the
+   decoder model on it.
+5. The merge, at the east end of row 0, sees every decision. For the oldest
+   frame it writes the frame header, then for each chunk in order a chunk
+   header and the chunk data, which it fetches with grants of at most eight
+   beats.
+6. When the frame's end-of-frame verdict is good and every chunk has been read
+   clean, the merge writes the commit marker, sends a done notice to the
+   bookkeeping and moves to the next entry.
+
+
+Frame protocol
+==============
+
+Drop-table entries
+------------------
+
+The bookkeeping holds four entries (``FRAMES``), each with the flags
+allocated, dropped, ingress ended and merge done. Entries are handed out
+strictly round robin (0, 1, 2, 3, 0, ...) at ``in_sof``. If the next entry is
+still allocated, the new frame is dropped whole. It gets no entry, and none of
+its beats carry a PPS flag, parameters, segments or a verdict, so neither the
+slices nor the merge ever see it. A word that carries both ``in_sof`` and
+``in_eof`` is treated the same way. Both cases are counted in top register 3.
+
+An entry is freed once its verdict has been sent and the merge's done notice
+for it has come back on the event chain.
+
+Admission
+---------
+
+Each slice has two credit counts in the bookkeeping: free buffer words
+(0 to 256, reset 256) and free descriptor entries (0 to ``DESC_DEPTH``, reset
+``DESC_DEPTH``). A chunk of ``L`` bytes reserves ``W = ceil(L/16)`` words.
+
+* At a chunk start the chunk is kept if its frame is not dropped and the slice
+  has at least ``W`` free words. A kept chunk takes its ``W`` words at once.
+  A chunk that is not kept marks the frame dropped.
+* At a chunk end the chunk is admitted if it was kept, is not a cut, its frame
+  is not dropped (including a drop decided earlier in the same beat) and the
+  slice has a free descriptor entry. Admission takes one descriptor credit. A
+  kept chunk that is refused returns its ``W`` words and marks the frame
+  dropped.
+* A word holds at most two segments. Segment 0 is decided first and then
+  segment 1, and within a segment the start is decided before the end. Every
+  decision sees the drop-table and credit results of the ones before it in
+  the same beat.
+* Releases from the event chain (one word or one descriptor per slice and
+  cycle) are added at the end of the cycle in which they arrive, so an
+  admission in that cycle does not see them. Credits therefore come back late
+  but never early, and a late return can only delay admission.
+
+The start check, the end check and the update of the drop table and credits
+for all segments of one beat close in one ``clk_main`` cycle, because two chunk
+ends of different slices can follow each other on consecutive words and each
+must see the other's decision.
+
+A frame whose PPS is unsupported is marked dropped at its parameter beat, and
+the splitter then marks no segments for it.
+
+Cut chunks
+----------
+
+When ``in_eof`` or a new ``in_sof`` arrives while a chunk is open, the splitter
+ends that chunk with a cut (``stop`` and ``cut`` set). On an ``in_sof`` word the
+cut rides on segment 0 with a count of zero and belongs to the previous frame.
+The bookkeeping always refuses a cut chunk and returns its reservation, and the
+partition rolls its write pointer back to the chunk's start. A frame truncated
+inside a chunk therefore leaves no reservation behind.
+
+End-of-frame verdict
+--------------------
+
+The bookkeeping sends one verdict for every frame that has an entry. It is
+sent on the ``in_eof`` word, or on the next ``in_sof`` word if that comes
+first. The verdict is good when the PPS is supported, ``in_eof`` comes on
+exactly the word that holds the frame's last data byte, and no chunk decision
+in that beat dropped the frame. It is bad when ``in_eof`` comes early or late
+or not at all. Words after the expected last word are not split into chunks.
+
+Drop and purge
+--------------
+
+The merge keeps its own copy of the drop table from the decisions on the
+ingress chain. It drops an entry when it sees a refused start or end, a bad
+verdict, an unsupported PPS or a read beat with the bad flag, and also while
+the sink side is in reset (see Resets). For a dropped head entry the merge
+takes these steps in order:
+
+1. It waits for the last beat of a grant that is still outstanding and
+   discards the beats of that grant that arrive after the drop.
+2. If a frame header was sent for the entry, it writes an abort marker.
+3. It sends a purge for the entry on the request chain.
+4. It sends the done notice on the event chain, never before the purge.
+
+A purge sets a purge-pending flag for that frame tag in every partition. The
+partition then pops, one per cycle, every head descriptor whose tag has a purge
+pending, returning its descriptor credit and the word credits it has not yet
+returned. Word credits owed by purged chunks are returned one per cycle after
+the credits of read beats. The flag clears when the next parameter beat for
+that tag passes the partition.
+
+Because a tag is reused when its entry is reallocated, each partition also
+keeps a one-bit generation per tag. The generation toggles on every parameter
+beat of the tag and is stored in each descriptor. A head descriptor whose
+generation is not the current one belongs to an earlier frame that was
+purged, and is popped like a purged one. This covers the case in which a
+partition still holds many purged descriptors when the tag's next frame
+starts.
+
+Commit and abort
+----------------
+
+The merge handles entries in allocation order, one at a time. For the head
+entry it waits until the next chunk in order (slice = chunk index mod ``S``)
+has been admitted. Before the frame's first grant it writes the frame header
+(one header word and 16 PPS words), and before each chunk's first grant the
+chunk header. Grants cover at most eight beats (``GRANT_BEATS``) and are sent
+only when the egress FIFO has room reserved for their data (two words per
+beat) and for any header written ahead of them. One grant is outstanding at a
+time, and a grant of ``b`` beats takes at most ``20 + b`` ``clk_main`` cycles
+from leaving the merge to the next grant leaving. The largest single
+reservation is a frame header, a chunk header and an eight-beat grant,
+17 + 1 + 16 = 34 words, and the Gray pointers want a power of two, so the
+egress FIFO holds 64 words.
+
+The frame is committed when its verdict is good and every admitted chunk has
+been read with the bad flag clear. The merge then writes the commit marker and
+sends the done notice. A frame dropped before its first grant sends nothing at
+all to the egress and uses no frame number. A frame that has sent its header
+ends in one abort marker if it is dropped later. The number of data words that
+precede an abort marker is not defined, and the store discards them.
+
+
+Credits
+-------
+
+Two credit loops keep the block from overrunning a buffer. Inside the block
+the bookkeeping holds, per slice, the free buffer words and free descriptor
+entries described under Admission, and the partitions return them on the event
+chain as chunks are read or purged. Between the block and the store the credit
+link holds a count of words that the store can take, loaded from egress
+register 0 when the sink reset is released, decremented for every word sent and
+incremented for every cycle with ``eg_credit`` high. ``eg_valid`` is high only
+while that count is above zero. The interface document gives the link's
+timing.
+
+
+Chunk buffer
+============
+
+Each partition stores its slice's bytes in 256 words of 128 bits on four
+``fakeram7_128x64`` macros, two deep by two wide. The chunk aligner packs the
+bytes back to back, so a chunk can start in the middle of a word and the
+partition writes at most one word per cycle even with one slice per line.
+
+.. table:: Buffer memory map (word address ``a[7:0]``)
+
+   =================  ==============  ==============  ==========================
+   Macro instance     Row ``a[0]``    Macro address   Data bits of the word
+   =================  ==============  ==============  ==========================
+   ``u_ram_r0_h0``    0 (even words)  ``a[7:1]``      half 0, ``[63:0]``
+   ``u_ram_r0_h1``    0 (even words)  ``a[7:1]``      half 1, ``[127:64]``
+   ``u_ram_r1_h0``    1 (odd words)   ``a[7:1]``      half 0, ``[63:0]``
+   ``u_ram_r1_h1``    1 (odd words)   ``a[7:1]``      half 1, ``[127:64]``
+   =================  ==============  ==============  ==========================
+
+Byte ``k`` of a buffer word is bits ``8k+7:8k``, and slice byte address ``x``
+is byte ``x mod 16`` of word index ``x / 16``. Write and read pointers are
+unwrapped word indices of 9 bits, and the word index ``w`` is stored at address
+``w mod 256``. A write always writes both halves of one row.
+
+Write path
+----------
+
+The last word of the stream, while it is not yet full, stays in the aligner's
+partial-word register and is written to the SRAM only when it is full. A read
+of the word index that the partial-word register holds is served from that
+register. Reservations count words per chunk, ``ceil(L/16)``, and the read side
+returns one word credit per read beat of a chunk, so a chunk returns exactly
+what it reserved. The unread bytes of the partition never exceed 16 times the
+words held in reservations, which is at most 4,096. When word index ``w``
+becomes full, bytes up to ``16w + 15`` have been written, so at least
+``16w + 16 - 4096`` of them have been read and word ``w - 256``, which shares
+its address, has been read in full. The SRAM write of a full word can
+therefore never overwrite unread bytes, whatever the chunk size.
+
+A refused end rolls the write pointer and the partial-word register back to
+the chunk's first byte before any later segment of the same beat is appended.
+
+Read pipeline
+-------------
+
+A read takes two cycles from the address register to registered read data:
+
+1. In cycle 0 the word address and the row select ``a[0]`` are registered.
+2. At edge 1 both macros of the selected row read.
+3. At edge 2 the bank mux, driven by the registered row select, chooses the
+   row for each half, and the read-data register captures the word.
+
+The requirement allows three cycles, bank select included. The third cycle is
+kept in reserve for closure and for the one-cycle wait below.
+
+Write priority
+--------------
+
+Each macro has one port. A read and a write to different rows proceed in the
+same cycle. When both address the same row, the write goes first and the read
+waits one cycle. Writes come at most one per cycle and consecutive words
+alternate rows, so the row is always free in the next cycle and no read waits
+more than one cycle. An assertion in the buffer checks that no read waits
+twice, and another that read data is registered within three cycles of its
+address, the wait included.
+
+Descriptors and reads
+---------------------
+
+An admitted chunk gets a descriptor with its start byte address (13 bits,
+unwrapped), byte length (13), frame tag (2), generation (1), line within the
+frame (16), first and last line flags, the decoder-model result and a valid
+bit. The valid bit is set when the model result is final, at most four cycles
+after the end beat, so the result is always known before the chunk can be read.
+
+A grant names a slice and a number of beats. The addressed partition first
+pops any purged head descriptors, waits until the head descriptor is valid,
+and sends the beats, realigned so that byte 0 of the chunk is lane 0 of the
+chunk's first beat. Each beat holds 16 bytes, except the chunk's last, which
+holds the rest. The partition sends one word-credit release per beat and one
+descriptor release with the chunk's last beat.
+
+
+Virtual decoder buffer model
+============================
+
+The model follows the fill ``F`` (in bits) of the decoder's rate buffer for its
+slice, using the frame's ``chunk_size``, ``slice_height``, ``rc_model_size``
+and ``drain_bits = (slice_width * bits_per_pixel) >> 4``, where
+``bits_per_pixel`` is in units of 1/16 bit.
+
+* At the start of a kept chunk on the first line of a slice row
+  (``row_first``), ``F`` and the row's line count are cleared.
+* At the end of an admitted chunk of ``L`` bytes the line count rises by one,
+  ``F' = F + 8L``, and the chunk is bad when ``L`` differs from
+  ``chunk_size``, ``F'`` exceeds ``rc_model_size`` or the line count exceeds
+  ``slice_height``. Then ``F`` becomes ``F' - drain_bits``, or 0 if that
+  would be negative.
+
+A bad chunk is counted in slice register 3 and sets slice status bit 0. With
+the slice's ``enforce`` bit set (the reset value) the descriptor is marked bad,
+the merge sees the flag on every read beat of the chunk and aborts the frame.
+With ``enforce`` clear the chunk is still counted but read as clean. Because
+every slice of a frame sees the same fills, you can make a single slice's
+chunks carry the flag by clearing ``enforce`` in the others.
+
+For example, with ``chunk_size`` 64, ``drain_bits`` 500 (``slice_width`` 50 at
+10 bits per pixel) and ``rc_model_size`` 600, the fill grows by 12 bits per
+line and the ninth line of a slice row is the first bad one.
+
+
+Supported parameters
+====================
+
+The block supports a PPS that meets all of the following:
+
+* ``slice_width``, ``slice_height`` and ``pic_height`` are not zero,
+* ``pic_width`` is ``S * slice_width`` with ``S`` from 1 to 8,
+* ``chunk_size`` is from 16 to 4,096 bytes (``CHUNK_MIN``, ``CHUNK_MAX``),
+* ``pic_height`` is a multiple of ``slice_height``.
+
+The parser finds ``S`` as the number of ``k`` from 1 to 8 with
+``k * slice_width`` not above ``pic_width``, so the search ends after eight
+steps even for a zero slice width. A frame with any other PPS (more than eight
+slices per line, a zero size, a chunk over 4,096 bytes such as 4,160 bytes for
+a 2,560-pixel slice at 13 bits per pixel) is unsupported. Its entry is marked
+dropped at the parameter beat, top status bit 0 is set, and nothing of the
+frame reaches the egress.
+
+One partition holds at most ``DESC_DEPTH`` chunks and at most 4,096 bytes. The
+number of whole chunks that fit in one partition is
+``K = min(floor(256 / W), DESC_DEPTH)``. With 480-byte chunks, for example, a
+partition holds 8 chunks and uses at most 8 of its 32 descriptor entries.
+
+
+Throughput
+==========
+
+``in_ready`` is high in every cycle outside reset, so the ingress accepts 100%
+of the offered words at up to one word per cycle (16.96 GB/s). The egress link
+carries 64 bits per ``clk_sink`` cycle, 2.0 GB/s. Whether a frame is committed
+therefore depends on how far the source runs ahead of the egress. This section
+states the rate and the burst at which every frame is committed.
+
+Egress rate
+-----------
+
+A chunk of ``L`` bytes takes ``ceil(L/8)`` data words and one header word on the
+link, and each frame adds 18 words (the frame header, 16 PPS words and the
+marker, 72 ns). The reads that feed the link take ``ceil(W/8)`` grants of at most
+``20 + b`` cycles each. The egress time per chunk is the larger of the two:
+
+``t_c = max(4.0 ns * (ceil(L/8) + 1), 0.943 ns * (20 * ceil(W/8) + W))``
+
+and the time for a frame of ``H`` lines is ``t_f = 72 ns + S * H * t_c``. The
+payload rate for long frames is ``R = L / t_c``, and for a frame of ``H``
+lines ``R_f = S * H * L / t_f``. The link term is the larger from 33 bytes up,
+and the read term below that.
+
+.. table:: Egress time and payload rate by chunk size (``DESC_DEPTH`` = 32)
+
+   ===========  =====  =====  =========  =========  ============  ============
+   ``L`` (B)    ``W``  ``K``  Link (ns)  Read (ns)  ``t_c`` (ns)  ``R`` (GB/s)
+   ===========  =====  =====  =========  =========  ============  ============
+   16           1      32     12.0       19.8       19.8          0.81
+   37           3      32     24.0       21.7       24.0          1.54
+   128          8      32     68.0       26.4       68.0          1.88
+   480          30     8      244.0      103.7      244.0         1.97
+   1,000        63     4      504.0      210.3      504.0         1.98
+   4,096        256    1      2,052.0    844.9      2,052.0       2.00
+   ===========  =====  =====  =========  =========  ============  ============
+
+The figures assume a prompt sink, one whose initial credit count is at least
+32 and which returns each credit within 24 ``clk_sink`` cycles of receiving the
+word. The block's own credit loop, from ``eg_credit`` sampled to a word sent on
+that credit, takes at most 8 cycles, so 32 credits keep the link busy.
+
+Conditions for commitment
+-------------------------
+
+A chunk is admitted when its slice has ``W`` free words at the chunk start and a
+free descriptor at its end. Chunks are read in order and the slices take them
+in turn, so both hold whenever at most ``S * K - 1`` earlier chunks are still
+unread when the chunk starts. The chain latency of an admission and a release
+together is about 20 ns, and a frame's header and marker take 72 ns, so a margin
+of ``delta = 150 ns`` covers both. Every frame of a supported,
+well-formed stream with a prompt sink and no reset is committed under either
+of the following conditions.
+
+Whole frames
+   A frame of ``H <= K`` lines (so that every slice holds its whole share) is
+   committed at any ingress rate, up to one word per cycle, if its ``in_sof``
+   comes at least ``t_f + delta`` after the previous frame's ``in_eof``, where
+   ``t_f`` is the previous frame's egress time. Such a frame holds up to
+   ``S * K * L`` bytes, which is ``S * 4,096`` bytes when ``L`` is a power of
+   two from 128 to 4,096. That is 4 KB with one slice per line, 8 KB with two,
+   16 KB with four and 32 KB with eight. For example, a frame of eight slices of
+   eight 480-byte lines (30,720 bytes, 1.82 us at full rate) can start 15.84 us
+   after the previous such frame ends.
+
+Paced stream
+   Frames of any size are committed if every frame has at least
+   ``ceil(K/3)`` lines (so that no more than four frames are held at once),
+   and over every interval the chunk bytes that start in it, each chunk counted
+   whole at its first byte, exceed ``R_f`` times the interval by no more than
+   ``B = (S * K - 2) * L - R_f * delta``. ``B`` is the burst size. One chunk of
+   the ``S * K`` is the chunk being received and one covers the chunk that has
+   ended but is not yet admitted. The table gives ``B`` for long frames, where
+   ``R_f`` is close to ``R``.
+
+.. table:: Burst size ``B`` in bytes for long frames (``DESC_DEPTH`` = 32)
+
+   ===========  ========  ========  ========  ========  ==============
+   ``L`` (B)    ``S`` 1   ``S`` 2   ``S`` 4   ``S`` 8   Lines at least
+   ===========  ========  ========  ========  ========  ==============
+   16           358       870       1,894     3,942     11
+   37           878       2,062     4,430     9,166     11
+   128          3,557     7,653     15,845    32,229    11
+   480          2,584     6,424     14,104    29,464    3
+   1,000        1,702     5,702     13,702    29,702    2
+   4,096        none      none      7,892     24,276    1
+   ===========  ========  ========  ========  ========  ==============
+
+Where ``B`` is not positive (``S * K`` of 2 or less, that is one slice per line
+with chunks over 1,360 bytes, or two slices with chunks over 2,048 bytes), only
+whole frames are guaranteed. Take ``DESC_DEPTH`` from slice register 9 when
+you compute ``K``. A stream that stays inside these limits must leave top
+registers 3 and 4 and egress register 2 at zero. At higher rates the block
+drops whole frames and still commits no partial frame.
+
+
+Clocks and crossings
+====================
+
+.. table:: Clocks
+
+   ==============  ==========  ========  ======================================================
+   Clock           Frequency   Period    Domain
+   ==============  ==========  ========  ======================================================
+   ``clk_main``    1.06 GHz    0.943 ns  Ingress to the egress FIFO write side, every
+                                         partition, the main side of the ring access
+   ``clk_sink``    250 MHz     4.0 ns    Egress FIFO read side and credit link
+   ``clk_ring``    50 MHz      20 ns     Ring node
+   ==============  ==========  ========  ======================================================
+
+The three clocks are asynchronous to each other, and every crossing is of one
+of three kinds:
+
+* The egress FIFO (``clk_main`` to ``clk_sink``, 64 words of 66 bits) passes Gray
+  pointers through two-stage synchronizers, and its data words are read only
+  once the pointer that covers them has been seen.
+* The ring access uses a four-phase request and acknowledge handshake. The
+  access fields are held while the request is high, and the answer while the
+  acknowledge is high.
+* Reset and status levels pass a two-stage synchronizer (``vsa_sync``). The
+  initial credit count is sampled by the sink side only when its reset is
+  released, and is otherwise static.
+
+Every crossing is constrained by ``set_max_delay -ignore_clock_latency`` of one
+``clk_main`` period (0.943 ns) with ``set_false_path -hold``. This bound is
+sufficient. For a Gray pointer it keeps the skew between its bits below the
+period of the fastest writer (``clk_main``), so a sampled pointer is either the
+old or the new value. For data qualified by a pointer or by a handshake, the
+qualifier passes two synchronizer stages, at least two receiving periods
+(1.886 ns or more), before the data is used, so data that arrives within
+0.943 ns is settled.
+
+
+Resets
+======
+
+Each domain has its own reset port (``rst_main_n``, ``rst_sink_n``,
+``rst_ring_n``), asserted low. The reset synchronizer of each domain
+(``vsa_reset_sync``) asserts its output at once and releases it after two flops
+of the domain's clock. Control registers have a synchronous reset from that
+output, and data registers have none. The main reset reaches the partitions
+through two further register stages per row, so the partitions leave reset two
+cycles after the top. The handshake outputs ``in_ready``, ``eg_valid`` and
+``ring_out_valid`` are gated directly by their domain's synchronizer output, so
+no handshake completes on the edge after a reset asserts.
+
+A domain is out of reset from the second rising edge of its clock after the
+reset port rises (the third, if the port rises within a setup time of an
+edge). Its control registers act from the next edge on.
+
+What a reset of one domain does
+-------------------------------
+
+``rst_main_n`` alone
+   Every frame in flight is lost. The skid buffer, parser, splitter,
+   bookkeeping (credits back to 256 words and ``DESC_DEPTH`` descriptors),
+   all partitions, the merge, the FIFO write side, the main side of the ring
+   access and all top, egress and slice registers return to their reset
+   values. Frame numbers restart at 0. ``in_ready`` is low. The sink side
+   flushes the FIFO and, if a frame is open at the store (a frame header was
+   sent with no marker since), sends the reset abort marker. While the ring
+   node sees the main reset it answers packets with the error bit, and a
+   request in progress is withdrawn with the error bit.
+``rst_sink_n`` alone
+   The credit link and the FIFO read side are reset. The same port resets the
+   store's end of the link, so the store discards what it has of an open frame
+   and returns no credit for words sent before the reset. At release the credit count is
+   loaded from egress register 0, and the first word sent is the reset abort
+   marker. The main side sees the sink reset through a synchronizer, flushes
+   the FIFO write side, and the merge drops the entry it is working on and
+   every entry that becomes head until the sink side is out of reset, with a
+   purge and a done notice but no marker. The bookkeeping and the partitions
+   keep running, so later frames are admitted as usual.
+``rst_ring_n`` alone
+   The node forgets the packet in progress, which is not forwarded or leaves
+   ``ring_out`` cut short. The main-side registers keep their values, and an
+   access already passed to the main side completes there.
+
+.. table:: Ports while a reset is asserted
+
+   ================  ======================================  ===========================================
+   Reset             Outputs held                            Inputs ignored
+   ================  ======================================  ===========================================
+   ``rst_main_n``    ``in_ready`` low                        ``in_valid``, ``in_data``, ``in_sof``, ``in_eof``
+   ``rst_sink_n``    ``eg_valid`` low                        ``eg_credit``
+   ``rst_ring_n``    ``ring_out_valid`` low                  ``ring_in_valid``, ``ring_in_data``
+   ================  ======================================  ===========================================
+
+After ``rst_main_n`` rises, ``in_ready`` is high from the third rising edge of
+``clk_main`` (the fourth at most), and a word offered earlier waits under the
+valid and ready handshake. After ``rst_ring_n`` rises, a packet whose first
+word is sampled at the third rising edge of ``clk_ring`` or later is handled,
+and an earlier one is discarded. After ``rst_sink_n`` rises, ``eg_credit`` is
+counted from the third rising edge of ``clk_sink``, and the reset abort can
+appear from then on.
+
+Minimum reset lengths
+---------------------
+
+A level that crosses a two-stage synchronizer is seen within three periods of
+the receiving clock (one to be sampled, one more if the first stage resolves
+late, one through the second stage) and acted on at the next edge, four
+periods in all. Each reset must be held until every other domain that watches
+it has acted.
+
+.. table:: Minimum reset lengths
+
+   ===============  ==========================================================  ========  ==========================
+   Reset            What it must clear                                          Needed    Minimum
+   ===============  ==========================================================  ========  ==========================
+   ``rst_main_n``   The sink side flushes the FIFO and records an open frame    80 ns     80 ns (4 ``clk_ring``)
+                    (4 x 4.0 ns = 16 ns). The ring node withdraws its request
+                    with the error bit (4 x 20 ns = 80 ns). The withdrawn
+                    request then reaches the main side within the two cycles
+                    that its own reset synchronizer takes to release.
+   ``rst_sink_n``   The main side clears its write pointer (4 x 0.943 ns =      15.8 ns   17.9 ns (4 ``clk_sink``
+                    3.8 ns), and the cleared pointer passes the sink side's               and 2 ``clk_main``)
+                    pointer synchronizer (3 x 4.0 ns = 12 ns).
+   ``rst_ring_n``   The request falls at the first ring edge (20 ns), the main  43.8 ns   80 ns (4 ``clk_ring``)
+                    side drops its acknowledge (3.8 ns) and the low
+                    acknowledge passes the node's synchronizer (60 ns),
+                    83.8 ns in all. The node's own release adds two ring
+                    periods, so the port must be low for 43.8 ns.
+   ===============  ==========================================================  ========  ==========================
+
+The minima hold for each reset alone and for any combination, from any state.
+
+
+Modes and scan
+==============
+
+.. table:: Modes
+
+   ==========  ============  ==============  ===============================================
+   Mode        ``scan_en``   ``test_mode``   Clocks
+   ==========  ============  ==============  ===============================================
+   ``func``    0             0               ``clk_main`` 0.943 ns, ``clk_sink`` 4.0 ns,
+                                             ``clk_ring`` 20 ns
+   ``shift``   1             1               Every clock 10 ns (100 MHz)
+   ==========  ============  ==============  ===============================================
+
+The design has full scan. Every clock gate is a ``vsa_clock_gate`` whose test
+enable is driven by ``scan_en``. In ``test_mode`` the reset synchronizer outputs
+follow the reset ports, so shift sees no asynchronous reset. Each partition has
+four chains (``scan_in[3:0]``, ``scan_out[3:0]``), and each chain lies in one
+clock domain and never ends on the first stage of a synchronizer.
+
+.. table:: Top scan chains
+
+   ===========  ==============================================================
+   Chain ``c``  Path
+   ===========  ==============================================================
+   0 to 3       Chain ``c`` of ``u_slice0`` to ``u_slice3`` in turn
+   4 to 7       Chain ``c - 4`` of ``u_slice4`` to ``u_slice7`` in turn
+   8, 9         Top registers in ``clk_main``
+   10           Top registers in ``clk_sink``
+   11           Top registers in ``clk_ring``
+   ===========  ==============================================================
+
+The chain lengths are set by the scan insertion run and recorded there. The
+sign-off SDCs hold ``scan_en`` and ``test_mode`` by case analysis in each mode.
+The flow's own SDC leaves them free, because OpenSTA passes no clock through a
+gate whose test enable is held at 1 and repair would then skip the gated
+registers in shift.
+
+
+Floorplan
+=========
+
+The die is about 480 x 238 um (aspect 2.02) and holds two rows of four
+partitions, a west column for the ingress side and an east column for the
+egress side. Coordinates below are in um from the die's south-west corner.
+
+.. table:: First outline
+
+   ========================  ==========================  ========================  ==========================================
+   Region                    x                           y                         Content
+   ========================  ==========================  ========================  ==========================================
+   West column               0 to 24                     full height               Skid buffer, parser, splitter,
+                                                                                   bookkeeping, ring node, reset
+                                                                                   synchronizers, chain heads
+   Partition columns 0 to 3  from 30, 136, 248, 354      row 0: 5 to 113           ``u_slice0`` to ``u_slice3`` in row 0,
+                             (100 wide)                  row 1: 125 to 233         ``u_slice4`` to ``u_slice7`` in row 1
+   Vertical channels         from 24, 130, 348, 454      full height               Chain nets, and the clock trunk in the
+                             (6 wide), 236 (12 wide)                               12 um channel
+   Central channel           full width                  113 to 125                Partition clock, reset and scan pins,
+                                                                                   clock branches
+   East column               460 to 480                  full height               Egress merge, egress FIFO, credit link
+   ========================  ==========================  ========================  ==========================================
+
+The width adds up as 24 + 4 x 100 + 4 x 6 + 12 + 20 = 480, and the height as
+5 + 2 x 108 + 12 + 5 = 238. No channel is wider than 12 um. A chain hop
+crosses one partition and one channel, about 106 um.
+
+Row 1 partitions are placed R0 and row 0 partitions MX, so the south side of
+every partition (in its own R0 frame) faces the central channel and the
+macros stand along the die's north and south edges.
+
+Partition
+---------
+
+The four macros (16.72 x 21.6 um each, pins on one 21.6 um side on M4) stand in
+one row along the partition's outer edge, which is north in R0. They form two
+pairs, half 0 (``u_ram_r0_h0``, ``u_ram_r1_h0``) at the west and half 1 at the
+east, so the bank mux and the write data of one half stay within one pair. The
+two macros of a pair are mirror images (MY and R0) with their pin edges facing
+a shared 10 um pin-access channel between them, which leads south into the
+logic and leaves room for hold buffers. A channel carries the 276 signal pins
+of its pair on 277 M3 and 208 M5 tracks. A pair is 43.4 um wide, the two
+pairs 86.9 um, which leaves about 13 um for edge spacing and the gap between
+the pairs. Rows beside the macros keep their taps.
+
+The west and east edges stay free of macros for the chain pins. Each side
+carries 483 chain pins (the ingress chain 286, read 142, event 44 and request
+11), which are placed on M4 and M6 in the 80 um of the edge south of the macro
+row. That span has 1,666 M4 tracks and 1,250 M6 tracks, so one pin on every
+other track of each layer leaves room to spare. The pins of neighbouring
+partitions line up, so the chain nets cross the 6 um channels straight. The
+clock, reset, strap and scan pins (15) are on the south side near its middle,
+on M5.
+
+Partition outline
+-----------------
+
+The 52% utilization (cells and macros over the core) is the figure for the
+routed partition, after scan, the clock tree, repair and hold buffers, which
+add 15 to 35% to the synthesized cell area. The outline is sized for the middle
+of that range:
+
+* macros: 4 x 16.72 x 21.6 = 1,445 um2,
+* routed content at 52% of a 100 x 108 um core (10,800 um2): 5,616 um2,
+* routed cell area: 5,616 - 1,445 = 4,171 um2,
+* synthesized cell area at 25% growth: 4,171 / 1.25 = 3,337 um2, which is
+  0.152 um2 per cell for the 22,000-cell estimate.
+
+At floorplan the partition is then at (3,337 + 1,445) / 10,800 = 44%. With 15%
+growth it ends at 49% routed and with 35% at 55%. The outline and the die are
+therefore recomputed from the first placed trial, with the measured cell area,
+before they are frozen at RTL freeze.
+
+Pins of the top
+---------------
+
+Ingress pins are on the west edge, egress pins, ``clk_sink`` and ``rst_sink_n``
+on the east edge, the ring pins with ``clk_ring`` and ``rst_ring_n`` at the west
+end of the north edge, and ``clk_main``, ``rst_main_n``, ``scan_en``,
+``test_mode``, ``scan_in`` and ``scan_out`` on the south edge, with
+``clk_main`` at the foot of the central channel. West and east pins are on M4
+and M6, north and south pins on M5.
+
+Layers
+------
+
+Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
+only. The chip keeps one third of the M7 tracks over the whole block for its
+own routing. M7 is vertical with a 0.064 um pitch, the first track at
+x = 0.016 um, and 480 um hold 7,500 tracks. Every track ``k`` with
+``k mod 96 < 32`` is reserved, that is bands of 32 tracks (2.048 um) in every
+96 (6.144 um) across the full height, starting at the first track from the west
+edge. That makes 78 full bands and a partial band of 12 tracks, 2,508 tracks
+(33.4%). The top floorplan places a routing blockage over each band, the power
+grid puts no via or M7 shape there, and the LEF abstract leaves the bands
+open.
+
+
+Clocking
+========
+
+``clk_main`` enters at the middle of the south edge, rises in the central
+vertical channel to the central channel and branches along it to one tap per
+partition column, each tap feeding the clock pins of the two partitions of that
+column. Further branches reach the west and east columns. Each partition builds
+its own tree. The branches to the top's own registers are delayed by the
+partitions' insertion delay, taken from their timing views, so that chain hops
+between the top and a partition see little skew.
+
+Inside a partition the macro clock pins are taken off the tree 30 to 40 ps
+ahead of the registers that drive them. The macros need 50 ps of hold, 55 ps
+with the 10% derate. A register with about 30 ps of clock-to-output, clocked
+35 ps after its macro, reaches the macro input 65 ps after the macro clock and
+meets the hold with about 10 ps to spare and no hold buffers. The address and
+write-data paths have about 700 ps of room to give up, and the read path gains
+the same time.
+
+``clk_sink`` enters on the east edge and only clocks the east column.
+``clk_ring`` enters on the north edge and only clocks the ring node.
+
+
+Power plan
+==========
+
+Partitions have M1 and M2 rails, M5 and M6 straps, and their supply pins on M6.
+The macro grids join the macros' M4 supply pins from M5. The top has M8 and M9
+straps over the whole die, joined to the partitions' M6 pins and to its own M5
+and M6 grid through M7 stacks that stay outside the reserved bands.
+
+The static IR limit is 3% per rail, shared between the levels because their
+drops add. A partition may drop 1% (7 mV at 0.7 V) from its M6 pins to any
+cell or macro, and the top 2% (14 mV) from the bumps to the partition pins and
+its own cells. The analysis takes 4 mW for each macro at full load, 16 mW per
+partition and 128 mW for the block, and the cells' power from the workload run.
+
+The top is fed on M9 under the chip's power bumps, assumed on a 50 um pitch per
+rail with VDD and VSS offset by half a pitch in both directions. Each bump is a
+16 um pad whose feed points spread along the M9 straps beneath it. The M9
+straps of each net are therefore no more than 8 um apart, so every pad lies
+over at least two straps of its net. For the analysis the VDD bumps are at
+(25 + 50i, 25 + 50j) um and the VSS bumps at (50 + 50i, 50 + 50j) um, inside
+the die.
+
+
+Timing budget
+=============
+
+At the slow corner (SS, 0.63 V, 100 C) the ``clk_main`` period is 943 ps, less
+30 ps of uncertainty, with a 5% derate on cells and nets. Hold closes at the
+fast corner (FF, 0.77 V, 0 C) with 8 ps of uncertainty. Every top port has a
+register at its pin.
+
+.. table:: Port budgets of the top
+
+   ==========================  ==================  ========  ===========
+   Ports                       Outside delay       Period    Left inside
+   ==========================  ==================  ========  ===========
+   ``in_*`` and ``in_ready``   380 ps in and out   943 ps    533 ps
+   ``eg_*``                    1.8 ns in and out   4.0 ns    2.17 ns
+   ``ring_*``                  10 ns in and out    20 ns     9.97 ns
+   All ports in shift          3 ns in and out     10 ns     6.97 ns
+   ==========================  ==================  ========  ===========
+
+A path must fit its budget after the 5% derate, so the 533 ps left for an
+ingress path holds about 507 ps of nominal delay.
+
+A chain hop runs from the edge register of one partition, through that
+partition to its far edge and across one channel, to the edge register of the
+next, about 106 um in 913 ps. The partition port budgets split it as follows.
+
+.. table:: Port budgets of ``vsa_slice`` (``func``)
+
+   ==============================================  ====================  ==================================
+   Ports                                           Outside delay         Left inside
+   ==============================================  ====================  ==================================
+   ``ing_i``, ``rd_i``, ``rq_i``, ``ev_i``         650 ps input delay    263 ps, pin to edge register
+   ``ing_o``, ``rd_o``, ``rq_o``, ``ev_o``         320 ps output delay   593 ps, register across partition
+   ``rst_main_n``                                  600 ps input delay    313 ps
+   ``slice_id``                                    static strap          not timed
+   ==============================================  ====================  ==================================
+
+The two inside parts leave 913 - 593 - 263 = 57 ps for a channel of at most
+12 um. The bookkeeping's single-cycle loop has about 20 gate levels, about
+790 ps for LVT cells against 913 ps. The SRAM read path, from the early macro
+clock through the bank mux to the read-data register, needs about 330 ps.
+The ``fakeram7_128x64`` Liberty is typical-only, so sign-off derates it by 10%
+and every SRAM timing figure is an estimate. Long paths are cut in the RTL
+during the trial netlist, not at closure.
+
+
+Sizing
+======
+
+.. table:: Cell estimates
+
+   ==========  ==================================================  =============================
+   Level       Content                                             Estimate (cells)
+   ==========  ==================================================  =============================
+   Partition   Aligner, buffer pipeline, descriptor queue,         22,000 at ``DESC_DEPTH`` = 32
+               decoder model, chains, registers
+   Top         Skid buffer, parser, splitter, bookkeeping,         14,000
+               egress merge and FIFO, ring node
+   Block       Eight partitions and the top                        190,000 and 32 macros
+   ==========  ==================================================  =============================
+
+``DESC_DEPTH`` is planned at 32 and may be set from 16 to 64. After the first
+synthesis it is set within that range to bring the partition nearest 22,000
+cells. It is a default inside ``vsa_slice`` and is never overridden from the
+top, and slice register 9 reports it. It enters the throughput statement
+through ``K``, which it limits for chunks of 128 bytes and less.
+
+Two parts of the top are large for their function and are the first to check
+at the first top synthesis. The egress FIFO has 64 words of 66 bits (4,224
+flip-flops) and the merge's PPS store four entries of 128 bytes (4,096
+flip-flops). Both sit in the east column. The specification's limit for the
+top is 28,000 cells.
+
+SLVT cells stay under 28% of all cells. LVT is the main flavour, and RVT is
+optional.
+
+
+Verification
+============
+
+The top-level testbench is self-checking and compares every committed frame
+byte for byte with the reference model. Port monitors fail on any handshake at
+an edge where the reset of that port's domain is low. Every frame that the
+store sees must end in one commit or one abort marker, and no partial frame
+may be committed. The workload run prints ``FIGURE ingress_accept_pct``, the
+cycles with ``in_ready`` high among the cycles with ``in_valid`` high after
+reset, whose goal is 100.
+
+.. table:: Testbench runs
+
+   ===============  ==============================================================================
+   Run              Stimulus and checks
+   ===============  ==============================================================================
+   workload         Full-rate stream with 480-byte chunks and sink backpressure. Prints the
+                    acceptance figure, egress link use, the highest descriptor occupancy and the
+                    per-macro read counts of every slice.
+   paced            Whole frames and paced streams at the rate and burst of the throughput
+                    statement, for several slice counts. Fails on any dropped or aborted frame.
+   chunk_sizes      One slice per line, chunk sizes 17, 24, 37 and 1,000 bytes at one word per
+                    cycle, in frames that fit the buffer.
+   late_result      A nonconforming last chunk in slice 3 and in slice 7, a frame truncated by
+                    ``in_eof``, and repeated frames cut inside 960-byte chunks of slice 0 by
+                    ``in_eof`` and by ``in_sof``, each followed by a good frame, with a fast and
+                    a slow sink. Slice register 10 must read 256 once idle.
+   oversize         A 4,160-byte chunk, 12 slices per line and a zero slice width, each followed
+                    by a good frame.
+   reset_main       The main reset in mid-traffic, with an ingress word in the first cycle after
+                    it ends.
+   reset_sink       The sink reset in mid-traffic, with a commit marker waiting in the FIFO, and
+                    the reset abort checked as the first word after it ends.
+   reset_ring       The ring reset during an access, with a packet in the first cycle after it
+                    ends.
+   reset_min        The three resets at their minimum lengths, alone and together, from a
+                    random state and at each cycle of a FIFO pointer and ring handshake crossing.
+   ring_traffic     Reads and writes of top, egress and slice registers during traffic, unknown
+                    targets, and packets passing the node.
+   buffer_edge      4,096-byte chunks with a sink that withholds credits, 4,090-byte chunks and
+                    four 1,022-byte chunks in a full buffer, and reads and writes on one bank row.
+   ===============  ==============================================================================
