@@ -35,8 +35,6 @@ module lautoka_vsa
   output logic [11:0]  scan_out
 );
 
-  localparam int ROW_RESET_STAGES = 2;
-
   // Reset synchronizers
   logic rst_main_sync_n;
   logic rst_sink_sync_n;
@@ -63,19 +61,25 @@ module lautoka_vsa
     .rst_sync_n (rst_ring_sync_n)
   );
 
-  // Pipeline the main reset to each row of partitions
-  logic [ROW_RESET_STAGES-1:0] rst_row0_pipe;
-  logic [ROW_RESET_STAGES-1:0] rst_row1_pipe;
-  logic                        rst_row0_n;
-  logic                        rst_row1_n;
+  // Distribute the main reset to each row of partitions
+  // Each row gets its own two-stage copy that asserts with the main reset at
+  // once, so that the partitions are in reset from the first edge of a random start.
+  logic rst_row0_n;
+  logic rst_row1_n;
 
-  always_ff @(posedge clk_main) begin
-    rst_row0_pipe <= {rst_row0_pipe[ROW_RESET_STAGES-2:0], rst_main_sync_n};
-    rst_row1_pipe <= {rst_row1_pipe[ROW_RESET_STAGES-2:0], rst_main_sync_n};
-  end
+  vsa_reset_sync u_rst_row0_sync (
+    .clk        (clk_main),
+    .rst_n      (rst_main_sync_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (rst_row0_n)
+  );
 
-  assign rst_row0_n = rst_row0_pipe[ROW_RESET_STAGES-1];
-  assign rst_row1_n = rst_row1_pipe[ROW_RESET_STAGES-1];
+  vsa_reset_sync u_rst_row1_sync (
+    .clk        (clk_main),
+    .rst_n      (rst_main_sync_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (rst_row1_n)
+  );
 
   // Ingress skid buffer
   logic         skid_valid;

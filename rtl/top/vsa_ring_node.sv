@@ -24,6 +24,7 @@ module vsa_ring_node (
   typedef enum logic [2:0] {
     IDLE,
     WAIT_ACK,
+    CONFIRM,
     SEND_HEAD,
     SEND_DATA,
     WAIT_RELEASE
@@ -46,6 +47,16 @@ module vsa_ring_node (
     in_data_q <= ring_in_data;
   end
 
+  // Track the pin's valid through reset too, so that the second word of a
+  // packet cut by the reset release is never taken as a header
+  logic raw_valid_q;
+  logic raw_valid_qq;
+
+  always_ff @(posedge clk) begin
+    raw_valid_q  <= ring_in_valid;
+    raw_valid_qq <= raw_valid_q;
+  end
+
   // Acknowledge and main reset level from the main clock
   logic ack_seen;
   logic main_running;
@@ -58,6 +69,7 @@ module vsa_ring_node (
 
   // Split the header word
   state_t     state;
+  logic [1:0] confirm_count;
   logic       expect_data;
   logic       forward_data;
   logic [3:0] in_hop;
@@ -68,7 +80,7 @@ module vsa_ring_node (
   // Ignore packets while an access is open, which is safe because packets start at least 16 ring cycles apart
   assign in_hop      = in_data_q[15:12];
   assign in_done     = in_data_q[10];
-  assign header_word = in_valid_q & ~expect_data & (state == IDLE);
+  assign header_word = in_valid_q & ~raw_valid_qq & ~expect_data & (state == IDLE);
   assign pass_on     = (in_hop != 4'd0) | in_done;
 
   // Packet framing and access sequence
@@ -100,9 +112,19 @@ module vsa_ring_node (
           end
         end
         WAIT_ACK: begin
-          if (ack_seen || !main_running) begin
+          if (!main_running) begin
             access_req <= 1'b0;
             state      <= SEND_HEAD;
+          end else if (ack_seen) begin
+            access_req    <= 1'b0;
+            confirm_count <= 2'd2;
+            state         <= CONFIRM;
+          end
+        end
+        CONFIRM: begin
+          confirm_count <= confirm_count - 2'd1;
+          if (confirm_count == 2'd1) begin
+            state <= SEND_HEAD;
           end
         end
         SEND_HEAD: begin
@@ -139,11 +161,11 @@ module vsa_ring_node (
     if (state == IDLE && expect_data) begin
       access_wdata <= in_data_q;
       answer_error <= 1'b1;
+    end else if ((state == WAIT_ACK || state == CONFIRM) && !main_running) begin
+      answer_error <= 1'b1;
     end else if (state == WAIT_ACK && ack_seen) begin
       answer_error <= access_error;
       answer_data  <= access_rdata;
-    end else if (state == WAIT_ACK && !main_running) begin
-      answer_error <= 1'b1;
     end
   end
 
