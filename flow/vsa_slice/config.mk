@@ -1,0 +1,70 @@
+# vsa_slice flow settings
+
+# Design
+export DESIGN_NAME = vsa_slice
+export PLATFORM = asap7
+SLICE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(SLICE_FLOW_DIR)/../..)
+SLICE_FILELIST ?= $(PROJECT_DIR)/rtl/slice/files.f
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell sed -e 's://.*::' -e 's:\#.*::' $(SLICE_FILELIST)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(SLICE_FLOW_DIR)/vsa_slice.sdc
+export SLICE_SDC = $(SDC_FILE)
+
+# Macros
+MACRO_LIST ?= $(PROJECT_DIR)/build/vsa_slice/macros.mk
+include $(MACRO_LIST)
+SLICE_MACROS = fakeram7_128x64
+$(foreach shape,$(SLICE_MACROS),$(if $(filter $(shape),$(MACRO_SHAPES)),,$(error $(shape) is not in the macro list $(MACRO_LIST))))
+export ADDITIONAL_LEFS = $(foreach shape,$(SLICE_MACROS),$(MACRO_LEF_$(shape)))
+export ADDITIONAL_LIBS = $(foreach shape,$(SLICE_MACROS),$(MACRO_LIB_$(shape)))
+
+# Libraries and corners
+# LVT comes first, so the flip-flops and the clock tree are LVT.  SLVT must
+# stay at or under 28% of the cells for the chip's leakage budget.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(SLICE_FLOW_DIR)/parasitics.tcl
+
+# Synthesis
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+# Every unit keeps its module, so that cells carry the unit's name into the
+# path reports; the platform's size threshold would flatten the small ones.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Floorplan
+export DIE_AREA = 0 0 100 108
+export CORE_AREA = 1.08 1.08 98.928 106.92
+export POST_FLOORPLAN_TCL = $(SLICE_FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 2.0
+export PDN_TCL = $(SLICE_FLOW_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/scan_stitch.tcl
+
+# Clock tree
+export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(SLICE_FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# Flat timing of the top reads hold inside a partition up to 6 ps worse
+# than the partition alone, so the partition keeps that margin.
+export HOLD_SLACK_MARGIN = 6
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+
+# Run
+export NUM_CORES = 4
+export OR_SEED = 17
+export SKIP_REPORT_METRICS = 1
