@@ -84,7 +84,8 @@
       "+test=reset_sink",
       "+test=reset_ring",
       "+test=reset_min",
-      "+test=ring_traffic"
+      "+test=ring_traffic",
+      "+test=reset_min +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -349,7 +349,9 @@ frame reaches the egress.
 One partition holds at most ``DESC_DEPTH`` chunks and at most 4,096 bytes. The
 number of whole chunks that fit in one partition is
 ``K = min(floor(256 / W), DESC_DEPTH)``. With 480-byte chunks, for example, a
-partition holds 8 chunks and uses at most 8 of its 32 descriptor entries.
+partition holds 8 whole chunks and uses at most 9 of its 32 descriptor entries,
+because a chunk returns its words one per read beat but its descriptor only
+with the last beat.
 
 
 Throughput
