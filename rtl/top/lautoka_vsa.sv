@@ -62,21 +62,22 @@ module lautoka_vsa
   );
 
   // Distribute the main reset to each row of partitions
-  // Each row gets its own two-stage copy that asserts with the main reset at
-  // once, so that the partitions are in reset from the first edge of a random start.
+  // Each row gets its own synchronizer on the reset port, so that the
+  // partitions are reset from the port's edge even when the main
+  // synchronizer powers up already asserted.
   logic rst_row0_n;
   logic rst_row1_n;
 
   vsa_reset_sync u_rst_row0_sync (
     .clk        (clk_main),
-    .rst_n      (rst_main_sync_n),
+    .rst_n      (rst_main_n),
     .test_mode  (test_mode),
     .rst_sync_n (rst_row0_n)
   );
 
   vsa_reset_sync u_rst_row1_sync (
     .clk        (clk_main),
-    .rst_n      (rst_main_sync_n),
+    .rst_n      (rst_main_n),
     .test_mode  (test_mode),
     .rst_sync_n (rst_row1_n)
   );
