@@ -4,7 +4,7 @@ package vsa_pkg;
   // Block sizes
   localparam int SLICES           = 8;
   localparam int FRAMES           = 4;
-  localparam int SLICE_DESC_DEPTH = 32;
+  localparam int SLICE_DESC_DEPTH = 64;
   localparam int BUF_WORDS        = 256;
   localparam int BUF_BYTES        = 4096;
   localparam int GRANT_BEATS      = 8;
