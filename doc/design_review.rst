@@ -84,7 +84,8 @@ Review of the plan
    * - R7
      - A 2,560-pixel slice at 13 bits per pixel gives 4,160-byte chunks, which
        can never be reserved, so every frame is dropped without a flag.
-       480-byte chunks use at most 8 of 32 descriptors.
+       With 480-byte chunks only a few of the descriptor entries are ever
+       used.
      - serious
      - Chunks from 16 to 4,096 bytes are supported. Any other parameter set
        is flagged and its frames are dropped whole. A partition holds at most

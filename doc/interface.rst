@@ -594,7 +594,7 @@ Target ``s`` addresses the partition with ``slice_id`` ``s``.
    * - 9
      - ``DESC_DEPTH``
      - RO
-     - 32
+     - 64
      - Descriptor entries of the partition
    * - 10
      - ``FREE_WORDS``
@@ -611,7 +611,7 @@ equal, and so do 7 and 8.
 Partition ports
 ===============
 
-``vsa_slice`` has the parameter ``DESC_DEPTH`` (default 32, 16 to 64), which the
+``vsa_slice`` has the parameter ``DESC_DEPTH`` (default 64, allowed 16 to 64), which the
 top never overrides. The side is given for the partition in its own R0 frame.
 
 .. list-table::

@@ -349,7 +349,7 @@ frame reaches the egress.
 One partition holds at most ``DESC_DEPTH`` chunks and at most 4,096 bytes. The
 number of whole chunks that fit in one partition is
 ``K = min(floor(256 / W), DESC_DEPTH)``. With 480-byte chunks, for example, a
-partition holds 8 whole chunks and uses at most 9 of its 32 descriptor entries,
+partition holds 8 whole chunks and uses at most 9 of its 64 descriptor entries,
 because a chunk returns its words one per read beat but its descriptor only
 with the last beat.
 
@@ -378,13 +378,13 @@ payload rate for long frames is ``R = L / t_c``, and for a frame of ``H``
 lines ``R_f = S * H * L / t_f``. The link term is the larger from 33 bytes up,
 and the read term below that.
 
-.. table:: Egress time and payload rate by chunk size (``DESC_DEPTH`` = 32)
+.. table:: Egress time and payload rate by chunk size (``DESC_DEPTH`` = 64)
 
    ===========  =====  =====  =========  =========  ============  ============
    ``L`` (B)    ``W``  ``K``  Link (ns)  Read (ns)  ``t_c`` (ns)  ``R`` (GB/s)
    ===========  =====  =====  =========  =========  ============  ============
-   16           1      32     12.0       19.8       19.8          0.81
-   37           3      32     24.0       21.7       24.0          1.54
+   16           1      64     12.0       19.8       19.8          0.81
+   37           3      64     24.0       21.7       24.0          1.54
    128          8      32     68.0       26.4       68.0          1.88
    480          30     8      244.0      103.7      244.0         1.97
    1,000        63     4      504.0      210.3      504.0         1.98
@@ -414,7 +414,7 @@ Whole frames
    comes at least ``t_f + delta`` after the previous frame's ``in_eof``, where
    ``t_f`` is the previous frame's egress time. Such a frame holds up to
    ``S * K * L`` bytes, which is ``S * 4,096`` bytes when ``L`` is a power of
-   two from 128 to 4,096. That is 4 KB with one slice per line, 8 KB with two,
+   two from 64 to 4,096. That is 4 KB with one slice per line, 8 KB with two,
    16 KB with four and 32 KB with eight. For example, a frame of eight slices of
    eight 480-byte lines (30,720 bytes, 1.82 us at full rate) can start 15.84 us
    after the previous such frame ends.
@@ -429,13 +429,13 @@ Paced stream
    ended but is not yet admitted. The table gives ``B`` for long frames, where
    ``R_f`` is close to ``R``.
 
-.. table:: Burst size ``B`` in bytes for long frames (``DESC_DEPTH`` = 32)
+.. table:: Burst size ``B`` in bytes for long frames (``DESC_DEPTH`` = 64)
 
    ===========  ========  ========  ========  ========  ==============
    ``L`` (B)    ``S`` 1   ``S`` 2   ``S`` 4   ``S`` 8   Lines at least
    ===========  ========  ========  ========  ========  ==============
-   16           358       870       1,894     3,942     11
-   37           878       2,062     4,430     9,166     11
+   16           870       1,894     3,942     8,038     22
+   37           2,062     4,430     9,166     18,638    22
    128          3,557     7,653     15,845    32,229    11
    480          2,584     6,424     14,104    29,464    3
    1,000        1,702     5,702     13,702    29,702    2
@@ -819,18 +819,21 @@ Sizing
    ==========  ==================================================  =============================
    Level       Content                                             Estimate (cells)
    ==========  ==================================================  =============================
-   Partition   Aligner, buffer pipeline, descriptor queue,         22,000 at ``DESC_DEPTH`` = 32
+   Partition   Aligner, buffer pipeline, descriptor queue,         22,000
                decoder model, chains, registers
    Top         Skid buffer, parser, splitter, bookkeeping,         14,000
                egress merge and FIFO, ring node
    Block       Eight partitions and the top                        190,000 and 32 macros
    ==========  ==================================================  =============================
 
-``DESC_DEPTH`` is planned at 32 and may be set from 16 to 64. After the first
+``DESC_DEPTH`` was planned at 32 and may be set from 16 to 64. After the first
 synthesis it is set within that range to bring the partition nearest 22,000
-cells. It is a default inside ``vsa_slice`` and is never overridden from the
-top, and slice register 9 reports it. It enters the throughput statement
-through ``K``, which it limits for chunks of 128 bytes and less.
+cells. The first synthesis gave 15,740 cells per partition at 32, so
+``DESC_DEPTH`` is 64, the top of the range and the value that comes nearest.
+For the partition's cell count at 64, see the run records. ``DESC_DEPTH`` is a
+default inside ``vsa_slice`` and is never overridden from the top, and slice
+register 9 reports it. It enters the throughput statement through ``K``, which
+it limits for chunks of 64 bytes and less.
 
 Two parts of the top are large for their function and are the first to check
 at the first top synthesis. The egress FIFO has 64 words of 66 bits (4,224
@@ -862,7 +865,9 @@ reset, whose goal is 100.
                     acceptance figure, egress link use, the highest descriptor occupancy and the
                     per-macro read counts of every slice.
    paced            Whole frames and paced streams at the rate and burst of the throughput
-                    statement, for several slice counts. Fails on any dropped or aborted frame.
+                    statement, for several slice counts, with line counts derived from ``K``
+                    and ``DESC_DEPTH`` read from slice register 9. Fails on any dropped or
+                    aborted frame.
    chunk_sizes      One slice per line, chunk sizes 17, 24, 37 and 1,000 bytes at one word per
                     cycle, in frames that fit the buffer.
    late_result      A nonconforming last chunk in slice 3 and in slice 7, a frame truncated by
