@@ -4,6 +4,7 @@
     "rtl/common/vsa_pkg.sv",
     "rtl/common/vsa_sync.sv",
     "rtl/common/vsa_reset_sync.sv",
+    "rtl/common/vsa_reset_pipe.sv",
     "rtl/common/vsa_clock_gate.sv",
     "rtl/common/vsa_sram_128x64.sv",
     "rtl/slice/vsa_chunk_aligner.sv",

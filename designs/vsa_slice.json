@@ -30,6 +30,7 @@
     "files": [
       "rtl/common/vsa_sync.sv",
       "rtl/common/vsa_reset_sync.sv",
+      "rtl/common/vsa_reset_pipe.sv",
       "rtl/top/vsa_ingress_skid.sv",
       "rtl/top/vsa_pps_parser.sv",
       "rtl/top/vsa_chunk_splitter.sv",

@@ -1,6 +1,7 @@
 rtl/common/vsa_pkg.sv
 rtl/common/vsa_sync.sv
 rtl/common/vsa_reset_sync.sv
+rtl/common/vsa_reset_pipe.sv
 rtl/common/vsa_clock_gate.sv
 rtl/top/vsa_ingress_skid.sv
 rtl/top/vsa_pps_parser.sv

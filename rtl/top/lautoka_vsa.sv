@@ -62,24 +62,26 @@ module lautoka_vsa
   );
 
   // Distribute the main reset to each row of partitions
-  // Each row gets its own synchronizer on the reset port, so that the
-  // partitions are reset from the port's edge even when the main
-  // synchronizer powers up already asserted.
+  // Each row gets a two-stage copy that follows the main reset two edges
+  // late but is cleared by the port itself, so that the partitions are reset
+  // from the port's edge even when the main synchronizer powers up asserted.
   logic rst_row0_n;
   logic rst_row1_n;
 
-  vsa_reset_sync u_rst_row0_sync (
+  vsa_reset_pipe u_rst_row0_pipe (
     .clk        (clk_main),
     .rst_n      (rst_main_n),
+    .release_n  (rst_main_sync_n),
     .test_mode  (test_mode),
-    .rst_sync_n (rst_row0_n)
+    .rst_pipe_n (rst_row0_n)
   );
 
-  vsa_reset_sync u_rst_row1_sync (
+  vsa_reset_pipe u_rst_row1_pipe (
     .clk        (clk_main),
     .rst_n      (rst_main_n),
+    .release_n  (rst_main_sync_n),
     .test_mode  (test_mode),
-    .rst_sync_n (rst_row1_n)
+    .rst_pipe_n (rst_row1_n)
   );
 
   // Ingress skid buffer
