@@ -1,0 +1,68 @@
+# Lautoka-VSA top level
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
+
+# Design
+export PLATFORM         = asap7
+export DESIGN_NAME      = lautoka_vsa
+export DESIGN_NICKNAME  = lautoka_vsa
+RTL_LISTS              ?= $(PROJECT_ROOT)/rtl/top/files.f
+export VERILOG_FILES   ?= $(addprefix $(PROJECT_ROOT)/,$(shell sed -e 's://.*$$::' -e 's:#.*$$::' $(RTL_LISTS) | awk 'NF && !seen[$$1]++ { print $$1 }'))
+export SDC_FILE         = $(TOP_FLOW_DIR)/lautoka_vsa.sdc
+export TOP_SDC          = $(SDC_FILE)
+export TOP_FLOW_DIR
+
+# Hardened partition views
+SLICE_VIEWS            ?= $(PROJECT_ROOT)/build/vsa_slice/views
+export SLICE_LEF       ?= $(SLICE_VIEWS)/vsa_slice.lef
+export SLICE_LIB_SLOW  ?= $(SLICE_VIEWS)/vsa_slice_slow.lib
+export SLICE_LIB_FAST  ?= $(SLICE_VIEWS)/vsa_slice_fast.lib
+export ADDITIONAL_LEFS  = $(SLICE_LEF)
+export ADDITIONAL_LIBS  = $(SLICE_LIB_SLOW)
+
+# Corners
+# The partition's SRAM view is read only for the derate that the shared constraints set on it.
+SRAM_LIB                = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export ASAP7_USE_VT     = LVT RVT SLVT
+export CORNER           = WC
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(SLICE_LIB_SLOW) $(SRAM_LIB)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(SLICE_LIB_FAST) $(SRAM_LIB)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS       = -noabc
+export ADDER_MAP_FILE   =
+export ABC_CLOCK_PERIOD_IN_PS = 943
+
+# Floorplan
+export DIE_AREA         = 0 0 480 238
+export CORE_AREA        = 1.08 1.08 478.92 236.92
+export MAKE_TRACKS      = $(TOP_FLOW_DIR)/tracks.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL          = $(TOP_FLOW_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY    = 0.60
+# The routability estimate counts the partitions' own layers as overflow and only inflates the top's
+# sparse logic, so placement is driven by timing alone.
+export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
+
+# Clock tree
+export PRE_CTS_TCL      = $(TOP_FLOW_DIR)/clock.tcl
+export POST_CTS_TCL     = $(TOP_FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final.tcl
+export SKIP_REPORT_METRICS = 1

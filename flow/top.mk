@@ -1,0 +1,62 @@
+# Top level flow
+
+TOP_CONFIG  ?= $(CURDIR)/flow/lautoka_vsa/config.mk
+TOP_WORK    ?= $(CURDIR)/build/lautoka_vsa
+TOP_THREADS ?= 4
+TOP_RESULTS  = $(TOP_WORK)/results/asap7/lautoka_vsa/base
+
+# Partition views and databases
+SLICE_VIEWS      ?= $(CURDIR)/build/vsa_slice/views
+SLICE_DATABASES  ?= $(CURDIR)/build/vsa_slice/results/asap7/vsa_slice/base
+SLICE_PLACED_ODB ?= $(SLICE_DATABASES)/3_place.odb
+SLICE_FINAL_ODB  ?= $(SLICE_DATABASES)/6_final.odb
+
+# Yosys maps plain flops to DFFHQx4, which has no scan twin, and the platform resets this list
+# unless it comes from the command line.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) \
+  SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) DONT_USE_CELLS="$(TOP_DONT_USE)"
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-clean
+.PHONY: top-check-m7 top-check-die top-check-slvt top-picture
+
+# Flow stages
+top-synth: $(SLICE_VIEWS)/vsa_slice.lef
+	$(TOP_FLOW) synth
+
+top-floorplan: top-synth
+	$(TOP_FLOW) floorplan
+
+top-place: top-floorplan
+	$(TOP_FLOW) place
+
+top-cts: top-place
+	$(TOP_FLOW) cts
+
+top-route: top-cts
+	$(TOP_FLOW) route
+
+top-final: top-route
+	$(TOP_FLOW) final
+
+top-clean:
+	rm -rf $(TOP_WORK)
+
+# Own checks
+TOP_OPENROAD = openroad -exit -no_init -no_splash -threads $(TOP_THREADS)
+
+top-check-m7:
+	ODB=$(TOP_RESULTS)/6_final.odb $(TOP_OPENROAD) tests/check_m7_reserved.tcl
+
+top-check-die:
+	ODB=$(TOP_RESULTS)/3_place.odb SLICE_ODB=$(SLICE_PLACED_ODB) $(TOP_OPENROAD) tests/check_die.tcl
+
+top-check-slvt:
+	ODB="$(TOP_RESULTS)/6_final.odb $(SLICE_FINAL_ODB)" $(TOP_OPENROAD) tests/check_slvt.tcl
+
+# Layout picture of the placed top
+top-picture:
+	ODB=$(TOP_RESULTS)/3_place.odb PNG=$(TOP_WORK)/lautoka_vsa_place.png QT_QPA_PLATFORM=offscreen \
+	  $(TOP_OPENROAD) flow/lautoka_vsa/picture.tcl
