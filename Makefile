@@ -116,7 +116,12 @@ $(SLICE_WORK)/placed.png: $(SLICE_RESULTS)/3_place.odb $(SLICE_FLOW)/layout_pict
 	klayout -zz -r $(SLICE_FLOW)/layout_picture.py -rd def_file=$(SLICE_RESULTS)/3_place.odb.def \
 	  -rd png=$@ -rd lefs="$(SLICE_PICTURE_LEFS)"
 
-.PHONY: slice-synth slice-floorplan slice-place-gp slice-place slice-cts slice-route slice-final slice-views slice-picture
+# Routed layout picture
+$(SLICE_WORK)/routed.png: $(SLICE_RESULTS)/6_final.gds $(SLICE_FLOW)/layout_picture.py
+	klayout -zz -r $(SLICE_FLOW)/layout_picture.py -rd def_file=$(SLICE_RESULTS)/6_final.def \
+	  -rd png=$@ -rd lefs="$(SLICE_PICTURE_LEFS)" -rd routed=1
+
+.PHONY: slice-synth slice-floorplan slice-place-gp slice-place slice-cts slice-route slice-final slice-views slice-picture slice-routed-picture
 slice-synth: $(SLICE_RESULTS)/1_synth.odb
 slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
 slice-place-gp: $(SLICE_RESULTS)/3_3_place_gp.odb
@@ -126,15 +131,20 @@ slice-route: $(SLICE_RESULTS)/5_route.odb
 slice-final: $(SLICE_RESULTS)/6_final.gds
 slice-views: $(SLICE_VIEWS)/vsa_slice.lef
 slice-picture: $(SLICE_WORK)/placed.png
+slice-routed-picture: $(SLICE_WORK)/routed.png
 
 # Slice checks
-.PHONY: check-slice-floorplan check-slice-netlist
+.PHONY: check-slice-floorplan check-slice-netlist check-slice-views
 check-slice-floorplan: $(SLICE_RESULTS)/3_place.odb
 	CHECK_ODB=$< CHECK_CONFIG=$(SLICE_FLOW)/config.mk openroad -no_init -no_splash -exit tests/check_floorplan
 
 check-slice-netlist: $(SLICE_RESULTS)/1_synth.odb
 	$(PYTHON) $(SLICE_FLOW)/macros.py check $(SLICE_RESULTS)/1_2_yosys.v
 
+check-slice-views: $(SLICE_VIEWS)/vsa_slice.lef
+	$(PYTHON) tests/check_views.py --views $(SLICE_VIEWS)
+
 # Other levels
 -include flow/top.mk
 -include mk/model.mk
+-include mk/ci.mk

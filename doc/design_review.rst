@@ -30,7 +30,7 @@ Review of the plan
        and length, and address bit 0 selects the row, so a read waits at most
        one cycle.
      - chunk_sizes, buffer_edge, and the buffer's wait assertion
-     - open
+     - closed: chunk_sizes and buffer_edge pass, and the buffer asserts a wait of at most one cycle in every run
    * - R2
      - With an idle sink, the last chunk of a frame breaks the decoder model
        or ``in_eof`` ends the frame a line short. The commit marker leaves
@@ -42,7 +42,7 @@ Review of the plan
        merge commits only on a good verdict with every chunk clean. Events
        carry the frame's entry.
      - late_result
-     - open
+     - closed: late_result passes with slices 3 and 7 and both sink speeds
    * - R3
      - Fast corner, shift mode. With ``scan_en`` held at 1 on the clock gates'
        test enable, OpenSTA passes no clock through the gates, repair skips
@@ -52,7 +52,7 @@ Review of the plan
        sign-off mode SDCs hold them. Every gate's test enable is ``scan_en``.
      - Early sign-off of the placed partition in shift mode at the fast
        corner
-     - open
+     - open: the early sign-off of the placed partition passes in both modes; the routed partition missed hold in shift at the fast corner by 12.4 ps (slice run 2), fixed in the constraints and not yet rerun
    * - R4
      - Fast corner. A macro clocked 50 ps after its address register needs
        about 70 ps of hold buffering on each of its inputs, 292 per
@@ -62,7 +62,7 @@ Review of the plan
        registers that drive them.
      - Hold report on the routed partition, with the hold buffers on macro
        inputs counted
-     - open
+     - open: macro clocks lead by 31.9 to 35.7 ps after slice run 3 and 1,374 hold buffers were added; the routed hold report at DESC_DEPTH 64 is not yet run
    * - R5
      - Macros stacked in two pairs at the east corners leave a 13.6 um window
        for about 360 east-edge pins, past macros that block M1 to M4.
@@ -71,7 +71,7 @@ Review of the plan
        face a shared pin-access channel. The west and east edges are free for
        chain pins on M4 and M6.
      - Partition floorplan and global route
-     - open
+     - closed: the partition placed and routed globally with no overflow (slice runs 1 and 2), with the chain pins on the west and east edges
    * - R6
      - A 92 x 100 um core sized for 52% at synthesis ends at 58 to 67% once
        scan, the tree, repair and hold buffers are in.
@@ -80,7 +80,7 @@ Review of the plan
        floorplan) and the die 480 x 238 um, both recomputed from the first
        placed trial.
      - Utilization check
-     - open
+     - open: the placed partition is 40.7% full at DESC_DEPTH 64, within the check's band; the routed figure is below 52% because the partition is smaller than planned
    * - R7
      - A 2,560-pixel slice at 13 bits per pixel gives 4,160-byte chunks, which
        can never be reserved, so every frame is dropped without a flag.
@@ -91,7 +91,7 @@ Review of the plan
        is flagged and its frames are dropped whole. A partition holds at most
        ``DESC_DEPTH`` chunks and 4,096 bytes.
      - oversize, and the descriptor occupancy printed by workload
-     - open
+     - closed: oversize passes and workload prints the occupancy
    * - R8
      - ``rst_main_n`` falls between two edges in traffic. The registered
        ``in_ready`` is still high at the next edge, so the receiver counts a
@@ -101,7 +101,7 @@ Review of the plan
      - The three handshake outputs are gated by their reset synchronizer
        outputs, which assert at once.
      - reset_main, reset_sink, reset_ring, reset_min
-     - open
+     - closed: the four reset runs pass with the port monitors
    * - R9
      - ``in_ready`` held high gives 100% acceptance even while bytes are lost
        inside the block.
@@ -109,7 +109,7 @@ Review of the plan
      - The figure stays, and the same run compares every committed frame byte
        for byte and prints link use and descriptor occupancy.
      - workload
-     - open
+     - closed: workload compares every committed frame
 
 Second review
 =============
@@ -132,7 +132,7 @@ Second review
      - Grants cover at most eight beats and are sent only when the FIFO has
        room reserved for them and their headers. The FIFO holds 64 words.
      - buffer_edge
-     - open
+     - closed: buffer_edge passes
    * - C2
      - With 4,090-byte chunks the second chunk occupies words 255 to 511, 257
        words. Its last word is written to address 255 and overwrites the
@@ -143,7 +143,7 @@ Second review
        releases count words per chunk, which keeps every written address
        free.
      - buffer_edge
-     - open
+     - closed: buffer_edge passes
    * - C3
      - A frame cut inside a 960-byte chunk of slice 0 keeps its 60-word
        reservation. After four such cuts slice 0 can reserve no chunk until
@@ -153,7 +153,7 @@ Second review
        always refused, returns the reservation and is rolled back in the
        partition.
      - late_result
-     - open
+     - closed: late_result and buffer_edge pass, with cut chunks in every slice
    * - C4
      - A commit marker waits in the egress FIFO while the merge works on the
        next frame, and ``rst_sink_n`` is pulsed. The marker is lost, the
@@ -164,7 +164,7 @@ Second review
        reset abort, the store discards the open frame and returns no credit
        for earlier words, and the merge drops its frame without a marker.
      - reset_sink, reset_min
-     - open
+     - closed: reset_sink and reset_min pass
    * - C5
      - Full-rate 1080p frames overflow the buffers and are all dropped, yet
        ``in_ready`` stays high and the workload passes with no frame
@@ -173,7 +173,7 @@ Second review
      - The specification states the egress rate and, per slice count, the
        burst and spacing at which every frame must be committed.
      - paced, workload
-     - open
+     - closed: paced passes and fails 40% past the stated rate
    * - C6
      - Picture width 7,680 with slice width 640 gives 12 slices per line, for
        which no partition exists, and a zero slice width never ends the
@@ -182,4 +182,4 @@ Second review
      - More than eight slices per line or a zero size is unsupported, flagged
        and dropped whole. The slice count stops after eight steps.
      - oversize
-     - open
+     - closed: oversize passes

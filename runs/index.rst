@@ -1,0 +1,27 @@
+Run records
+===========
+
+Each row is one flow run that decided something. Slack is at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates and 30 ps of setup uncertainty; hold is
+at the fast corner. SRAM timing rests on the typical-only view of
+``fakeram7_128x64`` derated 10%, so every figure that crosses a macro is an
+estimate. A dash means that the run did not reach the stage that gives the
+figure.
+
+.. table::
+
+   ===  ==========  =====================================  ================  ==========  =======  ========  ========  =====  =================  ==========================
+   No.  Level       Run                                    Stage reached     WNS (ps)    TNS      Hold      Overflow  DRC    Area / utilization  Record
+   ===  ==========  =====================================  ================  ==========  =======  ========  ========  =====  =================  ==========================
+   1    vsa_slice   First trial, ``DESC_DEPTH`` 32         global route      +24.3       0        +5.8      0         --     35.7% placed       vsa_slice_1_first_synthesis
+   2    vsa_slice   Routed trial, ``DESC_DEPTH`` 32        GDS, sign-off     +16.2       0        -12.4     0         0      38.5% routed       vsa_slice_2_routed_trial
+   3    vsa_slice   Macro clock lead and skew              clock tree        --          --       --        --        --     --                 vsa_slice_3_clock_tree
+   4    vsa_slice   ``DESC_DEPTH`` 64, CI placement        placement         --          --       --        --        --     40.7% placed       vsa_slice_1_first_synthesis
+   ===  ==========  =====================================  ================  ==========  =======  ========  ========  =====  =================  ==========================
+
+.. toctree::
+   :maxdepth: 1
+
+   vsa_slice_1_first_synthesis
+   vsa_slice_2_routed_trial
+   vsa_slice_3_clock_tree
