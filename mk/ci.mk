@@ -29,8 +29,8 @@ test-slice-placed: $(SLICE_RESULTS)/3_place.odb
 $(CI_VIEWS)/vsa_slice.lef: $(SLICE_RESULTS)/3_place.odb $(SLICE_FLOW)/early_views.tcl
 	@mkdir -p $(CI_VIEWS)
 	sed '/set_driving_cell/d' $(SLICE_FLOW)/vsa_slice.sdc > $(CI_VIEWS)/vsa_slice_views.sdc
-	for corner in slow fast; do \
-	  $(SLICE_ORFS) VIEW_CORNER=$$corner VIEW_DIR=$(CI_VIEWS) \
+	for corner in slow fast typ; do \
+	  $(SLICE_ORFS) VIEW_CORNER=$$corner VIEW_DIR=$(CI_VIEWS) TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	    RUN_SCRIPT=$(CURDIR)/$(SLICE_FLOW)/early_views.tcl RUN_LOG_NAME_STEM=early_views_$$corner run || exit 1; \
 	done
 

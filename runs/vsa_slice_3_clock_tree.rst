@@ -23,11 +23,16 @@ stopped at the first net inside the window, which for half 0 was at its edge::
    [WARNING FLW-0912] Macro u_buffer/u_ram_r0_h1/u_macro is clocked 29.8 ps ahead, outside 30.0 to 40.0 ps.
 
 The hook now measures each macro against its own registers with the buffer
-connected, tries the twelve nearest nets with three buffer sizes (BUFx24,
-BUFx16f, BUFx12f) and keeps the one that puts both macros nearest 35 ps. After
-repair it measures again and hangs a pair once more, with a hold repair, if
-the pair has left the window. It also reports the lead after repair, which
-the old hook did not.
+connected. A first version tried the twelve nets nearest an estimate of the
+arrival (30 ps for the buffer, 0.2 ps/um of wire) with three buffer sizes. At
+``DESC_DEPTH`` = 64 it left half 1 at 28.3 and 29.9 ps, because the wire from
+a tree net to the channel head adds 20 to 70 ps and the estimate ranked the
+useful nets low. The hook now tries every tree net early enough to be of
+use with the tree's BUFx24, then the three that clock the pair least beyond
+35 ps with seven smaller buffers, and keeps the place that puts both macros
+nearest 35 ps (52 places for half 1, about four minutes). After repair it
+measures again and hangs a pair once more, with a hold repair, if the pair
+has left the window.
 
 Clock skew
 ----------

@@ -25,7 +25,7 @@ sdc = ["flow/lautoka_vsa/lautoka_vsa_shift.sdc"]
 name = "vsa_slice"
 lef = "$slice_views/vsa_slice.lef"
 gds = "build/vsa_slice/results/asap7/vsa_slice/base/6_final.gds"
-lib = { slow = "build/vsa_slice/views/vsa_slice_slow.lib", typical = "build/vsa_slice/views/vsa_slice_typ.lib", fast = "build/vsa_slice/views/vsa_slice_fast.lib" }
+lib = { slow = "$slice_views/vsa_slice_slow.lib", typical = "$slice_views/vsa_slice_typ.lib", fast = "$slice_views/vsa_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"

@@ -39,7 +39,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 943
 # Floorplan
 export DIE_AREA         = 0 0 480 238
 export CORE_AREA        = 1.08 1.08 478.92 236.92
-export MAKE_TRACKS      = $(TOP_FLOW_DIR)/tracks.tcl
+# The platform's settings, read after these, name its own track script.
+override export MAKE_TRACKS = $(PROJECT_ROOT)/flow/common/tracks.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.08

@@ -41,6 +41,8 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # Floorplan
 export DIE_AREA = 0 0 100 108
 export CORE_AREA = 1.08 1.08 98.928 106.92
+# The platform's settings, read after these, name its own track script.
+override export MAKE_TRACKS = $(PROJECT_DIR)/flow/common/tracks.tcl
 export POST_FLOORPLAN_TCL = $(SLICE_FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.0
@@ -49,6 +51,9 @@ export PDN_TCL = $(SLICE_FLOW_DIR)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
+# Extraction after routing reads some slews a few percent above the estimate
+# that repair works from, so repair keeps 20% below the Liberty limit.
+export SLEW_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/scan_stitch.tcl
 
 # Clock tree
@@ -56,8 +61,9 @@ export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(SLICE_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Flat timing of the top reads hold inside a partition up to 6 ps worse
-# than the partition alone, so the partition keeps that margin.
-export HOLD_SLACK_MARGIN = 6
+# than the partition alone, and extraction read hold up to 7 ps below the
+# estimate that repair works from.  The partition keeps 10 ps.
+export HOLD_SLACK_MARGIN = 10
 
 # Routing
 export MIN_ROUTING_LAYER = M2

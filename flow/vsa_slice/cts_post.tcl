@@ -2,6 +2,62 @@
 
 set block [ord::get_db_block]
 
+# First scan input on a net, through buffers
+proc scan_input {net} {
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^SDF} $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        return $iterm
+      }
+      if {[regexp {^BUF} $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return ""
+}
+
+# Restitch each chain leaf by leaf
+# The chains were stitched in placement, before the tree existed, so a third
+# of the hops joined registers on different leaves and needed hold buffers.
+# Each chain keeps its registers, its first visit of each leaf and its last
+# register, and takes all its registers of one leaf in a row.
+for {set chain 0} {$chain < 4} {incr chain} {
+  set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set first [scan_input $head]
+  set head [$first getNet]
+  set order {}
+  set visited [dict create]
+  set input $first
+  while {$input ne "" && ![dict exists $visited [[$input getInst] getName]]} {
+    set inst [$input getInst]
+    dict set visited [$inst getName] 1
+    lappend order $inst
+    set input [scan_input [[$inst findITerm QN] getNet]]
+  }
+
+  set groups [dict create]
+  foreach inst [lrange $order 0 end-1] {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set previous $head
+  foreach inst [concat {*}[dict values $groups] [lrange $order end end]] {
+    set scan_in [$inst findITerm SI]
+    $scan_in disconnect
+    $scan_in connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  puts "Scan: chain $chain restitched, [llength $order] flip-flops on [dict size $groups] leaves"
+}
+
 # Read the constraints against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)
@@ -63,23 +119,107 @@ proc tree_nets {root} {
   return $found
 }
 
-# Mean clock arrival at the registers that drive a macro's inputs
-proc launch_arrival {macro} {
-  set arrivals {}
+# Clock pins of the registers that drive a macro's inputs
+proc launch_pins {macro} {
+  set pins {}
   foreach cell [get_fanin -flat -startpoints_only -only_cells \
       -to [get_pins [$macro getName]/* -filter "direction == input"]] {
     set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
     if {[llength $clock_pin]} {
-      set arrival [clock_arrival [get_full_name $clock_pin]]
-      if {$arrival ne ""} {
-        lappend arrivals $arrival
-      }
+      lappend pins [get_full_name $clock_pin]
     }
   }
-  if {![llength $arrivals]} {
-    return ""
+  return $pins
+}
+
+# Lead of a macro's clock over the mean of its registers
+# The registers are measured each time, because the macro buffer loads the
+# tree net that it hangs on and delays the registers below that net.
+proc macro_lead {macro} {
+  set arrivals {}
+  foreach pin [dict get $::launch [$macro getName]] {
+    set arrival [clock_arrival $pin]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
   }
-  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set registers [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set arrival [clock_arrival [$macro getName]/clk]
+  return [list [expr {$registers - $arrival}] $arrival $registers]
+}
+
+# Distance of a pair from the middle of the window, and its smaller lead,
+# with its buffer on a tree net and of a size
+proc pair_miss {buffer macros tree_net master} {
+  set input [$buffer findITerm A]
+  $buffer swapMaster $master
+  $input connect $tree_net
+  estimate_parasitics -placement
+  set middle [expr {($::early_min + $::early_max) / 2.0}]
+  set miss 0.0
+  set least ""
+  foreach macro $macros {
+    set early [lindex [macro_lead $macro] 0]
+    set miss [expr {max($miss, abs($early - $middle))}]
+    if {$least eq "" || $early < $least} {
+      set least $early
+    }
+  }
+  $input disconnect
+  return [list $miss $least]
+}
+
+# Hang a pair's buffer where both macros come nearest the middle of the
+# window
+# Every tree net early enough to be of use is tried with the tree's own
+# buffer.  The three that clock the pair least beyond the middle are tried
+# again with smaller buffers, which delay it in steps of a few picoseconds.
+# The wire from a tree net to the channel head adds 20 to 70 ps, so no
+# estimate picks the nets.
+proc hang_pair {buffer macros} {
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  set arrivals {}
+  foreach macro $macros {
+    foreach pin [dict get $::launch [$macro getName]] {
+      lappend arrivals [clock_arrival $pin]
+    }
+  }
+  set registers [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set middle [expr {($::early_min + $::early_max) / 2.0}]
+
+  set tree_master [lindex $::buffer_masters 0]
+  set tried {}
+  set early {}
+  foreach candidate $::candidates {
+    lassign $candidate tree_net arrival
+    if {$arrival > $registers - $middle - 15.0} {
+      continue
+    }
+    lassign [pair_miss $buffer $macros $tree_net $tree_master] miss least
+    lappend tried [list $miss $tree_net $tree_master]
+    if {$least > $middle} {
+      lappend early [list $least $tree_net]
+    }
+  }
+  foreach entry [lrange [lsort -real -index 0 $early] 0 2] {
+    set tree_net [lindex $entry 1]
+    foreach master [lrange $::buffer_masters 1 end] {
+      lappend tried [list [lindex [pair_miss $buffer $macros $tree_net $master] 0] $tree_net $master]
+    }
+  }
+  lassign [lindex [lsort -real -index 0 $tried] 0] miss tree_net master
+  $buffer swapMaster $master
+  $input connect $tree_net
+  estimate_parasitics -placement
+  puts "Clock tree: [llength $tried] places tried for [$buffer getName]"
+  foreach macro $macros {
+    lassign [macro_lead $macro] early arrival registers
+    puts "Clock tree: [$macro getName] on [$tree_net getName] through [$master getName],\
+      [format %.1f $arrival] ps, [format %.1f $early] ps ahead of its registers at [format %.1f $registers] ps"
+  }
 }
 
 # Hang each macro pair ahead of its registers
@@ -88,30 +228,40 @@ proc launch_arrival {macro} {
 # the address and write paths, and the read path gains the same time.  The
 # two macros that face one channel get a buffer of their own at the channel's
 # head, fed from the tree net that puts them the wanted time ahead.
-set early_min 30.0
-set early_max 40.0
+set ::early_min 30.0
+set ::early_max 40.0
 set dbu [$block getDbUnitsPerMicron]
 set root [[$block findBTerm clk_main] getNet]
-set candidates [tree_nets $root]
+set ::candidates [tree_nets $root]
+puts "Clock tree: [llength $::candidates] tree nets to hang macros on"
 
-# Use the tree's own buffer, since each macro clock pin loads it with 25 fF
+# Offer the tree's own buffer and smaller ones of its flavour
 set masters [dict create]
-foreach candidate $candidates {
+foreach candidate $::candidates {
   dict incr masters [[[[lindex $candidate 0] getFirstOutput] getInst] getMaster]
 }
-set buffer_master [lindex [lsort -stride 2 -index 1 -integer -decreasing $masters] 0]
-puts "Clock tree: macro clock buffers are [$buffer_master getName]"
-puts "Clock tree: [llength $candidates] tree nets to hang macros on"
+set tree_master [lindex [lsort -stride 2 -index 1 -integer -decreasing $masters] 0]
+set ::buffer_masters [list $tree_master]
+foreach size {x16f x12f x10 x8 x6f x5 x4f} {
+  set master [[ord::get_db] findMaster [regsub {x[0-9]+f?_} [$tree_master getName] "${size}_"]]
+  if {$master ne "NULL"} {
+    lappend ::buffer_masters $master
+  }
+}
+puts "Clock tree: macro clock buffers from [lmap master $::buffer_masters {$master getName}]"
 
 set pairs [dict create]
+set ::launch [dict create]
 foreach entry $::macro_clock_pins {
-  set name [lindex $entry 0]
-  regexp {r[01]_h([01])} $name -> half
-  dict lappend pairs $half [$block findInst $name]
+  set macro [$block findInst [lindex $entry 0]]
+  regexp {r[01]_h([01])} [$macro getName] -> half
+  dict lappend pairs $half $macro
+  dict set ::launch [$macro getName] [launch_pins $macro]
 }
 
+set buffers [dict create]
 dict for {half macros} $pairs {
-  set buffer [odb::dbInst_create $block $buffer_master macro_clkbuf_h$half]
+  set buffer [odb::dbInst_create $block $tree_master macro_clkbuf_h$half]
   set net [odb::dbNet_create $block macro_clk_h$half]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
@@ -128,62 +278,14 @@ dict for {half macros} $pairs {
   set y [expr {[tcl::mathfunc::min {*}$ys] - round(1.0 * $dbu)}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set input [$buffer findITerm A]
+  dict set buffers $half $buffer
 
-  set launch {}
-  foreach macro $macros {
-    set arrival [launch_arrival $macro]
-    if {$arrival ne ""} {
-      lappend launch $arrival
-    }
-  }
-  if {![llength $launch]} {
+  if {![llength [concat {*}[lmap macro $macros {dict get $::launch [$macro getName]}]]]} {
     utl::warn FLW 911 "Macros of half $half have no clocked registers on their inputs, kept on the root."
-    $input connect $root
+    [$buffer findITerm A] connect $root
     continue
   }
-  set registers [expr {[tcl::mathop::+ {*}$launch] / [llength $launch]}]
-  set target [expr {$registers - ($early_min + $early_max) / 2.0}]
-
-  # Try the nets whose estimate lies nearest the target
-  # The estimate adds 30 ps for the buffer and 0.2 ps/um of wire.
-  set ranked {}
-  foreach candidate $candidates {
-    lassign $candidate tree_net arrival driver_x driver_y
-    set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
-    set estimate [expr {$arrival + 30.0 + 0.2 * $distance}]
-    lappend ranked [list [expr {abs($estimate - $target)}] $tree_net]
-  }
-  set best ""
-  foreach entry [lrange [lsort -real -index 0 $ranked] 0 23] {
-    set tree_net [lindex $entry 1]
-    $input connect $tree_net
-    estimate_parasitics -placement
-    set miss 0.0
-    foreach macro $macros {
-      set early [expr {$registers - [clock_arrival [$macro getName]/clk]}]
-      set miss [expr {$miss + max($early_min - $early, 0.0, $early - $early_max)}]
-    }
-    if {$best eq "" || $miss < [lindex $best 0]} {
-      set best [list $miss $tree_net]
-    }
-    $input disconnect
-    if {$miss == 0} {
-      break
-    }
-  }
-  set tree_net [lindex $best 1]
-  $input connect $tree_net
-  estimate_parasitics -placement
-  foreach macro $macros {
-    set arrival [clock_arrival [$macro getName]/clk]
-    set early [expr {$registers - $arrival}]
-    if {$early < $early_min || $early > $early_max} {
-      utl::warn FLW 912 "Macro [$macro getName] is clocked [format %.1f $early] ps ahead, outside $early_min to $early_max ps."
-    }
-    puts "Clock tree: [$macro getName] on [$tree_net getName], [format %.1f $arrival] ps,\
-      [format %.1f $early] ps ahead of its registers at [format %.1f $registers] ps"
-  }
+  hang_pair $buffer $macros
 }
 
 # Repair timing on the built tree
@@ -193,5 +295,61 @@ repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# Hang a pair again if repair moved its registers out of the window
+# Repair and legalization shift the registers' clock by up to a few
+# picoseconds, so a pair near an edge of the window is moved once more and
+# its hold repaired.
+set moved 0
+dict for {half macros} $pairs {
+  set outside 0
+  foreach macro $macros {
+    set early [lindex [macro_lead $macro] 0]
+    if {$early < $::early_min || $early > $::early_max} {
+      set outside 1
+    }
+  }
+  if {$outside} {
+    puts "Clock tree: half $half left the window in repair, hanging it again"
+    hang_pair [dict get $buffers $half] $macros
+    incr moved
+  }
+}
+if {$moved} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+}
+
+# Check the macro clocks
+dict for {half macros} $pairs {
+  foreach macro $macros {
+    lassign [macro_lead $macro] early arrival registers
+    if {$early < $::early_min || $early > $::early_max} {
+      utl::warn FLW 912 "Macro [$macro getName] is clocked [format %.1f $early] ps ahead, outside $::early_min to $::early_max ps."
+    }
+    puts "Clock tree: [$macro getName] at [format %.1f $arrival] ps,\
+      [format %.1f $early] ps ahead of its registers at [format %.1f $registers] ps"
+  }
+}
+
+# Report the register skew
+# report_clock_skew pairs a register with the clock pin of a clock gate,
+# which the tree builder hangs near the root, so its figure is the gate's
+# lead and no skew.  This one leaves out the gates and the macros, as
+# sign-off does.
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+  foreach corner {slow fast} {
+    set times {}
+    dict for {pin corners} $pins {
+      lappend times [expr {[dict get $corners $corner] * 1e12}]
+    }
+    set early [tcl::mathfunc::min {*}$times]
+    set late [tcl::mathfunc::max {*}$times]
+    puts [format "Clock tree: %s at the %s corner reaches %d registers from %.1f to %.1f ps, skew %.1f ps" \
+      $clock $corner [llength $times] $early $late [expr {$late - $early}]]
+  }
+}
 report_worst_slack -max
 report_worst_slack -min

@@ -113,8 +113,8 @@ proc place_band {west east y_low y_high} {
 
 # Pick pin tracks on M4 and M6 spread over a band
 proc pin_slots {y_low y_high count} {
-  set m4 [free_tracks M4 0.012 0.048 $y_low $y_high]
-  set m6 [free_tracks M6 0.016 0.064 $y_low $y_high]
+  set m4 [free_tracks M4 $y_low $y_high]
+  set m6 [free_tracks M6 $y_low $y_high]
   set m4_count [expr {($count + 1) / 2}]
   set m6_count [expr {$count / 2}]
   if {[llength $m4] < $m4_count || [llength $m6] < $m6_count} {
@@ -135,16 +135,27 @@ proc pin_slots {y_low y_high count} {
 }
 
 # List the tracks of a layer in a range, clear of its power straps
+# The tracks come from the floorplan's own grid, whose M4 offset differs from
+# the platform's so that the pins stay on the top's tracks at R0 and MX.
 # The straps of the power grid (pdn.tcl) repeat every 5.4 um from the core
 # edge: M5 pairs take 0.300 to 0.612 um of each period and M6 pairs 0.513
 # to 1.185 um.  The grid is built after the pins, so it cannot be queried.
-proc free_tracks {layer offset pitch low high} {
+proc free_tracks {layer low high} {
   set straps {M5 {0.300 0.612} M6 {0.513 1.185}}
   set origin [expr {$layer eq "M5" ? [um [$::core xMin]] : [um [$::core yMin]]}]
+  set routing_layer [$::tech findLayer $layer]
+  set grid [$::block findTrackGrid $routing_layer]
+  if {[$routing_layer getDirection] eq "HORIZONTAL"} {
+    set coordinates [$grid getGridY]
+  } else {
+    set coordinates [$grid getGridX]
+  }
   set tracks {}
-  for {set track [expr {int(ceil(($low - $offset) / $pitch))}]} \
-      {$offset + $track * $pitch <= $high} {incr track} {
-    set position [expr {$offset + $track * $pitch}]
+  foreach coordinate $coordinates {
+    set position [um $coordinate]
+    if {$position < $low || $position > $high} {
+      continue
+    }
     if {[dict exists $straps $layer]} {
       lassign [dict get $straps $layer] first last
       set phase [expr {fmod($position - $origin, 5.4)}]
@@ -185,7 +196,7 @@ proc place_south {port x} {
   global die
   set layer M5
   set nearest ""
-  foreach track [free_tracks M5 0.012 0.048 [expr {$x - 1.0}] [expr {$x + 1.0}]] {
+  foreach track [free_tracks M5 [expr {$x - 1.0}] [expr {$x + 1.0}]] {
     if {$nearest eq "" || abs($track - $x) < abs($nearest - $x)} {
       set nearest $track
     }

@@ -34,6 +34,16 @@ styles = [
     ("OUTLINE", 0x4060a0, 1),
     ("MACRO", 0x70b080, 0),
 ]
+
+# Draw the wiring too for a routed layout
+if "routed" in globals():
+    styles += [
+        ("M2", 0x5080ff, 1),
+        ("M3", 0x30b030, 1),
+        ("M4", 0xd04040, 1),
+        ("M5", 0xa050c0, 1),
+        ("M6", 0x909090, 1),
+    ]
 for name, color, dither in styles:
     for index in layout.layer_indexes():
         info = layout.get_info(index)

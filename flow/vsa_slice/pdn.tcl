@@ -30,9 +30,10 @@ puts "Power grid: macro grids for $macro_masters"
 # Macro grid
 # M5 straps at twice the core density cross every macro's M4 supply rails,
 # so each 4 mW macro is fed through about a dozen via stacks to the M6 straps.
+# The macro grid has no M6 straps of its own, because pdngen then cuts the
+# core's M6 straps over the macros and leaves each macro grid unconnected.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters \
   -halo {1.0 2.0 1.0 0.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

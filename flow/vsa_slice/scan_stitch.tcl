@@ -21,8 +21,27 @@ proc port_net {name} {
   return $net
 }
 
-# Pin that feeds an output port, at its port buffer if it has one
-proc output_sink {name} {
+# Master of the buffers that drive the output ports
+proc port_buffer_master {} {
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal] && [regexp {^BUF} [$master getName]]} {
+        return $master
+      }
+    }
+  }
+  utl::error FLW 932 "No output port has a buffer to copy."
+}
+
+# Pin that feeds an output port, at its port buffer
+# Port buffering skips the scan outputs, which the RTL ties low, so each
+# gets a buffer of its own here, placed at its pin.
+proc output_sink {name chain} {
   set bterm [$::block findBTerm $name]
   set net [$bterm getNet]
   foreach iterm [$net getITerms] {
@@ -33,7 +52,34 @@ proc output_sink {name} {
       }
     }
   }
-  return $bterm
+
+  # Remove the tie that drove the port
+  $bterm disconnect
+  if {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {!$loads} {
+      foreach iterm [$net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $net
+    }
+  }
+
+  # Add the port buffer
+  set buffer [odb::dbInst_create $::block [port_buffer_master] scan_out${chain}_buffer]
+  set port_net [odb::dbNet_create $::block scan_out${chain}_port]
+  $bterm connect $port_net
+  [$buffer findITerm Y] connect $port_net
+  set box [$bterm getBBox]
+  set core [$::block getCoreArea]
+  $buffer setLocation [$box xMin] [$core yMin]
+  $buffer setPlacementStatus PLACED
+  return [$buffer findITerm A]
 }
 
 # Tell a synchronizer's first stage
@@ -109,7 +155,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
-  set sink [output_sink "scan_out\[$chain\]"]
+  set sink [output_sink "scan_out\[$chain\]" $chain]
   set tie [$sink getNet]
   $sink disconnect
   $sink connect $previous

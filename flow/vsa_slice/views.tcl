@@ -30,6 +30,21 @@ set_clock_latency -source 0 [all_clocks]
 puts "Views: writing the $corner timing model"
 write_timing_model -scene $corner $views/vsa_slice_$corner.lib
 
+# Record the worst clock to output for the view check
+set worst 0.0
+set worst_port ""
+foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 50 -endpoint_path_count 1] {
+  set arrival [sta::time_sta_ui [[$path_end path] arrival]]
+  if {$arrival > $worst} {
+    set worst $arrival
+    set worst_port [get_full_name [$path_end pin]]
+  }
+}
+set handle [open $views/vsa_slice_$corner.clock_to_output w]
+puts $handle [format "%.2f %s" $worst $worst_port]
+close $handle
+puts [format "Views: %s clock to output %.1f ps at %s" $corner $worst $worst_port]
+
 # Write the abstract once
 if {$corner eq "slow"} {
   puts "Views: writing the LEF abstract"

@@ -24,31 +24,34 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_main]
 
 # Chain ports
-# A hop runs from a register in one partition over about 110 um of wire and
-# one channel to a register in the next: about 55 ps clock to output, 90 ps
-# of buffered wire and 25 ps setup at the slow corner, 170 ps of the 913 ps
-# left after uncertainty.  Each partition keeps 365 ps for its own segment
-# between pin and register, and the channel gets the remaining 183 ps, so
-# 548 ps lie outside every chain pin.  The earliest outside arrival is a
+# A hop runs from the edge register of one partition across it and one
+# channel to the edge register of the next, in the 913 ps left after
+# uncertainty.  The partition keeps 593 ps from its edge register to an
+# output pin and 263 ps from an input pin to its edge register, which leaves
+# 57 ps for a channel of 12 um, so 650 ps lie outside every chain input and
+# 320 ps outside every chain output.  The earliest outside arrival is a
 # fast-corner clock to output of 15 ps.
 set chain_inputs [get_ports {ing_i* rd_i* rq_i* ev_i*}]
 set chain_outputs [get_ports {ing_o* rd_o* rq_o* ev_o*}]
-set_input_delay {*}$outside -max 548 $chain_inputs
+set_input_delay {*}$outside -max 650 $chain_inputs
 set_input_delay {*}$outside -min 15 $chain_inputs
-set_output_delay {*}$outside -max 548 $chain_outputs
+set_output_delay {*}$outside -max 320 $chain_outputs
 set_output_delay {*}$outside -min 0 $chain_outputs
 
 # Reset, strap and scan data ports
-# They come from registers in the top and take the chain budget.
-set control_inputs [get_ports {rst_main_n slice_id* scan_in*}]
-set_input_delay {*}$outside -max 548 $control_inputs
+# The reset comes from the top's synchronizer with 600 ps outside, the strap
+# and scan data from registers in the top with the chain budget.
+set_input_delay {*}$outside -max 600 [get_ports rst_main_n]
+set_input_delay {*}$outside -min 15 [get_ports rst_main_n]
+set control_inputs [get_ports {slice_id* scan_in*}]
+set_input_delay {*}$outside -max 650 $control_inputs
 set_input_delay {*}$outside -min 15 $control_inputs
-set_output_delay {*}$outside -max 548 [get_ports scan_out*]
+set_output_delay {*}$outside -max 320 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Mode ports
 # scan_en and test_mode stay free here, so that repair covers the shift
-# paths behind the clock gates too; the sign-off modes hold them by case
+# paths behind the clock gates too.  The sign-off modes hold them by case
 # analysis.  They switch only between modes, so they get the whole cycle.
 set mode_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -max 0 $mode_inputs

@@ -1,7 +1,9 @@
 # vsa_slice functional mode
 
 # Mode
+# Scan enable is low in functional mode
 set_case_analysis 0 [get_ports scan_en]
+# Test mode is low in functional mode
 set_case_analysis 0 [get_ports test_mode]
 
 # Main clock
@@ -28,18 +30,21 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_main]
 
 # Chain ports
-# The budget of a chain hop is derived in the flow constraints: 548 ps lie
-# outside every chain pin, and the earliest outside arrival is 15 ps.
+# The budget of a chain hop is derived in the flow constraints: 650 ps lie
+# outside every chain input and 320 ps outside every chain output, and the
+# earliest outside arrival is 15 ps.
 set chain_inputs [get_ports {ing_i* rd_i* rq_i* ev_i*}]
 set chain_outputs [get_ports {ing_o* rd_o* rq_o* ev_o*}]
-set_input_delay {*}$outside -max 548 $chain_inputs
+set_input_delay {*}$outside -max 650 $chain_inputs
 set_input_delay {*}$outside -min 15 $chain_inputs
-set_output_delay {*}$outside -max 548 $chain_outputs
+set_output_delay {*}$outside -max 320 $chain_outputs
 set_output_delay {*}$outside -min 0 $chain_outputs
 
 # Reset, strap and test ports
-set control_inputs [get_ports {rst_main_n slice_id* scan_en test_mode scan_in*}]
-set_input_delay {*}$outside -max 548 $control_inputs
+set_input_delay {*}$outside -max 600 [get_ports rst_main_n]
+set_input_delay {*}$outside -min 15 [get_ports rst_main_n]
+set control_inputs [get_ports {slice_id* scan_en test_mode scan_in*}]
+set_input_delay {*}$outside -max 650 $control_inputs
 set_input_delay {*}$outside -min 15 $control_inputs
-set_output_delay {*}$outside -max 548 [get_ports scan_out*]
+set_output_delay {*}$outside -max 320 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,7 +1,9 @@
 # vsa_slice scan shift mode
 
 # Mode
+# Scan enable is high while the chains shift
 set_case_analysis 1 [get_ports scan_en]
+# Test mode is high while the chains shift
 set_case_analysis 1 [get_ports test_mode]
 
 # Shift clock
@@ -28,10 +30,13 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_main]
 
 # Every port
-# The tester gives 3 ns of the 10 ns shift period on each side.
+# The tester gives 3 ns of the 10 ns shift period on each side.  Inside the
+# block every input of a partition still comes from a register, in the top
+# or in the next partition, so its earliest arrival is a fast-corner clock to
+# output of 15 ps, as in functional mode.
 set inputs [get_ports {ing_i* rd_i* rq_i* ev_i* rst_main_n slice_id* scan_en test_mode scan_in*}]
 set outputs [get_ports {ing_o* rd_o* rq_o* ev_o* scan_out*}]
 set_input_delay {*}$outside -max 3000 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min 15 $inputs
 set_output_delay {*}$outside -max 3000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
