@@ -33,13 +33,15 @@ stays short of 22,000 cells at the end of the range, by about a quarter.
    Cells at synthesis            15,740            16,889
    Synthesized area (um2)        3,403             3,789
    Placed utilization            35.7%             40.7%
-   Placed setup WNS, SS          +49.0 ps          see run 4
-   Setup WNS after the tree      +24.3 ps          see run 4
-   Hold WNS after the tree       +5.8 ps           see run 4
-   Global-route overflow         0                 see run 4
+   Placed setup WNS, SS          +49.0 ps          +40.3 ps
+   Setup WNS after the tree      +24.3 ps          not yet run
+   Hold WNS after the tree       +5.8 ps           not yet run
+   Global-route overflow         0                 not yet run
    ============================  ================  ================
 
-The figures at 64 come from the placement that ``make test`` runs. The SRAM
+The figures at 64 come from a placement with the shared track grid (the
+database of top run 1), timed with ideal clocks and placement parasitics at
+the slow corner (``estimate_parasitics -placement``, functional mode). The SRAM
 figures rest on the typical-only view of ``fakeram7_128x64`` and are
 estimates.
 

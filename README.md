@@ -8,19 +8,19 @@ sends the kept frames over a 64-bit credit link at 250 MHz. It is built in ASAP7
 as the top level `lautoka_vsa` with eight identical hardened slice partitions
 `vsa_slice`, each with four `fakeram7_128x64` macros.
 
-![placed slice partition](runs/vsa_slice_trial1_placed.png)
+![placed top level with its eight partitions](runs/lautoka_vsa_placed.png)
 
 ## Targets and results
 
 Figures come from the runs listed in `runs/index.rst`. Slice runs 1 to 3
-were made at `DESC_DEPTH` 32 (RTL of commit 80979e5), run 4 and the CI
-placement at 64 (commit aa9aa5d). SRAM timing rests on a typical-only view
+were made at `DESC_DEPTH` 32 (RTL of commit 80979e5); run 4 and the top's
+placement (run 6) at 64 with the flow of commit 15b91b7. SRAM timing rests on a typical-only view
 and is an estimate. The block is **not signed off**: no whole `signoff run`
 has passed at either level.
 
 | Target (specification) | Limit | Measured | Where |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | slice +16.2 ps routed; top not routed | slice run 2 |
+| Main clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | slice +16.2 ps routed (at 32); top +60.5 ps placed, not routed | runs 2 and 6 |
 | Hold at FF, 8 ps uncertainty | slack >= 0 | slice -12.4 ps (shift mode) | slice run 2 |
 | Port budgets: ingress 380 ps, egress 1.8 ns, ring 10 ns | as locked | held by the SDCs in every mode | CI early sign-off |
 | Partition utilization, routed | 52% | 38.5% routed at 32; 40.7% placed at 64 | slice runs 2 and 4 |
@@ -42,11 +42,11 @@ of branches; mutants 26 of 30 and 16 of 20), the slice flow through GDS and
 views, the top flow through placement, and CI (`make test`).
 
 Open:
-- The top is not routed. Global route of the first top trial did not
-  converge, with the overflow in the east column, which holds the egress
-  FIFO and the PPS store (the top came out at about 30,000 cells at
-  synthesis against the 14,000 planned). Mirrored partitions also need the
-  M4 tracks on the same offset as M6 at both levels.
+- The top is placed at full size (run 6) but not routed. Global route of
+  the first trial did not converge, with the overflow in the east column,
+  which holds the egress FIFO and the PPS store and is 55% full (the top
+  came out at about 30,000 cells at synthesis against the 14,000 planned).
+  That needs an architecture decision before routing.
 - The slice at `DESC_DEPTH` 64 is not yet routed. The routed trial at 32
   missed hold in shift mode by 12.4 ps (fixed in the constraints, not
   rerun) and had a broken macro supply connection (fixed in the grid).
