@@ -49,3 +49,19 @@ Worst placed paths at 32 (slow corner): ``rst_main_n`` into the decoder
 model's fill (+49.0 ps, 4 levels, the reset behind its port budget) and
 ``u_aligner/pack_lane_q`` into ``u_reader/read_word`` (+117.4 ps, 17 levels),
 which is the path to shorten first if the read side tightens.
+
+Checks seen to fail
+-------------------
+
+The withdrawn-macro check was run on a copy of the synthesized netlist in
+which one macro instance was changed to the withdrawn shape, and exited 1::
+
+   FAIL build/vsa_slice/faults/withdrawn_macro.v: instance u_ram_r0_h0 uses withdrawn shape fakeram_256x128
+
+``tests/check_floorplan`` was run on a copy of the placed database with one
+macro turned R180 and ``ing_o[5]`` moved to the north edge, and exited 1::
+
+   FAIL macros/orientation: west to east MY R0 MY R180, want MY R0 MY R0
+   FAIL macros/channels: pin channels 15.484 and -1.236 um, want at least 10
+   FAIL keepouts: 1279 cells in macro halos, first _0958_ near u_buffer/u_ram_r1_h1/u_macro
+   FAIL pins: 3 faults, first: ing_o[5] on the north edge
