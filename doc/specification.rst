@@ -495,8 +495,9 @@ Each domain has its own reset port (``rst_main_n``, ``rst_sink_n``,
 (``vsa_reset_sync``) asserts its output at once and releases it after two flops
 of the domain's clock. Control registers have a synchronous reset from that
 output, and data registers have none. The main reset reaches the partitions
-through two further register stages per row, so the partitions leave reset two
-cycles after the top. The handshake outputs ``in_ready``, ``eg_valid`` and
+through two further register stages per row (``vsa_reset_pipe``), which the
+reset port clears at once, so the partitions enter reset with the port and
+leave it two cycles after the top. The handshake outputs ``in_ready``, ``eg_valid`` and
 ``ring_out_valid`` are gated directly by their domain's synchronizer output, so
 no handshake completes on the edge after a reset asserts.
 
