@@ -17,7 +17,7 @@ figure.
    2    vsa_slice   Routed trial, ``DESC_DEPTH`` 32        GDS, sign-off     +16.2       0        -12.4     0         0      38.5% routed       vsa_slice_2_routed_trial
    3    vsa_slice   Macro clock lead and skew              clock tree        --          --       --        --        --     --                 vsa_slice_3_clock_tree
    lautoka_vsa_1_placement
-   4    vsa_slice   ``DESC_DEPTH`` 64, shared tracks       placement         +40.3       0        --        --        --     40.7% placed       vsa_slice_1_first_synthesis
+   4    vsa_slice   ``DESC_DEPTH`` 64, shared tracks       global route      +10.5       0        +10.0     0         --     40.7% placed       vsa_slice_1_first_synthesis
    5    top         Trial with stand-in partition views    global route      --          --       --        not met   --     --                 lautoka_vsa_1_placement
    6    top         Real partition views, shared tracks    placement         +60.5       0        --        --        --     east column 55%    lautoka_vsa_1_placement
    ===  ==========  =====================================  ================  ==========  =======  ========  ========  =====  =================  ==========================

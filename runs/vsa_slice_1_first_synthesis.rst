@@ -34,14 +34,19 @@ stays short of 22,000 cells at the end of the range, by about a quarter.
    Synthesized area (um2)        3,403             3,789
    Placed utilization            35.7%             40.7%
    Placed setup WNS, SS          +49.0 ps          +40.3 ps
-   Setup WNS after the tree      +24.3 ps          not yet run
-   Hold WNS after the tree       +5.8 ps           not yet run
-   Global-route overflow         0                 not yet run
+   Setup WNS after the tree      +24.3 ps          +12.7 ps
+   Hold WNS after the tree       +5.8 ps           +10.0 ps
+   Global-route overflow         0                 0
+   Setup WNS after global route  --                +10.5 ps
+   Hold buffers (tree, route)    1,415             1,532 and 523
    ============================  ================  ================
 
 The figures at 64 come from a placement with the shared track grid (the
 database of top run 1), timed with ideal clocks and placement parasitics at
-the slow corner (``estimate_parasitics -placement``, functional mode). The SRAM
+the slow corner (``estimate_parasitics -placement``, functional mode). The
+figures after the tree and global route come from the flow's own reports of
+the same design in ``build/vsa_slice`` (``4_1_cts.log``, ``5_1_grt.log``);
+its detailed route had not finished when this record was written. The SRAM
 figures rest on the typical-only view of ``fakeram7_128x64`` and are
 estimates.
 
