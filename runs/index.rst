@@ -10,17 +10,16 @@ figure.
 
 .. table::
 
-   ===  ==========  =====================================  ================  ==========  =======  ========  ========  =====  =================  ==========================
-   No.  Level       Run                                    Stage reached     WNS (ps)    TNS      Hold      Overflow  DRC    Area / utilization  Record
-   ===  ==========  =====================================  ================  ==========  =======  ========  ========  =====  =================  ==========================
-   1    vsa_slice   First trial, ``DESC_DEPTH`` 32         global route      +24.3       0        +5.8      0         --     35.7% placed       vsa_slice_1_first_synthesis
-   2    vsa_slice   Routed trial, ``DESC_DEPTH`` 32        GDS, sign-off     +16.2       0        -12.4     0         0      38.5% routed       vsa_slice_2_routed_trial
-   3    vsa_slice   Macro clock lead and skew              clock tree        --          --       --        --        --     --                 vsa_slice_3_clock_tree
-   lautoka_vsa_1_placement
-   4    vsa_slice   ``DESC_DEPTH`` 64, shared tracks       global route      +10.5       0        +10.0     0         --     40.7% placed       vsa_slice_1_first_synthesis
-   5    top         Trial with stand-in partition views    global route      --          --       --        not met   --     --                 lautoka_vsa_1_placement
-   6    top         Real partition views, shared tracks    placement         +60.5       0        --        --        --     east column 55%    lautoka_vsa_1_placement
-   ===  ==========  =====================================  ================  ==========  =======  ========  ========  =====  =================  ==========================
+   ===  =========  ===================================  =============  ========  ===  =====  ========  ===  ==================  ===========================
+   No.  Level      Run                                  Stage reached  WNS (ps)  TNS  Hold   Overflow  DRC  Area / utilization  Record
+   ===  =========  ===================================  =============  ========  ===  =====  ========  ===  ==================  ===========================
+   1    vsa_slice  First trial, ``DESC_DEPTH`` 32       global route   +24.3     0    +5.8   0         --   35.7% placed        vsa_slice_1_first_synthesis
+   2    vsa_slice  Routed trial, ``DESC_DEPTH`` 32      GDS, sign-off  +16.2     0    -12.4  0         0    38.5% routed        vsa_slice_2_routed_trial
+   3    vsa_slice  Macro clock lead and skew            clock tree     --        --   --     --        --   --                  vsa_slice_3_clock_tree
+   4    vsa_slice  ``DESC_DEPTH`` 64, shared tracks     global route   +10.5     0    +10.0  0         --   40.7% placed        vsa_slice_1_first_synthesis
+   5    top        Trial with stand-in partition views  global route   --        --   --     not met   --   --                  lautoka_vsa_1_placement
+   6    top        Real partition views, shared tracks  placement      +60.5     0    --     --        --   east column 55%     lautoka_vsa_1_placement
+   ===  =========  ===================================  =============  ========  ===  =====  ========  ===  ==================  ===========================
 
 .. toctree::
    :maxdepth: 1
