@@ -47,9 +47,12 @@ Open:
   which holds the egress FIFO and the PPS store and is 55% full (the top
   came out at about 30,000 cells at synthesis against the 14,000 planned).
   That needs an architecture decision before routing.
-- The slice at `DESC_DEPTH` 64 is not yet routed. The routed trial at 32
-  missed hold in shift mode by 12.4 ps (fixed in the constraints, not
-  rerun) and had a broken macro supply connection (fixed in the grid).
+- The slice at `DESC_DEPTH` 64 is not yet detail-routed (global route: setup
+  +10.5 ps, hold +10.0 ps, no overflow). The routed trial at 32 missed hold
+  in shift mode by 12.4 ps (fixed in the constraints, not rerun) and had a
+  broken macro supply connection (fixed in the grid). The full flow writes
+  slow and fast views only, while the top's configuration also needs a
+  typical one.
 - The partition is smaller than planned (16,889 cells at the top of the
   allowed `DESC_DEPTH` range), so the routed utilization will stay under
   52%.
