@@ -50,7 +50,13 @@ export MACRO_ROWS_HALO_Y = 2.0
 export PDN_TCL = $(SLICE_FLOW_DIR)/pdn.tcl
 
 # Placement
-export PLACE_DENSITY = 0.60
+# The descriptor queue packed to full density at DESC_DEPTH 64 once its
+# clock and hold buffers were in, and detailed route could not clear pin
+# access there in three hours.  A lower target and one free site each side
+# of every cell keep room for the router at the cell pins.
+export PLACE_DENSITY = 0.55
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 # Extraction after routing reads some slews a few percent above the estimate
 # that repair works from, so repair keeps 20% below the Liberty limit.
 export SLEW_MARGIN = 20

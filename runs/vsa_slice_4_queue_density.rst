@@ -1,0 +1,60 @@
+Slice run 4: detailed route at DESC_DEPTH 64
+============================================
+
+The partition at ``DESC_DEPTH`` = 64 reached global route with no overflow,
+setup +10.5 ps and hold +10.0 ps, and went on into detailed route on four
+threads. Each iteration took 20 to 45 minutes, against 50 minutes for the
+whole route at ``DESC_DEPTH`` 32 (slice run 2). The run was stopped after
+three and a half hours in its seventh iteration::
+
+   [INFO DRT-0199]   Number of violations = 11172.
+   [INFO DRT-0267] cpu time = 02:01:01, elapsed time = 00:30:27, memory = 8651.16 (MB), peak = 9506.24 (MB)
+   [INFO DRT-0199]   Number of violations = 2869.
+   [INFO DRT-0199]   Number of violations = 2238.
+   [INFO DRT-0199]   Number of violations = 508.
+   [INFO DRT-0199]   Number of violations = 248.
+   [INFO DRT-0199]   Number of violations = 151.
+   [INFO DRT-0199]   Number of violations = 141.
+
+Cause
+-----
+
+The router's report after the fifth iteration placed 150 of 151 markers in
+one 10 um column (x 40 to 50 um, y 10 to 40 um). Of the nets named in them,
+181 belong to the descriptor queue and 86 are clock nets, such as the
+clock-gated entry clocks ``clknet_0_u_queue/g_entry[32].entry_clk``. The
+marker kinds at the start were pin-access kinds on the lower layers
+(``eolKeepOut`` 2,139 and ``Recheck`` 1,462 on M2).
+
+The cell area in 5 um bins of the tree database showed the cause. The
+queue's 4,403 cells lie in x 20 to 70 um, y 0 to 50 um, and its centre bins
+were full::
+
+   bin (8,4) 103.1%   bin (9,4) 101.8%   bin (7,6) 100.5%   bin (8,5) 98.9%
+
+Placement had held those bins at the 0.60 target. The clock gates and tree
+buffers of the 64 entries and 360 hold buffers on the entry registers were
+then added in the same area. The whole partition is 40% full, so there was
+room around the queue that the placer did not use.
+
+Fix
+---
+
+The placement target drops to 0.55, and every cell keeps one free site on
+each side in global and detailed placement
+(``CELL_PAD_IN_SITES_GLOBAL_PLACEMENT`` and
+``CELL_PAD_IN_SITES_DETAIL_PLACEMENT`` = 1). The floorplan, synthesis and
+clock tree settings are unchanged.
+
+.. table::
+
+   ===========================  ==========================  ==========================
+   Figure                       Run 4                       Run 5
+   ===========================  ==========================  ==========================
+   Densest 5 um bin             103.1% (tree database)      57.1% (placed database)
+   Placed setup WNS             +40.3 ps                    +38.5 ps
+   Setup WNS after the tree     +12.7 ps                    +6.4 ps
+   Hold WNS after the tree      +10.0 ps                    +8.7 ps
+   Macro clock lead             34.4 to 38.0 ps             33.8 to 35.2 ps
+   Global-route overflow        0                           0
+   ===========================  ==========================  ==========================
