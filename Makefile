@@ -96,14 +96,27 @@ $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb
 # The views are written from a copy of the constraints without the driving
 # cell, which the timing model would otherwise add into every arc.
 SLICE_VIEWS = $(SLICE_WORK)/views
-SLICE_CORNERS = slow fast
+SLICE_CORNERS = slow fast typ
 
 $(SLICE_VIEWS)/vsa_slice.lef: $(SLICE_RESULTS)/6_final.gds $(SLICE_STAMPS)/views.stamp
 	@mkdir -p $(SLICE_VIEWS)
 	sed '/set_driving_cell/d' $(SLICE_FLOW)/vsa_slice.sdc > $(SLICE_VIEWS)/vsa_slice_views.sdc
 	for corner in $(SLICE_CORNERS); do \
-	  $(SLICE_ORFS) VIEW_CORNER=$$corner VIEW_DIR=$(SLICE_VIEWS) \
+	  $(SLICE_ORFS) VIEW_CORNER=$$corner VIEW_DIR=$(SLICE_VIEWS) TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	    RUN_SCRIPT=$(CURDIR)/$(SLICE_FLOW)/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	done
+
+# Timing views from the clock tree database
+# They carry the partition's clock pin load and insertion delay, so the top
+# can build its tree before the partition is routed.
+SLICE_TREE_VIEWS = $(SLICE_WORK)/tree_views
+
+$(SLICE_TREE_VIEWS)/vsa_slice.lef: $(SLICE_RESULTS)/4_cts.odb $(SLICE_FLOW)/cts_views.tcl
+	@mkdir -p $(SLICE_TREE_VIEWS)
+	sed '/set_driving_cell/d' $(SLICE_FLOW)/vsa_slice.sdc > $(SLICE_TREE_VIEWS)/vsa_slice_views.sdc
+	for corner in $(SLICE_CORNERS); do \
+	  $(SLICE_ORFS) VIEW_CORNER=$$corner VIEW_DIR=$(SLICE_TREE_VIEWS) TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	    RUN_SCRIPT=$(CURDIR)/$(SLICE_FLOW)/cts_views.tcl RUN_LOG_NAME_STEM=cts_views_$$corner run || exit 1; \
 	done
 
 # Placed layout picture
@@ -121,7 +134,7 @@ $(SLICE_WORK)/routed.png: $(SLICE_RESULTS)/6_final.gds $(SLICE_FLOW)/layout_pict
 	klayout -zz -r $(SLICE_FLOW)/layout_picture.py -rd def_file=$(SLICE_RESULTS)/6_final.def \
 	  -rd png=$@ -rd lefs="$(SLICE_PICTURE_LEFS)" -rd routed=1
 
-.PHONY: slice-synth slice-floorplan slice-place-gp slice-place slice-cts slice-route slice-final slice-views slice-picture slice-routed-picture
+.PHONY: slice-synth slice-floorplan slice-place-gp slice-place slice-cts slice-route slice-final slice-views slice-tree-views slice-picture slice-routed-picture
 slice-synth: $(SLICE_RESULTS)/1_synth.odb
 slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
 slice-place-gp: $(SLICE_RESULTS)/3_3_place_gp.odb
@@ -130,6 +143,7 @@ slice-cts: $(SLICE_RESULTS)/4_cts.odb
 slice-route: $(SLICE_RESULTS)/5_route.odb
 slice-final: $(SLICE_RESULTS)/6_final.gds
 slice-views: $(SLICE_VIEWS)/vsa_slice.lef
+slice-tree-views: $(SLICE_TREE_VIEWS)/vsa_slice.lef
 slice-picture: $(SLICE_WORK)/placed.png
 slice-routed-picture: $(SLICE_WORK)/routed.png
 
@@ -142,9 +156,14 @@ check-slice-netlist: $(SLICE_RESULTS)/1_synth.odb
 	$(PYTHON) $(SLICE_FLOW)/macros.py check $(SLICE_RESULTS)/1_2_yosys.v
 
 check-slice-views: $(SLICE_VIEWS)/vsa_slice.lef
-	$(PYTHON) tests/check_views.py --views $(SLICE_VIEWS)
+slice-tree-views: $(SLICE_TREE_VIEWS)/vsa_slice.lef
+	$(PYTHON) tests/check_views.py --views $(SLICE_VIEWS) --corners $(SLICE_CORNERS)
 
 # Other levels
 -include flow/top.mk
 -include mk/model.mk
 -include mk/ci.mk
+-include mk/signoff.mk
+-include mk/timing.mk
+-include mk/scan.mk
+-include mk/four_state.mk
