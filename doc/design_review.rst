@@ -183,3 +183,44 @@ Second review
        and dropped whole. The slice count stops after eight steps.
      - oversize
      - closed: oversize passes
+
+Implementation findings
+=======================
+
+These rows come from the flow runs rather than from a review of the plan.
+Each is held to the same rule: the row stays open until its run has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 20 7
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - P1
+     - At ``DESC_DEPTH`` 64 the descriptor queue's 4,400 cells were placed
+       at the density target, and the clock gates of its 64 entries and
+       360 hold buffers then filled its centre to full density. Detailed
+       routing ran for three and a half hours and still had 141
+       violations, all inside the queue.
+     - serious
+     - The partition's placement target is 0.55 instead of 0.60, and every
+       cell keeps one free site on each side in global and detailed
+       placement. The queue's densest 5 um bin falls from 103% to 57%.
+     - Slice run 5, detailed route
+     - open: placed at +38.5 ps, not yet routed
+   * - P2
+     - The east column of the top holds the egress merge, the egress FIFO
+       (4,224 flip-flops) and the parameter-set store (4,096 flip-flops) in
+       19.2 um. It was 55% full after placement, and global routing
+       overflowed there, mostly in the horizontal direction around the
+       FIFO's row clocks. The west column was 22% full in 22.9 um.
+     - serious
+     - The west column narrows to 13.9 um and the east column widens to
+       38.3 um, with the die 10 um wider (489.984 um, aspect 2.06) and the
+       channels unchanged.
+     - Top run 7, global route
+     - open: not yet routed

@@ -2,7 +2,7 @@
 Lautoka-VSA integration
 =======================
 
-Lautoka-VSA is delivered as a hard block, ``lautoka_vsa``, of about 480 x 238 um
+Lautoka-VSA is delivered as a hard block, ``lautoka_vsa``, of 489.984 x 238 um
 in ASAP7, with eight hardened ``vsa_slice`` partitions and 32
 ``fakeram7_128x64`` macros inside. The chip carries two instances, one for each
 DisplayPort receive port. This document lists what the block hands over and
@@ -74,7 +74,7 @@ The block leaves one third of the M7 tracks free for the chip's
 receiver-to-memory routing. M7 is vertical with a 0.064 um pitch. Counting the
 block's M7 tracks from ``k`` = 0 at x = 0.016 um from its west edge, every track
 with ``k mod 96 < 32`` is reserved over the full height. These are bands
-2.048 um wide every 6.144 um, 2,508 of the 7,500 tracks of a 480 um block. No signal, supply
+2.048 um wide every 6.144 um, 2,560 of the 7,656 tracks of the 489.984 um block. No signal, supply
 shape or via of the block lies on them, and the LEF abstract shows them open.
 
 To keep the block's tracks on the chip's M7 grid, place the instance with its

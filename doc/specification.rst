@@ -614,6 +614,16 @@ clock domain and never ends on the first stage of a synchronizer.
    11           Top registers in ``clk_ring``
    ===========  ==============================================================
 
+Every flip-flop is a scan flip-flop except the eight stages of the reset
+synchronizers and reset pipes that have an asynchronous clear
+(``u_rst_main_sync``, ``u_rst_sink_sync`` and ``u_rst_ring_sync`` two each,
+one each in ``u_rst_row0_pipe`` and ``u_rst_row1_pipe``). The kit has no scan
+flip-flop with an asynchronous clear, and in ``test_mode`` these stages are
+bypassed. Chains 8 and 9 take the ``clk_main`` registers clock branch by clock
+branch from west to east (the registers of one clock gate, or the free
+registers of a 50 um strip), chain 8 the first half and chain 9 the second,
+so that most scan hops stay inside one branch.
+
 The chain lengths are set by the scan insertion run and recorded there. The
 sign-off SDCs hold ``scan_en`` and ``test_mode`` by case analysis in each mode.
 The flow's own SDC leaves them free, because OpenSTA passes no clock through a
@@ -624,30 +634,36 @@ registers in shift.
 Floorplan
 =========
 
-The die is about 480 x 238 um (aspect 2.02) and holds two rows of four
+The die is 489.984 x 238 um (aspect 2.06) and holds two rows of four
 partitions, a west column for the ingress side and an east column for the
 egress side. Coordinates below are in um from the die's south-west corner.
 
-.. table:: First outline
+.. table:: Outline
 
    ========================  ==========================  ========================  ==========================================
    Region                    x                           y                         Content
    ========================  ==========================  ========================  ==========================================
-   West column               0 to 24                     full height               Skid buffer, parser, splitter,
+   West column               0 to 15                     full height               Skid buffer, parser, splitter,
                                                                                    bookkeeping, ring node, reset
                                                                                    synchronizers, chain heads
-   Partition columns 0 to 3  from 30, 136, 248, 354      row 0: 5 to 113           ``u_slice0`` to ``u_slice3`` in row 0,
-                             (100 wide)                  row 1: 125 to 233         ``u_slice4`` to ``u_slice7`` in row 1
-   Vertical channels         from 24, 130, 348, 454      full height               Chain nets, and the clock trunk in the
-                             (6 wide), 236 (12 wide)                               12 um channel
-   Central channel           full width                  113 to 125                Partition clock, reset and scan pins,
+   Partition columns 0 to 3  from 15, 126.9, 238.8,      row 0: 5.1 to 113.1       ``u_slice0`` to ``u_slice3`` in row 0,
+                             350.6 (100 wide)            row 1: 125 to 233         ``u_slice4`` to ``u_slice7`` in row 1
+   Vertical channels         from 115, 226.9, 338.8      full height               Chain nets, and the clock trunk in the
+                             (11.9 wide)                                           middle channel
+   Central channel           full width                  113.1 to 125              Partition clock, reset and scan pins,
                                                                                    clock branches
-   East column               460 to 480                  full height               Egress merge, egress FIFO, credit link
+   East column               450.6 to 490                full height               Egress merge, egress FIFO, credit link
    ========================  ==========================  ========================  ==========================================
 
-The width adds up as 24 + 4 x 100 + 4 x 6 + 12 + 20 = 480, and the height as
-5 + 2 x 108 + 12 + 5 = 238. No channel is wider than 12 um. A chain hop
-crosses one partition and one channel, about 106 um.
+The width adds up as 15 + 4 x 100 + 3 x 11.88 + 39.34 = 489.98, a whole
+number of M7 tracks, and the height as 5.1 + 2 x 108 + 11.9 + 5 = 238. No channel is wider than 12 um. A chain hop
+crosses one partition and one channel, about 112 um.
+
+The east column is over twice as wide as the west one. The egress FIFO and
+the PPS store hold about three times the cell area of the west column's
+units, and the first placed trial on a 480 um die, with a 24 um west column
+and a 19 um east column, left the east column 55% full, where global routing
+did not converge.
 
 Row 1 partitions are placed R0 and row 0 partitions MX, so the south side of
 every partition (in its own R0 frame) faces the central channel and the
@@ -711,11 +727,10 @@ Layers
 Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
 only. The chip keeps one third of the M7 tracks over the whole block for its
 own routing. M7 is vertical with a 0.064 um pitch, the first track at
-x = 0.016 um, and 480 um hold 7,500 tracks. Every track ``k`` with
+x = 0.016 um, and the 489.984 um die holds 7,656 tracks. Every track ``k`` with
 ``k mod 96 < 32`` is reserved, that is bands of 32 tracks (2.048 um) in every
 96 (6.144 um) across the full height, starting at the first track from the west
-edge. That makes 78 full bands and a partial band of 12 tracks, 2,508 tracks
-(33.4%). The top floorplan places a routing blockage over each band, the power
+edge. That makes 80 full bands, 2,560 tracks (33.4%). The top floorplan places a routing blockage over each band, the power
 grid puts no via or M7 shape there, and the LEF abstract leaves the bands
 open.
 
@@ -730,6 +745,14 @@ column. Further branches reach the west and east columns. Each partition builds
 its own tree. The branches to the top's own registers are delayed by the
 partitions' insertion delay, taken from their timing views, so that chain hops
 between the top and a partition see little skew.
+
+In each quarter of the top, the free registers and the clock gates hang on
+separate roots. Once the tree is built, every gated branch (the 64 rows of the
+egress FIFO, the four PPS entries and the smaller gates) and every quarter's
+free registers are brought to the latest mean arrival among them by short
+buffer chains ahead of the gate or the root. Without this step the gated
+branches arrived up to 113 ps after the free registers that write them, and
+hold repair of the FIFO and PPS writes ran out of buffers.
 
 Inside a partition the macro clock pins are taken off the tree 30 to 40 ps
 ahead of the registers that drive them. The macros need 50 ps of hold, 55 ps

@@ -12,19 +12,21 @@ SLICE_PLACED_ODB ?= $(SLICE_DATABASES)/3_place.odb
 SLICE_FINAL_ODB  ?= $(SLICE_DATABASES)/6_final.odb
 
 # Yosys maps plain flops to DFFHQx4, which has no scan twin, and the platform resets this list
-# unless it comes from the command line.
-TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# unless it comes from the command line. The scan flip-flops stay usable, so that repair can size
+# the ones that the scan swap puts in.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) \
   SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-clean
-.PHONY: top-check-m7 top-check-die top-check-slvt top-picture
+.PHONY: top-check-m7 top-check-die top-check-slvt top-picture top-bumps
 
 # Flow stages
 top-synth: $(SLICE_VIEWS)/vsa_slice.lef
 	$(TOP_FLOW) synth
+	$(TOP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/lautoka_vsa/scan_swap.tcl RUN_LOG_NAME_STEM=1_3_scan_swap run
 
 top-floorplan: top-synth
 	$(TOP_FLOW) floorplan
@@ -60,3 +62,7 @@ top-check-slvt:
 top-picture:
 	ODB=$(TOP_RESULTS)/3_place.odb PNG=$(TOP_WORK)/lautoka_vsa_place.png QT_QPA_PLATFORM=offscreen \
 	  $(TOP_OPENROAD) flow/lautoka_vsa/picture.tcl
+
+# Bump feed points for the sign-off IR analysis, from the top's power grid
+top-bumps:
+	ODB=$(TOP_RESULTS)/2_floorplan.odb OUT=signoff/lautoka_vsa.power.toml $(TOP_OPENROAD) flow/lautoka_vsa/bumps.tcl

@@ -1,5 +1,5 @@
 # lautoka_vsa: the top level as built by flow/top.mk
-include = "signoff/lautoka_vsa.limits.toml"
+include = ["signoff/lautoka_vsa.limits.toml", "signoff/lautoka_vsa.power.toml"]
 design = "designs/lautoka_vsa.json"
 
 # Partition views, which -D slice_views=FOLDER moves to the early views of CI
@@ -30,6 +30,13 @@ lib = { slow = "$slice_views/vsa_slice_slow.lib", typical = "$slice_views/vsa_sl
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]
+
+# Scan chains of the top's own registers
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the top's flip-flops are swapped for scan flip-flops after floorplan and stitched into chains 8 to 11 after placement"
 
 # Own checks, each against a damaged copy of its input
 [[fault]]

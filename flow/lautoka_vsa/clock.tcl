@@ -23,6 +23,8 @@ set port_box [[lindex [[$block findBTerm clk_main] getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
 
 # Split the top's own sinks into the four quarters of the two columns
+# Registers and clock gates of a quarter get roots of their own, so that the gated branches can be
+# brought level with the free ones after the tree is built.
 set quarters {}
 foreach iterm [$main_net getITerms] {
   set inst [$iterm getInst]
@@ -32,10 +34,11 @@ foreach iterm [$main_net getITerms] {
   lassign [$inst getLocation] x y
   set side [expr {$x < $die_centre * $dbu ? "west" : "east"}]
   set half [expr {$y < $channel_y * $dbu ? "south" : "north"}]
-  dict lappend quarters ${side}_$half [list [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $x $y]
+  set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "_gates" : ""}]
+  dict lappend quarters ${side}_$half$kind [list [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $x $y]
 }
 dict for {quarter sinks} $quarters {
-  puts "Clock: [llength $sinks] sinks of clk_main in the $quarter quarter"
+  puts "Clock: [llength $sinks] sinks of clk_main at the $quarter root"
 }
 
 # Insert one trunk buffer and return its name
@@ -43,7 +46,7 @@ dict for {quarter sinks} $quarters {
 # builder's list, because the builder skips any net that a listed buffer drives.
 proc trunk_buffer {loads x y name} {
   set buffer [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net clk_main -load_pins $loads \
-    -location [list $x $y] -buffer_name clk_main_$name -net_name clk_main_$name]
+    -location [list $x $y] -buffer_name clk_main_$name -net_name clk_main_${name}_net]
   return [[sta::sta_to_db_inst $buffer] getName]
 }
 
@@ -81,10 +84,15 @@ set right_x [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}]
 set halves {}
 lappend halves [trunk_buffer [get_pins [list [lindex $taps 0]/A [lindex $taps 1]/A]] $left_x $channel_y taps_west]
 lappend halves [trunk_buffer [get_pins [list [lindex $taps 2]/A [lindex $taps 3]/A]] $right_x $channel_y taps_east]
-set loads [list [dict get $roots west_south]/A [dict get $roots west_north]/A]
-lappend halves [trunk_buffer [get_pins $loads] $left_x $channel_y branch_west]
-set loads [list [dict get $roots east_south]/A [dict get $roots east_north]/A]
-lappend halves [trunk_buffer [get_pins $loads] $right_x $channel_y branch_east]
+foreach side {west east} x [list $left_x $right_x] {
+  set loads {}
+  dict for {quarter root} $roots {
+    if {[string match ${side}_* $quarter]} {
+      lappend loads $root/A
+    }
+  }
+  lappend halves [trunk_buffer [get_pins $loads] $x $channel_y branch_$side]
+}
 
 # Rise from the south edge to the centre
 set centre [trunk_buffer [get_pins [lmap half $halves { string cat $half /A }]] $port_x $channel_y centre]

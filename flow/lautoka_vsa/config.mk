@@ -12,6 +12,7 @@ export VERILOG_FILES   ?= $(addprefix $(PROJECT_ROOT)/,$(shell sed -e 's://.*$$:
 export SDC_FILE         = $(TOP_FLOW_DIR)/lautoka_vsa.sdc
 export TOP_SDC          = $(SDC_FILE)
 export TOP_FLOW_DIR
+export PROJECT_ROOT
 
 # Hardened partition views
 SLICE_VIEWS            ?= $(PROJECT_ROOT)/build/vsa_slice/views
@@ -37,8 +38,12 @@ export ADDER_MAP_FILE   =
 export ABC_CLOCK_PERIOD_IN_PS = 943
 
 # Floorplan
-export DIE_AREA         = 0 0 480 238
-export CORE_AREA        = 1.08 1.08 478.92 236.92
+# The east column is 39 um wide for the egress FIFO and the PPS store, which
+# left a 19 um column 55% full in the first trial. The width is a multiple of
+# the M7 pitch, so the reserved tracks stay on the chip's grid in every
+# orientation.
+export DIE_AREA         = 0 0 489.984 238
+export CORE_AREA        = 1.08 1.08 488.904 236.92
 # The platform's settings, read after these, name its own track script.
 override export MAKE_TRACKS = $(PROJECT_ROOT)/flow/common/tracks.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
@@ -47,22 +52,29 @@ export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL          = $(TOP_FLOW_DIR)/pdn.tcl
 
 # Placement
-export PLACE_DENSITY    = 0.60
+export PLACE_DENSITY    = 0.55
 # The routability estimate counts the partitions' own layers as overflow and only inflates the top's
 # sparse logic, so placement is driven by timing alone.
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 
 # Clock tree
 export PRE_CTS_TCL      = $(TOP_FLOW_DIR)/clock.tcl
 export POST_CTS_TCL     = $(TOP_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 15
+# The partitions keep 10 ps of hold margin for flat timing; the top's own paths
+# keep the same.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Final merge with the partition's layout
+SLICE_GDS              ?= $(PROJECT_ROOT)/build/vsa_slice/results/asap7/vsa_slice/base/6_final.gds
+export ADDITIONAL_GDS   = $(SLICE_GDS)
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final.tcl

@@ -24,7 +24,9 @@ puts "Floorplan: die $die_width x $die_height um, partition $slice_width x $slic
 
 # Place the partitions
 # Row 0 is mirrored so that both rows turn their south-side pins to the central channel.
-set west_column 24.0
+# The west column is the narrower one, since the egress FIFO and the parameter-set store in
+# the east column hold about twice the cell area of the west column's units.
+set west_column 15.0
 set channel 11.88
 set south_edge [expr {($die_height - 2 * $slice_height - $channel) / 2}]
 foreach {index inst} $partitions {

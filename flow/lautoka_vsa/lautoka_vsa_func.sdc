@@ -61,8 +61,9 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # Scan outputs
 # The chains shift only in shift mode, so in functional mode nothing outside samples scan_out.
-# One main period from the last register of each chain bounds it all the same.
-set_max_delay $main_period -to [get_ports {scan_out[*]}]
+# One main period from the clock pin of the last register of each chain bounds it all the same.
+# The bound leaves out the clock's insertion delay, which no outside register sees here.
+set_max_delay $main_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
 
 # Reset synchronizers
 # Each reset asserts asynchronously and is released through two stages in its own domain, so the

@@ -41,8 +41,9 @@ puts [format "Power grid: M7 pairs in gaps %.3f-%.3f um, every %.3f um" $gap_low
   [expr {2 * $band_period}]]
 
 # M8 and M9 over the whole die
+# M9 straps of one net are 8 um apart, so each 16 um bump pad lies over two of them.
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
 
 # Via stacks
 # The M6 to M7 and M8 to M9 cuts are spread wider than the stock arrays for the cut spacing rules.

@@ -38,71 +38,131 @@ proc trunk_buffers {pattern} {
   return $names
 }
 
-# Find the top's registers that trade data with the partitions
+# Register clock pins below a net, through the tree's buffers and inverters
+# With stop_at_gates set, the walk ends at clock gates, whose branches are groups of their own.
+proc clock_sinks {net stop_at_gates} {
+  set pins {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[string match ICG* $master]} {
+        if {!$stop_at_gates} {
+          lappend pending [[$inst findITerm GCLK] getNet]
+        }
+      } elseif {[regexp {^(BUF|CKINV|INV|HB)} $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } else {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set partition_cells [get_cells {u_slice*}]
-set partition_outputs [get_pins -of_objects $partition_cells -filter "direction == output"]
-set partition_inputs [get_pins -of_objects $partition_cells -filter "direction == input"]
-set neighbours {}
-foreach cell [concat [get_fanout -from $partition_outputs -flat -endpoints_only -only_cells] \
-  [get_fanin -to $partition_inputs -flat -startpoints_only -only_cells]] {
-  dict set neighbours [get_full_name $cell] 1
-}
 
-# Sort their clock pins into the quarters that the trunk feeds
-set partition_south [[[$block findInst u_slice0] getBBox] yMax]
-set partition_north [[[$block findInst u_slice4] getBBox] yMin]
-set channel_y [expr {($partition_south + $partition_north) / 2}]
-set die_centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
-set quarter_pins {}
-foreach pin [all_registers -clock clk_main -clock_pins] {
-  set cell [get_cells -of_objects $pin]
-  set inst [sta::sta_to_db_inst $cell]
-  if {![dict exists $neighbours [get_full_name $cell]] || [[$inst getMaster] isBlock]} {
-    continue
+# Group the clock sinks
+# Partitions count with their insertion delay, so that a chain hop between the top and a partition
+# sees little skew. Each quarter's free registers form one group and each clock gate's registers
+# another, with the gate itself as the place to add delay.
+set groups [dict create partitions [list [get_pins {u_slice*/clk_main}] $insertion_delay \
+  [lmap name [trunk_buffers column\\d] { string cat $name /A }]]]
+foreach quarter {west_south west_north east_south east_north} {
+  foreach root [trunk_buffers $quarter] {
+    set pins [clock_sinks [[[$block findInst $root] findITerm Y] getNet] 1]
+    if {[llength $pins]} {
+      dict set groups $quarter [list $pins 0.0 [list $root/A]]
+    }
   }
-  lassign [$inst getLocation] x y
-  dict lappend quarter_pins [expr {$x < $die_centre ? "west" : "east"}]_[expr {$y < $channel_y ? "south" : "north"}] $pin
+  foreach root [trunk_buffers ${quarter}_gates] {
+    set pending [list [[[$block findInst $root] findITerm Y] getNet]]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+          set pins [clock_sinks [[$inst findITerm GCLK] getNet] 0]
+          if {[llength $pins]} {
+            dict set groups [$inst getName] [list $pins 0.0 [list [$inst getName]/CLK]]
+          }
+        } elseif {[regexp {^(BUF|CKINV|INV|HB)} $master]} {
+          lappend pending [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+  }
 }
-set groups [dict create partitions [list [get_pins {u_slice*/clk_main}] $insertion_delay [trunk_buffers column\\d]]]
-dict for {quarter pins} $quarter_pins {
-  dict set groups $quarter [list $pins 0.0 [trunk_buffers $quarter]]
-}
+puts "Balance: [dict size $groups] groups of clock sinks"
 
 # Bring every group to the latest one
-# A chain of small buffers ahead of a group's trunk buffers delays it. The partitions count with
-# their insertion delay, so that a chain hop between the top and a partition sees little skew.
+# A chain of small buffers ahead of a group's roots delays it. The first buffer measures the step,
+# and the rest of the chain goes in at once.
 set target 0.0
 dict for {name group} $groups {
   lassign $group pins offset
   set target [expr {max($target, [mean_arrival $pins] + $offset)}]
 }
-dict for {name group} $groups {
-  lassign $group pins offset roots
-  set before [expr {[mean_arrival $pins] + $offset}]
-  set added 0
-  set arrival $before
-  while {$added < 40} {
-    set step [expr {$added ? ($arrival - $before) / $added : 20.0}]
-    if {$target - $arrival < $step / 2} {
-      break
-    }
-    foreach root $roots {
-      set inst [$block findInst $root]
+set ::delay_count 0
+proc delay_roots {name loads count} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach load $loads {
+    for {set k 0} {$k < $count} {incr k} {
+      set pin [get_pins $load]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       lassign [$inst getLocation] x y
-      set net [[[$inst findITerm A] getNet] getName]
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net -load_pins [get_pins $root/A] \
+      set net [get_full_name [get_nets -of_objects $pin]]
+      regsub -all {[^A-Za-z0-9_]} $name _ label
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net -load_pins $pin \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name ${root}_delay -net_name ${root}_delay
+        -buffer_name ${label}_delay -net_name ${label}_delay_net
+      incr ::delay_count
     }
+  }
+}
+dict for {name group} $groups {
+  lassign $group pins offset loads
+  set before [expr {[mean_arrival $pins] + $offset}]
+  set arrival $before
+  set added 0
+  if {$target - $before > 10.0} {
+    delay_roots $name $loads 1
     estimate_parasitics -placement
-    incr added
+    set added 1
     set arrival [expr {[mean_arrival $pins] + $offset}]
+    set step [expr {max($arrival - $before, 2.0)}]
+    set more [expr {min(int(($target - $arrival) / $step + 0.5), 39)}]
+    if {$more > 0} {
+      delay_roots $name $loads $more
+      estimate_parasitics -placement
+      incr added $more
+      set arrival [expr {[mean_arrival $pins] + $offset}]
+    }
   }
   puts [format "Balance: %s (%d pins) at %.1f ps, %.1f ps after %d delay buffers, target %.1f ps" \
     $name [llength $pins] $before $arrival $added $target]
 }
+puts "Balance: $::delay_count delay buffers in all"
 detailed_placement
 
 # Time the ports against the built tree
