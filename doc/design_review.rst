@@ -224,3 +224,17 @@ Each is held to the same rule: the row stays open until its run has passed.
        channels unchanged.
      - Top run 7, global route
      - open: not yet routed
+   * - P3
+     - The main reset synchronizer stands at the west edge, and its output
+       reaches the egress merge 450 um away through three buffers before
+       15 levels of the merge's logic. After global route of the top the
+       worst setup paths, -41.4 ps on ``u_egress_merge.marker_commit`` and
+       -17.1 ps on the egress FIFO rows, all start there.
+     - serious
+     - The egress merge and the FIFO's main side take a reset pipe of their
+       own (``u_rst_egress_pipe``), released on the same edge as the
+       partition rows, which are the only units they trade data with.
+       Synthesis merges the equal pipes into one, which placement puts near
+       its largest load, the egress side.
+     - Top run 8, global route; reset_main, reset_sink and reset_min
+     - open: the bench's twelve runs pass with the pipe; the top is not yet routed with it

@@ -69,7 +69,7 @@ set_max_delay $main_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
 # Each reset asserts asynchronously and is released through two stages in its own domain, so the
 # path from the port is bounded by one main period and has no hold or removal check.
 set reset_ports [get_ports {rst_main_n rst_sink_n rst_ring_n}]
-set reset_stages [get_cells {u_rst_main_sync.stage* u_rst_row0_pipe.stage* u_rst_row1_pipe.stage* u_rst_sink_sync.stage* u_rst_ring_sync.stage*}]
+set reset_stages [get_cells {u_rst_main_sync.stage* u_rst_*_pipe.stage* u_rst_sink_sync.stage* u_rst_ring_sync.stage*}]
 set_max_delay $main_period -ignore_clock_latency -from $reset_ports -to $reset_stages
 set_false_path -hold -from $reset_ports -to $reset_stages
 

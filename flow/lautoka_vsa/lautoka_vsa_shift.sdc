@@ -62,7 +62,7 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # Each reset still asserts asynchronously at its synchronizer, whose stages are bounded by one main
 # period from the port and have no hold or removal check.
 set reset_ports [get_ports {rst_main_n rst_sink_n rst_ring_n}]
-set reset_stages [get_cells {u_rst_main_sync.stage* u_rst_row0_pipe.stage* u_rst_row1_pipe.stage* u_rst_sink_sync.stage* u_rst_ring_sync.stage*}]
+set reset_stages [get_cells {u_rst_main_sync.stage* u_rst_*_pipe.stage* u_rst_sink_sync.stage* u_rst_ring_sync.stage*}]
 set_max_delay $shift_period -ignore_clock_latency -from $reset_ports -to $reset_stages
 set_false_path -hold -from $reset_ports -to $reset_stages
 

@@ -84,6 +84,20 @@ module lautoka_vsa
     .rst_pipe_n (rst_row1_n)
   );
 
+  // Distribute the main reset to the egress side
+  // The egress merge and FIFO stand at the far end of the die from the main
+  // synchronizer and trade data only with the partitions, so they take a
+  // pipe copy released on the same edge as the partition rows.
+  logic rst_egress_n;
+
+  vsa_reset_pipe u_rst_egress_pipe (
+    .clk        (clk_main),
+    .rst_n      (rst_main_n),
+    .release_n  (rst_main_sync_n),
+    .test_mode  (test_mode),
+    .rst_pipe_n (rst_egress_n)
+  );
+
   // Ingress skid buffer
   logic         skid_valid;
   logic [127:0] skid_data;
@@ -289,7 +303,7 @@ module lautoka_vsa
 
   vsa_egress_merge u_egress_merge (
     .clk_main        (clk_main),
-    .rst_n           (rst_main_sync_n),
+    .rst_n           (rst_egress_n),
     .scan_en         (scan_en),
     .ing_end         (ing_o[3]),
     .rd_row0         (rd_o[3]),
@@ -307,7 +321,7 @@ module lautoka_vsa
   vsa_egress_fifo u_egress_fifo (
     .clk_main        (clk_main),
     .rst_main_n      (rst_main_n),
-    .rst_main_sync_n (rst_main_sync_n),
+    .rst_main_sync_n (rst_egress_n),
     .clk_sink        (clk_sink),
     .rst_sink_sync_n (rst_sink_sync_n),
     .scan_en         (scan_en),
