@@ -53,7 +53,11 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=chunk_sizes",
+      "+test=late_result",
+      "+test=buffer_edge",
+      "+test=ring_traffic"
     ],
     "instance": "dut.u_slice0"
   },

@@ -307,40 +307,61 @@ Cases for the testbench
 
 Each case is the event sequence of a counterexample, with the stimulus that
 leads the design into it. Entries are numbered as in the models, with frames A,
-B and C in that order.
+B and C in that order. Each case is a phase of the testbench run named in the
+table at the end of this section. The run prints ``CASE n reached`` once it has
+seen, at the ports and registers, that the design was in the situation, and it
+fails if the situation was never reached.
 
 1. Late verdict. Frame A gets entry 0. A chunk of A is rejected (cut, or short
    of credits) and the merge finishes A at once with a purge and a done notice.
    The done notice reaches the bookkeeping before A's verdict has passed the
-   merge, and the bookkeeping frees entry 0. In the testbench, stall the sink
-   so that a chunk early in a long frame A is rejected, follow A's ``in_eof``
-   with frames of one word until entry 0 comes round again, then send a good
-   frame. A must end in at most one abort and the good frame must commit.
+   merge, and the bookkeeping frees entry 0. In the testbench, frame A has 200
+   lines of 16-byte chunks, so its chunks arrive faster than the merge reads
+   them and one is refused for want of a descriptor. A's ``in_eof`` is held
+   back until A's abort marker has reached the sink. Three frames of one word
+   with ``in_sof`` alone follow it, each ended by the next ``in_sof``, and then
+   a good frame, which gets entry 0 four beats after A's verdict left the
+   bookkeeping. A must end in one abort, and the good frame must commit with
+   A's entry in its frame header.
 2. Purge overtaken by a params beat. A gets entry 0 and its chunk on slice 0 is
    admitted. The merge reads the first of its two beats. A is truncated by
    ``in_eof``. B gets entry 1 and its chunk on slice 0 queues behind A's. The
    merge aborts A and sends the purge and the done notice for entry 0. C gets
    entry 0 and its params beat passes slice 0 before slice 0 pops A's
    descriptor. The merge grants B's chunk on slice 0 and slice 0 sends A's
-   remaining beat. In the testbench, stall the sink until A fills one slice's
-   descriptor queue, truncate A, send short frames until entry 0 is allocated
-   again, then good frames. Every committed frame must match the reference
-   model byte for byte.
+   remaining beat. In the testbench, A has 62 lines of 32-byte chunks in slice
+   0 and ends one word early, so that it still holds most of slice 0's
+   descriptors when it is aborted. B follows with two chunks in slice 0, then
+   two frames of one word. Frames of nine words are then offered back to back
+   until A's abort reaches the sink. The first of them that gets an entry must
+   get A's, and the run counts the descriptors that A still held against the
+   cycles between the last refused ``in_sof`` and the accepted one. B and every
+   committed frame must match the reference model byte for byte.
 3. Read before the decoder-model result. A's chunk on slice 0 is admitted and
    the merge grants it at once. The slice must hold the grant until the
    result is final. Send a nonconforming chunk as A's first chunk with an idle
-   sink. A must be aborted.
+   sink. A must be aborted. The testbench also sends a frame whose third chunk
+   is nonconforming and holds back that chunk's last word until the sink has
+   received the second chunk, so that the merge is waiting when the chunk is
+   admitted. Both frames must end in an abort after the bad chunk's header,
+   with none of its data.
 4. Verdict during a read. A's chunk on slice 0 is granted and its beat is on
    the read chain when A's bad verdict reaches the merge. The merge must take
    that beat before it aborts A and moves on. Send ``in_eof`` one word early
    just as the merge reads A's chunk, with B right behind. A ends in one abort
-   and B commits.
+   and B commits. In the testbench, A has three lines of 32-byte chunks and
+   ``in_eof`` on the first word of the third chunk. The idle cycles before that
+   word grow four at a time, from a gap at which the merge never grants the
+   second chunk to 24 cycles past the first gap at which it does, which is
+   longer than the grant's round trip.
 5. Drop at a chunk start. A holds slice 0's words. B's chunk on slice 0 finds
    too few words at its start, so B is dropped with keep low, and B's next
    chunk end is a cut on slice 1. The merge must count B's first end as a
    reject. Stall the sink so that B's first chunk start finds the slice buffer
    full, with B otherwise well formed. B must be aborted or send nothing, and
-   the frames after it must go on.
+   the frames after it must go on. In the testbench, A is a 4,096-byte chunk
+   behind a stalled sink, the frames of case 7 take the words that its read
+   beats return, and B is a frame of one 4,096-byte chunk that finds none.
 6. A 16-byte chunk. The first data word of a frame with 16-byte chunks carries
    seg0 with start and stop on slice 0. The start must reserve before the end
    is decided. Send frames with a chunk size of 16, and a frame of 32-byte
@@ -350,9 +371,53 @@ B and C in that order.
    chunk start, and every chunk end that follows has keep low. No credit may
    be returned for them. Stall the sink so that a frame with 16-byte chunks is
    dropped at a chunk start, then let the sink run and send frames that fill
-   each slice buffer to its credit limit. They must commit intact.
+   each slice buffer to its credit limit. They must commit intact. In the
+   testbench, the frame comes behind case 5's A and has eight more chunks than
+   slice register 10 gives free words in slice 0. The register must then read
+   0, and a frame of one 16-byte chunk sent before the sink runs again must be
+   refused, which fails when any refused end has returned a word. The later
+   phases of the same run fill every slice to its credit limit.
 8. Back-to-back chunk ends. With 16-byte chunks, slice 0 holds two
    descriptors. B's chunk on slice 0 is rejected for want of a descriptor in
    one cycle, and B's chunk on slice 1 ends in the next cycle. It must not be
    admitted. Stall the sink to fill slice 0's descriptor queue and send B with
-   16-byte chunks. Slice 1's count of admitted chunks must not rise for B.
+   16-byte chunks. Slice 1's count of admitted chunks must not rise for B. In
+   the testbench, a 1,024-byte chunk that the stalled link cannot take keeps
+   the merge from reading slice 0, and a frame of ``DESC_DEPTH`` - 1 lines of
+   16-byte chunks fills the rest of its queue. Slice register 4 must read
+   ``DESC_DEPTH``.
+
+.. list-table:: Testbench run of each case
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - Reached when
+   * - 1
+     - ``late_result``
+     - A is aborted before its ``in_eof`` and the good frame commits with A's
+       entry
+   * - 2
+     - ``buffer_edge``
+     - C gets A's entry while more of A's descriptors are left than the
+       cycles from the refused ``in_sof`` to C's params beat
+   * - 3
+     - ``late_result``
+     - Both frames are aborted right after the nonconforming chunk's header
+   * - 4
+     - ``late_result``
+     - The sweep holds a gap without the grant and reaches 24 cycles past the
+       first gap with it
+   * - 5
+     - ``buffer_edge``
+     - Slice register 10 reads 0 before B, and B sends nothing
+   * - 6
+     - ``chunk_sizes``
+     - The 16-byte frames commit, the cut frame is the one frame dropped by
+       admission, and the frame after it commits
+   * - 7
+     - ``buffer_edge``
+     - Slice register 10 reads 0 and the one-chunk frame sends nothing
+   * - 8
+     - ``buffer_edge``
+     - Slice register 4 reads ``DESC_DEPTH`` and B sends nothing

@@ -14,9 +14,11 @@ test: test-function test-slice-placed test-early
 # Function checks at both levels
 test-function:
 	@echo "test: function checks of vsa_slice"
-	signoff run signoff/vsa_slice.toml --only lock,design,bench --out $(CI_OUT)/ci_vsa_slice_function
+	signoff run signoff/vsa_slice.toml --only lock,design,bench,coverage -j $(CI_JOBS) --out $(CI_OUT)/ci_vsa_slice_function
 	@echo "test: function checks of lautoka_vsa"
 	signoff run signoff/lautoka_vsa.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/ci_lautoka_vsa_function
+	@echo "test: four-state simulation of the top, and the same on a damaged copy"
+	$(MAKE) --no-print-directory four-state four-state-fault
 
 # Slice through placement, held to the floorplan and scan targets
 test-slice-placed: $(SLICE_RESULTS)/3_place.odb
