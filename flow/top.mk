@@ -3,6 +3,8 @@
 TOP_CONFIG  ?= $(CURDIR)/flow/lautoka_vsa/config.mk
 TOP_WORK    ?= $(CURDIR)/build/lautoka_vsa
 TOP_THREADS ?= 4
+# Detailed routing of the top takes eight threads; the router's result depends on the count.
+TOP_ROUTE_THREADS ?= 8
 TOP_RESULTS  = $(TOP_WORK)/results/asap7/lautoka_vsa/base
 
 # Partition views and databases
@@ -38,7 +40,7 @@ top-cts: top-place
 	$(TOP_FLOW) cts
 
 top-route: top-cts
-	$(TOP_FLOW) route
+	$(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_THREADS) route
 
 top-final: top-route
 	$(TOP_FLOW) final
