@@ -80,7 +80,7 @@ Review of the plan
        floorplan) and the die 480 x 238 um, both recomputed from the first
        placed trial.
      - Utilization check
-     - open: the placed partition is 40.7% full at DESC_DEPTH 64, within the check's band; the routed figure is below 52% because the partition is smaller than planned
+     - open: the partition is 45.2% full after global route at DESC_DEPTH 64 (run 7), below 52% because it is smaller than planned; an outline of about 94.5 x 102 um would give 52%, and it waits for a routed result
    * - R7
      - A 2,560-pixel slice at 13 bits per pixel gives 4,160-byte chunks, which
        can never be reserved, so every frame is dropped without a flag.
@@ -210,8 +210,8 @@ Each is held to the same rule: the row stays open until its run has passed.
      - The partition's placement target is 0.55 instead of 0.60, and every
        cell keeps one free site on each side in global and detailed
        placement. The queue's densest 5 um bin falls from 103% to 57%.
-     - Slice run 5, detailed route
-     - open: placed at +38.5 ps, not yet routed
+     - Run 7, detailed route
+     - open: detailed route cut the markers from 9,594 to 32 in six iterations (34 to 51 minutes each on four threads), all still inside the queue; the route had not ended
    * - P2
      - The east column of the top holds the egress merge, the egress FIFO
        (4,224 flip-flops) and the parameter-set store (4,096 flip-flops) in
@@ -222,8 +222,8 @@ Each is held to the same rule: the row stays open until its run has passed.
      - The west column narrows to 13.9 um and the east column widens to
        38.3 um, with the die 10 um wider (489.984 um, aspect 2.06) and the
        channels unchanged.
-     - Top run 7, global route
-     - open: not yet routed
+     - Run 8, global route
+     - closed for global route: runs 8 and 9 routed globally with no overflow (14.3% of the resources) and the east column 48% full; detailed route of run 9 had not ended
    * - P3
      - The main reset synchronizer stands at the west edge, and its output
        reaches the egress merge 450 um away through three buffers before
@@ -236,5 +236,5 @@ Each is held to the same rule: the row stays open until its run has passed.
        partition rows, which are the only units they trade data with.
        Synthesis merges the equal pipes into one, which placement puts near
        its largest load, the egress side.
-     - Top run 8, global route; reset_main, reset_sink and reset_min
-     - open: the bench's twelve runs pass with the pipe; the top is not yet routed with it
+     - Run 9, global route; reset_main, reset_sink and reset_min
+     - open: the bench's twelve runs pass with the pipe, and the merge's paths left the worst list (run 9, global route, -24.0 ps). Synthesis merges the pipe with the rows' pipes, placement puts it east, and a flat development run (top from its clock tree database) then misses by 54.3 ps from the pipe into ``u_slice4``; the partitions need reset stages kept near them

@@ -6,20 +6,25 @@ Each row is one flow run that decided something. Slack is at the slow corner
 at the fast corner. SRAM timing rests on the typical-only view of
 ``fakeram7_128x64`` derated 10%, so every figure that crosses a macro is an
 estimate. A dash means that the run did not reach the stage that gives the
-figure.
+figure. Runs 4, 7 and 9 were stopped in detailed route, and their DRC column
+gives the router's markers at the last iteration reached; their slack is
+from global route.
 
 .. table::
 
-   ===  =========  ===================================  =============  ========  ===  =====  ========  ===  ==================  ===========================
-   No.  Level      Run                                  Stage reached  WNS (ps)  TNS  Hold   Overflow  DRC  Area / utilization  Record
-   ===  =========  ===================================  =============  ========  ===  =====  ========  ===  ==================  ===========================
-   1    vsa_slice  First trial, ``DESC_DEPTH`` 32       global route   +24.3     0    +5.8   0         --   35.7% placed        vsa_slice_1_first_synthesis
-   2    vsa_slice  Routed trial, ``DESC_DEPTH`` 32      GDS, sign-off  +16.2     0    -12.4  0         0    38.5% routed        vsa_slice_2_routed_trial
-   3    vsa_slice  Macro clock lead and skew            clock tree     --        --   --     --        --   --                  vsa_slice_3_clock_tree
-   4    vsa_slice  ``DESC_DEPTH`` 64, shared tracks     global route   +10.5     0    +10.0  0         --   40.7% placed        vsa_slice_1_first_synthesis
-   5    top        Trial with stand-in partition views  global route   --        --   --     not met   --   --                  lautoka_vsa_1_placement
-   6    top        Real partition views, shared tracks  placement      +60.5     0    --     --        --   east column 55%     lautoka_vsa_1_placement
-   ===  =========  ===================================  =============  ========  ===  =====  ========  ===  ==================  ===========================
+   ===  =========  ===================================  ==============  ========  ====  =====  ========  ======  =====================  ===========================
+   No.  Level      Run                                  Stage reached   WNS (ps)  TNS   Hold   Overflow  DRC     Area / utilization     Record
+   ===  =========  ===================================  ==============  ========  ====  =====  ========  ======  =====================  ===========================
+   1    vsa_slice  First trial, ``DESC_DEPTH`` 32       global route    +24.3     0     +5.8   0         --      35.7% placed           vsa_slice_1_first_synthesis
+   2    vsa_slice  Routed trial, ``DESC_DEPTH`` 32      GDS, sign-off   +16.2     0     -12.4  0         0       38.5% routed           vsa_slice_2_routed_trial
+   3    vsa_slice  Macro clock lead and skew            clock tree      --        --    --     --        --      --                     vsa_slice_3_clock_tree
+   4    vsa_slice  ``DESC_DEPTH`` 64, shared tracks     detailed route  +10.5     0     +10.0  0         141     40.7% placed           vsa_slice_4_queue_density
+   5    top        Trial with stand-in partition views  global route    --        --    --     not met   --      --                     lautoka_vsa_1_placement
+   6    top        Real partition views, shared tracks  placement       +60.5     0     --     --        --      east column 55%        lautoka_vsa_1_placement
+   7    vsa_slice  Placement spread at the queue        detailed route  +0.4      0     -38.9  0         32      45.2% routed globally  vsa_slice_4_queue_density
+   8    top        Scan, balanced tree, wider east      global route    -41.4     -284  +10.0  0         --      east column 48%        lautoka_vsa_2_scan_and_tree
+   9    top        Egress reset pipe                    detailed route  -24.0     -94   +10.0  0         10,236  east column 48%        lautoka_vsa_2_scan_and_tree
+   ===  =========  ===================================  ==============  ========  ====  =====  ========  ======  =====================  ===========================
 
 .. toctree::
    :maxdepth: 1
@@ -27,4 +32,6 @@ figure.
    vsa_slice_1_first_synthesis
    vsa_slice_2_routed_trial
    vsa_slice_3_clock_tree
+   vsa_slice_4_queue_density
    lautoka_vsa_1_placement
+   lautoka_vsa_2_scan_and_tree

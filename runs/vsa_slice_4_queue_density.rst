@@ -49,7 +49,7 @@ clock tree settings are unchanged.
 .. table::
 
    ===========================  ==========================  ==========================
-   Figure                       Run 4                       Run 5
+   Figure                       Run 4                       Run 7
    ===========================  ==========================  ==========================
    Densest 5 um bin             103.1% (tree database)      57.1% (placed database)
    Placed setup WNS             +40.3 ps                    +38.5 ps
@@ -58,3 +58,39 @@ clock tree settings are unchanged.
    Macro clock lead             34.4 to 38.0 ps             33.8 to 35.2 ps
    Global-route overflow        0                           0
    ===========================  ==========================  ==========================
+
+Detailed route of run 7
+-----------------------
+
+Run 7 went through the tree and global route as before. Global route had
+no overflow at 27.3% of the resources (M2 40.8%), and repair there ended at
++0.4 ps setup and -38.9 ps hold on a scan input in the queue
+(``u_queue/entry_value[662]``), which repair could not lift::
+
+   final | 0 | 105 | 0 | +2.0% | -38.920 | -188.118 | u_queue/entry_value[662]$_DFF_P_/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+With placement parasitics the same path has +47.4 ps, so the figure rests
+on the global route's clock wires and is left to the routed extraction and
+the ECO stage (``flow/common/eco_timing.tcl``).
+
+Detailed route converged more slowly than at ``DESC_DEPTH`` 32, though
+below run 4 at every iteration:
+
+.. table::
+
+   =========  ===========  ===========  =================
+   Iteration  Run 4        Run 7        Run 7, minutes
+   =========  ===========  ===========  =================
+   0          11,172       9,594        34
+   1          2,869        1,802        51
+   2          2,238        1,384        43
+   3          508          206          34
+   4          248          53           19
+   5          151          32           42
+   =========  ===========  ===========  =================
+
+The route was still running when this record was written, so the partition
+has no GDS, views or sign-off run at ``DESC_DEPTH`` 64 yet. Its utilization
+after global route is 45.2% (22,439 cells, 3,240.7 um2, with the macros'
+1,444.6 um2 over a 10,356 um2 core).

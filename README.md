@@ -8,73 +8,87 @@ sends the kept frames over a 64-bit credit link at 250 MHz. It is built in ASAP7
 as the top level `lautoka_vsa` with eight identical hardened slice partitions
 `vsa_slice`, each with four `fakeram7_128x64` macros.
 
-![placed top level with its eight partitions](runs/lautoka_vsa_placed.png)
+![placed top level with its eight partitions, run 9](runs/lautoka_vsa_run9_placed.png)
 
 ## Targets and results
 
-Figures come from the runs listed in `runs/index.rst`. Slice runs 1 to 3
-were made at `DESC_DEPTH` 32 (RTL of commit 80979e5); run 4 and the top's
-placement (run 6) at 64 with the flow of commit 15b91b7. SRAM timing rests on a typical-only view
-and is an estimate. The block is **not signed off**: no whole `signoff run`
+Figures come from the runs listed in `runs/index.rst`. Runs 7 to 9 were made
+with the RTL and flow of commit 3903c5e (run 8 with its parent, before the
+egress reset pipe); runs 1 to 6 are older and named in the table. SRAM timing
+rests on a typical-only view and is an estimate. The block is **not signed
+off**: neither level has a GDS at `DESC_DEPTH` 64, and no whole `signoff run`
 has passed at either level.
 
 | Target (specification) | Limit | Measured | Where |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | slice +16.2 ps routed (at 32); top +60.5 ps placed, not routed | runs 2 and 6 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | slice -12.4 ps (shift mode) | slice run 2 |
+| Main clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | slice +0.4 ps at global route (run 7); top -24.0 ps at global route (run 9); flat, development, -54.3 ps | runs 7 and 9 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | slice -38.9 ps at global route on one scan input (run 7); top +10.0 ps (run 9); flat, development, +8.2 ps | runs 7 and 9 |
 | Port budgets: ingress 380 ps, egress 1.8 ns, ring 10 ns | as locked | held by the SDCs in every mode | CI early sign-off |
-| Partition utilization, routed | 52% | 38.5% routed at 32; 40.7% placed at 64 | slice runs 2 and 4 |
-| Channels between partitions | <= 12 um | 11.89 um | top floorplan, `tests/check_die.tcl` |
-| Die aspect | about 2:1 | 480 x 238 um (2.02) | top floorplan |
-| SLVT share | <= 28% of cells | slice 17.9% after the tree; top 10.8% at synthesis | slice run 1, top synthesis |
-| Static IR drop | <= 1% slice, <= 2% top | not measured | |
+| Partition utilization, routed | 52% | 45.2% after global route at `DESC_DEPTH` 64; about 94.5 x 102 um would give 52% | run 7 |
+| Channels between partitions | <= 12 um | 11.84 to 11.89 um | run 9, `tests/check_die.tcl` |
+| Die aspect | about 2:1 | 489.984 x 238 um (2.06) | run 9, `tests/check_die.tcl` |
+| SLVT share | <= 28% of cells | slice 17.9% after the tree (run 1); top 10.8% at synthesis (run 6) | runs 1 and 6 |
+| Static IR drop | <= 1% slice, <= 2% top | not measured; the bump feed points for the top are in `signoff/lautoka_vsa.power.toml` | |
 | Read latency, address register to read data | <= 3 cycles | 2 cycles, asserted in every bench run | bench |
 | Ingress acceptance (`bench_ingress_accept_pct`) | 100% | 100% | bench, workload |
-| Reserved M7 tracks free of signal wiring | none | blockages placed; the real top is not routed yet | top floorplan |
-| Cells | about 190,000 and 32 macros | 8 x 16,889 + 30,278 = 165,390 at synthesis, 32 macros | slice run 4, top synthesis |
+| Reserved M7 tracks free of signal wiring | none | 80 bands blocked in the floorplan; the top is not routed to the end | run 9 |
+| Macro clock lead | 30 to 40 ps | 32.2 to 33.6 ps in every partition (development clock report) | run 9 |
+| Scan | full scan, every chain in one clock | 43,117 scan flip-flops on 12 chains, all shift as traced; 8 flip-flops with an asynchronous clear excluded | run 9, `make scan-shift-top` |
+| Coverage | 90% of lines and branches | slice 98.97% / 98.20%; top 99.26% / 97.70% | CI |
+| Cells | about 190,000 and 32 macros | 8 x 16,889 + 30,499 = 165,611 at synthesis, 32 macros | runs 4 and 9 |
 
 ## Status
 
-Closed: the specification, interface, integration notes and review table
-(`doc/`), the Murphi models (`make model`), the full RTL at `DESC_DEPTH` 64,
-the self-checking bench (twelve runs pass; coverage 99.3% of lines and 97.9%
-of branches; mutants 26 of 30 and 16 of 20), the slice flow through GDS and
-views, the top flow through placement, and CI (`make test`).
+Closed in this repository: the specification, interface, integration notes
+and review table (`doc/`), the Murphi models (`make model`) with each of their
+eight counterexamples mapped to a bench run that checks it reaches the case,
+the full RTL at `DESC_DEPTH` 64, the self-checking bench (twelve runs), slice
+and top coverage above 90% in CI, the four-state run, the scan shift, flat
+timing and clock report scripts with their fault targets, `make signoff`, and
+the flow of both levels through global route with scan, clock trees and the
+reserved M7 bands.
 
 Open:
-- The top is placed at full size (run 6) but not routed. Global route of
-  the first trial did not converge, with the overflow in the east column,
-  which holds the egress FIFO and the PPS store and is 55% full (the top
-  came out at about 30,000 cells at synthesis against the 14,000 planned).
-  That needs an architecture decision before routing.
-- The slice at `DESC_DEPTH` 64 is not yet detail-routed (global route: setup
-  +10.5 ps, hold +10.0 ps, no overflow). The routed trial at 32 missed hold
-  in shift mode by 12.4 ps (fixed in the constraints, not rerun) and had a
-  broken macro supply connection (fixed in the grid). The full flow writes
-  slow and fast views only, while the top's configuration also needs a
-  typical one.
-- The partition is smaller than planned (16,889 cells at the top of the
-  allowed `DESC_DEPTH` range), so the routed utilization will stay under
-  52%.
-- A whole `signoff run` was made once on the routed slice at `DESC_DEPTH` 32
-  (slice run 2), with the misses listed there; none has been made at the
-  top. Static IR drop, flat timing across the hierarchy, the project's scan
-  shift simulation and four-state Icarus run, `make signoff` and RTL freeze
-  are not done.
+- Neither level has finished detailed route at `DESC_DEPTH` 64. The
+  partition's router was at 32 markers after six iterations (run 7), all in
+  the descriptor queue; the top's (run 9) was in its second iteration. So
+  there is no GDS, no partition views from a routed partition and no whole
+  `signoff run` at either level, and flat timing has run only on the clock
+  tree databases (development mode).
+- The merged reset pipe drives the partitions' reset inputs from the east
+  side, which flat timing misses by 54.3 ps in `u_slice4` (review row P3).
+- Hold on one scan input of the partition's queue (-38.9 ps at global
+  route) is left to the routed extraction and the ECO stage.
+- The bench's twelve runs take 38 to 46 s in sign-off depending on the
+  machine's load, against a 40 s budget.
+- RTL freeze is not declared; the outline for 52% is computed but not
+  adopted.
 
 ## Building
 
 The project needs these installed tools: the `signoff` command (the project's
 sign-off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with
-`read_slang`, OpenROAD, Verilator, Icarus Verilog and KLayout. `make model`
-also installs the Debian package `rumur`.
+`read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog and KLayout.
+`make model` also installs the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The continuous-integration test: sign-off's lock, design and bench checks at both levels and its coverage and mutant checks over the whole RTL at the top, the slice flow through placement with the floorplan, scan and withdrawn-macro checks, and the early sign-off of the placed slice and the synthesized top |
+| `make test` | The continuous-integration test: sign-off's lock, design, bench and coverage checks at both levels and its mutant check over the whole RTL at the top, the four-state run and its damaged copy, the slice flow through placement with the floorplan, scan and withdrawn-macro checks, and the early sign-off of the placed slice and the synthesized top |
+| `make signoff` | Both levels from synthesis to GDS, the sign-off command on each, and the project's own scripts, with one result line for each |
+| `make slice-final`, `make slice-views` | The slice partition to GDS, and its LEF and one Liberty view per corner (slow, fast, typical) |
+| `make slice-tree-views` | Views from the partition's clock tree database, for starting the top before the partition is routed |
+| `make top-final` | The top level to GDS on the partition's views |
+| `make top-check-die`, `top-check-m7`, `top-check-slvt`, `check-slice-views` | Die aspect, channels and partition utilization; reserved M7 tracks; SLVT share; the views' corners |
+| `make scan-shift-slice`, `scan-shift-top` | Scan shift simulation through every chain of a level, from its netlist |
+| `make flat-timing`, `make clock-report` | Flat timing of both levels in sta (SS and FF, func and shift); insertion delay, skew and macro clock lead |
+| `make four-state` | Icarus run with every variable unknown at power-up, failing on an unknown control output after reset |
+| `make top-bumps` | Power bump feed points for the IR analysis, written from the top's grid into `signoff/lautoka_vsa.power.toml` |
 | `make model` | The Murphi models of the frame protocol and the admission loop (outside CI) |
-| `make slice-final`, `make slice-views` | The slice partition to GDS and its LEF and Liberty views |
-| `make top-final` | The top level to GDS (global route does not converge yet) |
+
+Each own check has a target that plants a fault and must see the check fail:
+`scan-shift-fault`, `scan-shift-fault-top`, `flat-timing-fault`,
+`four-state-fault`, and the `[[fault]]` entries of the sign-off
+configurations for the layout checks.
 
 The specification, interface, integration notes and review table are in
 `doc/` (reStructuredText). Run records are in `runs/`.
