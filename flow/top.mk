@@ -26,9 +26,13 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: top-check-m7 top-check-die top-check-slvt top-picture top-bumps
 
 # Flow stages
+# The scan swap rewrites the synthesized database, once after each synthesis.
 top-synth: $(SLICE_VIEWS)/vsa_slice.lef
 	$(TOP_FLOW) synth
-	$(TOP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/lautoka_vsa/scan_swap.tcl RUN_LOG_NAME_STEM=1_3_scan_swap run
+	@if [ ! -f $(TOP_RESULTS)/1_3_scan_swap.done ] || [ $(TOP_RESULTS)/1_synth.odb -nt $(TOP_RESULTS)/1_3_scan_swap.done ]; then \
+	  $(TOP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/lautoka_vsa/scan_swap.tcl RUN_LOG_NAME_STEM=1_3_scan_swap run && \
+	  touch $(TOP_RESULTS)/1_3_scan_swap.done; \
+	fi
 
 top-floorplan: top-synth
 	$(TOP_FLOW) floorplan

@@ -88,7 +88,23 @@ below run 4 at every iteration:
    3          508          206          34
    4          248          53           19
    5          151          32           42
+   6          141          24           24
    =========  ===========  ===========  =================
+
+The router's report after iteration 5 lists 32 markers, 29 of them on queue
+nets and 19 on clock nets, most within 5 um of (40, 27) um, where the clock
+gates of the 64 descriptor entries stand together::
+
+   violation type: Metal Spacing
+   	srcs: net:u_queue/g_entry\[13\].entry_clk net:u_queue/g_entry\[29\].entry_clk
+   	bbox = (40.1170, 26.6200) - (40.2110, 26.6440) on Layer M4
+
+All 64 gates stand within 14 x 15 um (x 36.8 to 50.5 um, y 17.8 to
+32.9 um), and 128 of the 384 nets of their trees carry the tree's
+non-default rule (double spacing), so the entry clocks leave their gates
+side by side before they fan out to their registers.
+The next partition run places each entry's gate among its registers and
+keeps the non-default rule to the trunk of the tree.
 
 The route was still running when this record was written, so the partition
 has no GDS, views or sign-off run at ``DESC_DEPTH`` 64 yet. Its utilization

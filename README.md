@@ -12,9 +12,10 @@ as the top level `lautoka_vsa` with eight identical hardened slice partitions
 
 ## Targets and results
 
-Figures come from the runs listed in `runs/index.rst`. Runs 7 to 9 were made
-with the RTL and flow of commit 3903c5e (run 8 with its parent, before the
-egress reset pipe); runs 1 to 6 are older and named in the table. SRAM timing
+Figures come from the runs listed in `runs/index.rst`. Run 7 (partition) was
+made with the flow of commit 0376bd8, run 8 (top) with that of d8c7e5e and run
+9 (top, egress reset pipe) with that of 3903c5e; the scan, timing and clock
+scripts are those of 4d2100d. Runs 1 to 6 are older, as their records say. SRAM timing
 rests on a typical-only view and is an estimate. The block is **not signed
 off**: neither level has a GDS at `DESC_DEPTH` 64, and no whole `signoff run`
 has passed at either level.
