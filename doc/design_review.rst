@@ -211,7 +211,7 @@ Each is held to the same rule: the row stays open until its run has passed.
        cell keeps one free site on each side in global and detailed
        placement. The queue's densest 5 um bin falls from 103% to 57%.
      - Run 7, detailed route
-     - open: detailed route cut the markers from 9,594 to 24 in seven iterations (19 to 51 minutes each on four threads); the rest sit where the 64 entry clock gates stand together with their double-spaced clock nets, so the gates go among their registers next; the route had not ended
+     - open: detailed route cut the markers from 9,594 to 15 in eight iterations (11 to 51 minutes each on four threads) and then stalled there; the rest sit where the 64 entry clock gates stand together with their double-spaced clock nets, so the gates go among their registers next; the route had not ended
    * - P2
      - The east column of the top holds the egress merge, the egress FIFO
        (4,224 flip-flops) and the parameter-set store (4,096 flip-flops) in

@@ -125,8 +125,9 @@ and the western partitions is the next step.
 Detailed route of run 9 started on eight threads. The first iteration took
 34 minutes and left 18,216 markers, mostly pin access on M2 and M3
 (``Recheck``, ``eolKeepOut``, ``Short``), against 18,426 for run 8 on four
-threads in 65 minutes. The route had not finished when this record was
-written.
+threads in 65 minutes. The next two iterations took 43 and 31 minutes and
+left 3,146 and 2,439 markers. The route had not finished when this record
+was written.
 
 .. table::
 
@@ -140,6 +141,8 @@ written.
    Hold buffers at route      1,397         573
    Overflow                   0             0
    Router markers, first      18,426        18,216
+   iteration
+   Router markers, third      --            2,439
    iteration
    =========================  ============  ============
 

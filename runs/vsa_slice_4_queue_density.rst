@@ -89,6 +89,8 @@ below run 4 at every iteration:
    4          248          53           19
    5          151          32           42
    6          141          24           24
+   7          --           15           13
+   8          --           15           11
    =========  ===========  ===========  =================
 
 The router's report after iteration 5 lists 32 markers, 29 of them on queue

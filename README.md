@@ -51,8 +51,9 @@ reserved M7 bands.
 
 Open:
 - Neither level has finished detailed route at `DESC_DEPTH` 64. The
-  partition's router was at 32 markers after six iterations (run 7), all in
-  the descriptor queue; the top's (run 9) was in its second iteration. So
+  partition's router stalled at 15 markers after nine iterations (run 7), all
+  where the 64 clock gates of the descriptor queue stand together; the top's
+  (run 9) was at 2,439 markers after three. So
   there is no GDS, no partition views from a routed partition and no whole
   `signoff run` at either level, and flat timing has run only on the clock
   tree databases (development mode).
