@@ -925,3 +925,9 @@ reset, whose goal is 100.
    buffer_edge      4,096-byte chunks with a sink that withholds credits, 4,090-byte chunks and
                     four 1,022-byte chunks in a full buffer, and reads and writes on one bank row.
    ===============  ==============================================================================
+
+The eight cases of the protocol models are phases of these runs: case 6 of
+chunk_sizes, cases 1, 3 and 4 of late_result (with a nonconforming chunk in
+each of the 64 descriptor entries of slice 0), and cases 2, 5, 7 and 8 of
+buffer_edge. Each phase prints when it has reached its case, and the run
+fails if it never does.
