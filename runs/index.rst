@@ -23,9 +23,7 @@ from global route.
    6    top        Real partition views, shared tracks  placement       +60.5     0     --     --        --      east column 55%        lautoka_vsa_1_placement
    7    vsa_slice  Placement spread at the queue        detailed route  +0.4      0     -38.9  0         15      45.2% routed globally  vsa_slice_4_queue_density
    8    top        Scan, balanced tree, wider east      global route    -41.4     -284  +10.0  0         --      east column 48%        lautoka_vsa_2_scan_and_tree
-   own_checks
    9    top        Egress reset pipe                    detailed route  -24.0     -94   +10.0  0         2,439   east column 48%        lautoka_vsa_2_scan_and_tree
-   own_checks
    ===  =========  ===================================  ==============  ========  ====  =====  ========  ======  =====================  ===========================
 
 .. toctree::

@@ -37,30 +37,36 @@ checks.
 Other misses
 ------------
 
-.. table::
+.. list-table::
+   :header-rows: 1
 
-   ==============  =====================================================  =====================================================
-   Check           Seen                                                   Fix
-   ==============  =====================================================  =====================================================
-   slack           hold -12.4 ps in shift at FF, 276 endpoints, all but   The shift constraints gave every input an earliest
-                   one from an input port; -0.5 ps in func at FF on       arrival of 0, the flow 15 ps. Inside the block every
-                   ``u_buffer/data[110]`` to ``u_reader/previous_word_q`` partition input comes from a register, so shift now
-                   (ungated to gated branch, no hold buffer)              takes 15 ps too. Hold margin 6 to 10 ps.
-   electrical     slew up to 334 ps against 320 ps on 4 to 14 pins       ``SLEW_MARGIN`` = 20 for repair.
-                   (``u_aligner/_6023_/A2``)
-   electrical     ``scan_out[3:0]`` driven straight by a flip-flop        Port buffering skips the tied scan outputs, so the
-                                                                          stitch adds a port buffer to each.
-   structure      ``test_mode`` unread                                   Listed under ``[[allow]]``: the top switches the reset
-                                                                          for test mode.
-   exceptions     four ``set_case_analysis`` without a written reason    A reason above each.
-   sdc            no ``[[timing.port]]`` gives the budgets               The specification's budgets (650 ps in, 320 ps out,
-                                                                          600 ps on ``rst_main_n``, 3 ns in shift) are listed,
-                                                                          and the constraints, which had 548 ps everywhere,
-                                                                          now use them.
-   coverage,      branches 87.8%, mutants 56.7% and 50%                  Bench, not the flow. Left open.
-   mutants
-   record         no row in ``runs/signoff.csv``                         Recorded from the signed run.
-   ==============  =====================================================  =====================================================
+   * - Check
+     - Seen
+     - Fix
+   * - slack
+     - hold -12.4 ps in shift at FF, 276 endpoints, all but one from an input port; -0.5 ps in func at FF on ``u_buffer/data[110]`` to ``u_reader/previous_word_q`` (ungated to gated branch, no hold buffer)
+     - The shift constraints gave every input an earliest arrival of 0, the flow 15 ps. Inside the block every partition input comes from a register, so shift now takes 15 ps too. Hold margin 6 to 10 ps.
+   * - electrical
+     - slew up to 334 ps against 320 ps on 4 to 14 pins (``u_aligner/_6023_/A2``)
+     - ``SLEW_MARGIN`` = 20 for repair.
+   * - electrical
+     - ``scan_out[3:0]`` driven straight by a flip-flop
+     - Port buffering skips the tied scan outputs, so the stitch adds a port buffer to each.
+   * - structure
+     - ``test_mode`` unread
+     - Listed under ``[[allow]]``: the top switches the reset for test mode.
+   * - exceptions
+     - four ``set_case_analysis`` without a written reason
+     - A reason above each.
+   * - sdc
+     - no ``[[timing.port]]`` gives the budgets
+     - The specification's budgets (650 ps in, 320 ps out, 600 ps on ``rst_main_n``, 3 ns in shift) are listed, and the constraints, which had 548 ps everywhere, now use them.
+   * - coverage, mutants
+     - branches 87.8%, mutants 56.7% and 50%
+     - Bench, not the flow. Left open.
+   * - record
+     - no row in ``runs/signoff.csv``
+     - Recorded from the signed run.
 
 drc (no marker outside the 14 rules that stock blocks break, 12,570 of those),
 routing, placement, equiv, rtl, gatesim, crossings, clocks, power and
