@@ -148,8 +148,17 @@ was written.
 
 The placed top of run 9 is in ``runs/lautoka_vsa_run9_placed.png``.
 
-Checks on the clock tree database of run 9
-------------------------------------------
+Checks on the databases of run 9
+--------------------------------
+
+The early sign-off of the placed top, on the partition's tree views,
+passed every check it makes::
+
+   PASS  placement    2 of 2 items passed, 9 s
+   PASS  exceptions   3 of 3 items passed, 57 s
+   PASS  constrained  19 of 19 items passed, 57 s
+   PASS  sdc          22 of 22 items passed, 57 s
+   figures: timed_endpoints=53060 exceptions=38 excepted_endpoints=650 max_delays_ns=10.943
 
 The project's own scripts ran on the top's clock tree database with the
 partition's clock tree database in every copy, both with parasitics
