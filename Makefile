@@ -13,6 +13,7 @@ SLICE_FLOW := flow/vsa_slice
 SLICE_WORK ?= $(CURDIR)/build/vsa_slice
 SLICE_FILELIST ?= rtl/slice/files.f
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/vsa_slice/base
+SLICE_ROUTE_THREADS ?= 8
 SLICE_STAMPS = $(SLICE_WORK)/stamps
 SLICE_RTL = $(shell sed -e 's://.*::' -e 's:\#.*::' $(SLICE_FILELIST) 2>/dev/null)
 
@@ -64,7 +65,7 @@ $(SLICE_STAMPS)/cts.stamp: FORCE
 	$(call content_stamp,Clock tree,$(SLICE_FLOW)/cts_pre.tcl $(SLICE_FLOW)/cts_post.tcl)
 
 $(SLICE_STAMPS)/route.stamp: FORCE
-	$(call content_stamp,Routing,)
+	$(call content_stamp,Routing,$(SLICE_FLOW)/grt_pre.tcl)
 
 $(SLICE_STAMPS)/views.stamp: FORCE
 	$(call content_stamp,,$(SLICE_FLOW)/views.tcl $(SLICE_FLOW)/vsa_slice.sdc)
@@ -87,7 +88,7 @@ $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_STAMPS)/cts.sta
 	$(SLICE_ORFS) do-cts
 
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_STAMPS)/route.stamp
-	$(SLICE_ORFS) do-route
+	$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_THREADS) do-route
 
 $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb
 	$(SLICE_ORFS) do-finish do-gds
@@ -156,7 +157,6 @@ check-slice-netlist: $(SLICE_RESULTS)/1_synth.odb
 	$(PYTHON) $(SLICE_FLOW)/macros.py check $(SLICE_RESULTS)/1_2_yosys.v
 
 check-slice-views: $(SLICE_VIEWS)/vsa_slice.lef
-slice-tree-views: $(SLICE_TREE_VIEWS)/vsa_slice.lef
 	$(PYTHON) tests/check_views.py --views $(SLICE_VIEWS) --corners $(SLICE_CORNERS)
 
 # Other levels

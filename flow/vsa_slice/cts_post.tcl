@@ -2,6 +2,98 @@
 
 set block [ord::get_db_block]
 
+# Spread the descriptor queue's entry gates over their registers
+# The tree builder puts each clock gate and its first buffer in the middle of
+# the gate's registers.  Every queue entry's registers span the whole queue,
+# so the 64 entry gates and their first buffers stacked in one 14 x 15 um
+# patch, where detailed route could not clear pin access.  Each gate and its
+# first buffer move to their own point of an 8 x 8 grid over the queue's
+# registers, in the order of their registers' middle.
+set dbu [$block getDbUnitsPerMicron]
+set gates {}
+set sinks_x {}
+set sinks_y {}
+set cleared 0
+foreach inst [$block getInsts] {
+  if {![string match "u_queue/g_entry*" [$inst getName]] || ![regexp {^ICG} [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lappend gates [list $inst $x $y]
+
+  # Walk the entry's tree to its registers
+  # Each entry's tree also got a root rule of its own, so a third of the 384
+  # entry clock nets ran double-spaced through the queue.  The rule is taken
+  # off them here, and the trunk keeps its own.
+  set pending [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+        # Dummy loads of the tree have no output net
+        set output [[$load getFirstOutput] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } else {
+        lassign [$load getLocation] x y
+        lappend sinks_x $x
+        lappend sinks_y $y
+      }
+    }
+  }
+}
+set grid_size 8
+if {[llength $gates] != $grid_size * $grid_size} {
+  utl::error FLW 913 "Expected [expr {$grid_size * $grid_size}] queue entry gates, found [llength $gates]."
+}
+puts "Clock tree: non-default rule taken off $cleared queue clock nets"
+
+# Lay the grid over the middle three quarters of the registers
+set sinks_x [lsort -integer $sinks_x]
+set sinks_y [lsort -integer $sinks_y]
+set count [llength $sinks_x]
+set x_low [lindex $sinks_x [expr {$count / 8}]]
+set x_high [lindex $sinks_x [expr {$count * 7 / 8}]]
+set y_low [lindex $sinks_y [expr {$count / 8}]]
+set y_high [lindex $sinks_y [expr {$count * 7 / 8}]]
+puts [format "Clock tree: queue entry gates spread over x %.1f to %.1f um, y %.1f to %.1f um" \
+  [expr {double($x_low) / $dbu}] [expr {double($x_high) / $dbu}] \
+  [expr {double($y_low) / $dbu}] [expr {double($y_high) / $dbu}]]
+
+# Move each gate and the buffers on its output
+set sorted [lsort -integer -index 2 $gates]
+for {set row 0} {$row < $grid_size} {incr row} {
+  set row_gates [lrange $sorted [expr {$row * $grid_size}] [expr {($row + 1) * $grid_size - 1}]]
+  set column 0
+  foreach gate [lsort -integer -index 1 $row_gates] {
+    set inst [lindex $gate 0]
+    set x [expr {$x_low + ($x_high - $x_low) * $column / ($grid_size - 1)}]
+    set y [expr {$y_low + ($y_high - $y_low) * $row / ($grid_size - 1)}]
+    $inst setLocation $x $y
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+        $load setLocation $x $y
+        set x [expr {$x + [[$load getMaster] getWidth]}]
+      }
+    }
+    incr column
+  }
+}
+detailed_placement
+check_placement -verbose
+
 # First scan input on a net, through buffers
 proc scan_input {net} {
   set pending [list $net]
@@ -230,7 +322,6 @@ proc hang_pair {buffer macros} {
 # head, fed from the tree net that puts them the wanted time ahead.
 set ::early_min 30.0
 set ::early_max 40.0
-set dbu [$block getDbUnitsPerMicron]
 set root [[$block findBTerm clk_main] getNet]
 set ::candidates [tree_nets $root]
 puts "Clock tree: [llength $::candidates] tree nets to hang macros on"
