@@ -494,14 +494,16 @@ Each domain has its own reset port (``rst_main_n``, ``rst_sink_n``,
 ``rst_ring_n``), asserted low. The reset synchronizer of each domain
 (``vsa_reset_sync``) asserts its output at once and releases it after two flops
 of the domain's clock. Control registers have a synchronous reset from that
-output, and data registers have none. The main reset reaches the partitions
-through two further register stages per row (``vsa_reset_pipe``), which the
-reset port clears at once, so the partitions enter reset with the port and
-leave it two cycles after the top. The egress merge and the FIFO's write side
-take a third copy of these stages (``u_rst_egress_pipe``) and leave reset on
-the same edge as the partitions, which are the only units they trade data
-with. The three copies are equal, so synthesis merges them into one pipe,
-which placement puts near the egress side. The handshake outputs ``in_ready``, ``eg_valid`` and
+output, and data registers have none. The main reset reaches each partition
+through two further register stages of its own (``u_rst_slice0_pipe`` to
+``u_rst_slice7_pipe``, each a ``vsa_reset_pipe``), which the reset port clears
+at once, so the partitions enter reset with the port and leave it two cycles
+after the top. The egress merge and the FIFO's write side take another copy of
+these stages (``u_rst_egress_pipe``) and leave reset on the same edge as the
+partitions, which are the only units they trade data with. The copies are
+equal, and synthesis would merge them into one pipe for the whole die, so the
+pipe's registers carry the keep attribute and each copy is placed beside its
+loads. The handshake outputs ``in_ready``, ``eg_valid`` and
 ``ring_out_valid`` are gated directly by their domain's synchronizer output, so
 no handshake completes on the edge after a reset asserts.
 
@@ -618,10 +620,10 @@ clock domain and never ends on the first stage of a synchronizer.
    11           Top registers in ``clk_ring``
    ===========  ==============================================================
 
-Every flip-flop is a scan flip-flop except the eight stages of the reset
-synchronizers and the merged reset pipe, which have an asynchronous clear
-(two each in ``u_rst_main_sync``, ``u_rst_sink_sync``, ``u_rst_ring_sync``
-and ``u_rst_egress_pipe``). The kit has no scan
+Every flip-flop is a scan flip-flop except the 24 stages of the reset
+synchronizers and the reset pipes, which have an asynchronous clear (two each
+in ``u_rst_main_sync``, ``u_rst_sink_sync``, ``u_rst_ring_sync``,
+``u_rst_egress_pipe`` and the eight ``u_rst_slice*_pipe``). The kit has no scan
 flip-flop with an asynchronous clear, and in ``test_mode`` these stages are
 bypassed. Chains 8 and 9 take the ``clk_main`` registers clock branch by clock
 branch from west to east (the registers of one clock gate, or the free

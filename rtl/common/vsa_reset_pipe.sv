@@ -11,6 +11,9 @@ module vsa_reset_pipe (
   logic [1:0] stage;
 
   // Assert with the port at once, release two edges after the upstream reset
+  // Synthesis would merge the equal copies of this pipe into one pair of
+  // registers for the whole die, so the registers are kept.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage <= 2'b00;

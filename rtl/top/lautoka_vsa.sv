@@ -61,27 +61,76 @@ module lautoka_vsa
     .rst_sync_n (rst_ring_sync_n)
   );
 
-  // Distribute the main reset to each row of partitions
-  // Each row gets a two-stage copy that follows the main reset two edges
-  // late but is cleared by the port itself, so that the partitions are reset
-  // from the port's edge even when the main synchronizer powers up asserted.
-  logic rst_row0_n;
-  logic rst_row1_n;
+  // Distribute the main reset to each partition
+  // Each partition gets a two-stage copy that follows the main reset two
+  // edges late but is cleared by the port itself, so that the partitions are
+  // reset from the port's edge even when the main synchronizer powers up
+  // asserted.  A copy of its own lets each pipe stand beside its partition,
+  // whose reset input fans out to every control register inside.
+  logic [7:0] rst_slice_n;
 
-  vsa_reset_pipe u_rst_row0_pipe (
+  vsa_reset_pipe u_rst_slice0_pipe (
     .clk        (clk_main),
     .rst_n      (rst_main_n),
     .release_n  (rst_main_sync_n),
     .test_mode  (test_mode),
-    .rst_pipe_n (rst_row0_n)
+    .rst_pipe_n (rst_slice_n[0])
   );
 
-  vsa_reset_pipe u_rst_row1_pipe (
+  vsa_reset_pipe u_rst_slice1_pipe (
     .clk        (clk_main),
     .rst_n      (rst_main_n),
     .release_n  (rst_main_sync_n),
     .test_mode  (test_mode),
-    .rst_pipe_n (rst_row1_n)
+    .rst_pipe_n (rst_slice_n[1])
+  );
+
+  vsa_reset_pipe u_rst_slice2_pipe (
+    .clk        (clk_main),
+    .rst_n      (rst_main_n),
+    .release_n  (rst_main_sync_n),
+    .test_mode  (test_mode),
+    .rst_pipe_n (rst_slice_n[2])
+  );
+
+  vsa_reset_pipe u_rst_slice3_pipe (
+    .clk        (clk_main),
+    .rst_n      (rst_main_n),
+    .release_n  (rst_main_sync_n),
+    .test_mode  (test_mode),
+    .rst_pipe_n (rst_slice_n[3])
+  );
+
+  vsa_reset_pipe u_rst_slice4_pipe (
+    .clk        (clk_main),
+    .rst_n      (rst_main_n),
+    .release_n  (rst_main_sync_n),
+    .test_mode  (test_mode),
+    .rst_pipe_n (rst_slice_n[4])
+  );
+
+  vsa_reset_pipe u_rst_slice5_pipe (
+    .clk        (clk_main),
+    .rst_n      (rst_main_n),
+    .release_n  (rst_main_sync_n),
+    .test_mode  (test_mode),
+    .rst_pipe_n (rst_slice_n[5])
+  );
+
+  vsa_reset_pipe u_rst_slice6_pipe (
+    .clk        (clk_main),
+    .rst_n      (rst_main_n),
+    .release_n  (rst_main_sync_n),
+    .test_mode  (test_mode),
+    .rst_pipe_n (rst_slice_n[6])
+  );
+
+  vsa_reset_pipe u_rst_slice7_pipe (
+    .clk        (clk_main),
+    .rst_n      (rst_main_n),
+    .release_n  (rst_main_sync_n),
+    .test_mode  (test_mode),
+    .rst_pipe_n (rst_slice_n[7])
   );
 
   // Distribute the main reset to the egress side
@@ -355,7 +404,7 @@ module lautoka_vsa
   // Row 0, south, west to east
   vsa_slice u_slice0 (
     .clk_main   (clk_main),
-    .rst_main_n (rst_row0_n),
+    .rst_main_n (rst_slice_n[0]),
     .slice_id   (3'd0),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
@@ -373,7 +422,7 @@ module lautoka_vsa
 
   vsa_slice u_slice1 (
     .clk_main   (clk_main),
-    .rst_main_n (rst_row0_n),
+    .rst_main_n (rst_slice_n[1]),
     .slice_id   (3'd1),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
@@ -391,7 +440,7 @@ module lautoka_vsa
 
   vsa_slice u_slice2 (
     .clk_main   (clk_main),
-    .rst_main_n (rst_row0_n),
+    .rst_main_n (rst_slice_n[2]),
     .slice_id   (3'd2),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
@@ -409,7 +458,7 @@ module lautoka_vsa
 
   vsa_slice u_slice3 (
     .clk_main   (clk_main),
-    .rst_main_n (rst_row0_n),
+    .rst_main_n (rst_slice_n[3]),
     .slice_id   (3'd3),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
@@ -428,7 +477,7 @@ module lautoka_vsa
   // Row 1, north, west to east
   vsa_slice u_slice4 (
     .clk_main   (clk_main),
-    .rst_main_n (rst_row1_n),
+    .rst_main_n (rst_slice_n[4]),
     .slice_id   (3'd4),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
@@ -446,7 +495,7 @@ module lautoka_vsa
 
   vsa_slice u_slice5 (
     .clk_main   (clk_main),
-    .rst_main_n (rst_row1_n),
+    .rst_main_n (rst_slice_n[5]),
     .slice_id   (3'd5),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
@@ -464,7 +513,7 @@ module lautoka_vsa
 
   vsa_slice u_slice6 (
     .clk_main   (clk_main),
-    .rst_main_n (rst_row1_n),
+    .rst_main_n (rst_slice_n[6]),
     .slice_id   (3'd6),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
@@ -482,7 +531,7 @@ module lautoka_vsa
 
   vsa_slice u_slice7 (
     .clk_main   (clk_main),
-    .rst_main_n (rst_row1_n),
+    .rst_main_n (rst_slice_n[7]),
     .slice_id   (3'd7),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
