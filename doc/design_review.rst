@@ -210,8 +210,13 @@ Each is held to the same rule: the row stays open until its run has passed.
      - The partition's placement target is 0.55 instead of 0.60, and every
        cell keeps one free site on each side in global and detailed
        placement. The queue's densest 5 um bin falls from 103% to 57%.
-     - Run 7, detailed route
-     - open: detailed route cut the markers from 9,594 to 15 in eight iterations (11 to 51 minutes each on four threads) and then stalled there; the rest sit where the 64 entry clock gates stand together with their double-spaced clock nets, so the gates go among their registers next; the route had not ended
+       The tree builder still stacked the 64 entry gates and their root
+       buffers in one 14 x 15 um patch with double-spaced nets, so after the
+       tree each gate and its root buffer move to their own point of an 8 x 8
+       grid over the queue's registers, the entry trees lose the non-default
+       rule, and global route plans M2 and M3 at 0.45 and 0.35.
+     - Runs 7 and 10, detailed route
+     - closed: run 10 routed to no markers in seven iterations (14 minutes on eight threads), and the partition's whole sign-off run passed every check but its record row
    * - P2
      - The east column of the top holds the egress merge, the egress FIFO
        (4,224 flip-flops) and the parameter-set store (4,096 flip-flops) in
@@ -233,8 +238,11 @@ Each is held to the same rule: the row stays open until its run has passed.
      - serious
      - The egress merge and the FIFO's main side take a reset pipe of their
        own (``u_rst_egress_pipe``), released on the same edge as the
-       partition rows, which are the only units they trade data with.
-       Synthesis merges the equal pipes into one, which placement puts near
-       its largest load, the egress side.
-     - Run 9, global route; reset_main, reset_sink and reset_min
-     - open: the bench's twelve runs pass with the pipe, and the merge's paths left the worst list (run 9, global route, -24.0 ps). Synthesis merges the pipe with the rows' pipes, placement puts it east, and a flat development run (top from its clock tree database) then misses by 54.3 ps from the pipe into ``u_slice4``; the partitions need reset stages kept near them
+       partitions, which are the only units they trade data with. Each
+       partition takes a pipe of its own (``u_rst_slice0_pipe`` to
+       ``u_rst_slice7_pipe``), and the pipe's registers carry the keep
+       attribute, because synthesis merged the equal pipes into one pair of
+       registers placed east, from which a flat run missed by 54.3 ps into
+       ``u_slice4``.
+     - Runs 9 and 10, global route; reset_main, reset_sink and reset_min
+     - open: the bench's twelve runs pass with the nine pipes, the synthesized top keeps all 18 stages, and run 10's global route has +1.1 ps of setup with no reset path in the worst list (run 9: -24.0 ps); flat timing on routed data is still to run

@@ -8,7 +8,10 @@ TOP_ROUTE_THREADS ?= 8
 TOP_RESULTS  = $(TOP_WORK)/results/asap7/lautoka_vsa/base
 
 # Partition views and databases
+# The top is built through detailed route on the views from the partition's
+# clock tree database, and finished on those of the routed partition.
 SLICE_VIEWS      ?= $(CURDIR)/build/vsa_slice/views
+TOP_TREE_VIEWS   ?= $(CURDIR)/build/vsa_slice/tree_views
 SLICE_DATABASES  ?= $(CURDIR)/build/vsa_slice/results/asap7/vsa_slice/base
 SLICE_PLACED_ODB ?= $(SLICE_DATABASES)/3_place.odb
 SLICE_FINAL_ODB  ?= $(SLICE_DATABASES)/6_final.odb
@@ -20,14 +23,14 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) \
-  SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) DONT_USE_CELLS="$(TOP_DONT_USE)"
+  SLICE_VIEWS=$(abspath $(TOP_TREE_VIEWS)) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-clean
 .PHONY: top-check-m7 top-check-die top-check-slvt top-picture top-bumps
 
 # Flow stages
 # The scan swap rewrites the synthesized database, once after each synthesis.
-top-synth: $(SLICE_VIEWS)/vsa_slice.lef
+top-synth: $(TOP_TREE_VIEWS)/vsa_slice.lef
 	$(TOP_FLOW) synth
 	@if [ ! -f $(TOP_RESULTS)/1_3_scan_swap.done ] || [ $(TOP_RESULTS)/1_synth.odb -nt $(TOP_RESULTS)/1_3_scan_swap.done ]; then \
 	  $(TOP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/lautoka_vsa/scan_swap.tcl RUN_LOG_NAME_STEM=1_3_scan_swap run && \
@@ -44,10 +47,13 @@ top-cts: top-place
 	$(TOP_FLOW) cts
 
 top-route: top-cts
+	$(TOP_FLOW) grt
 	$(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_THREADS) route
 
-top-final: top-route
-	$(TOP_FLOW) final
+# The flow's own targets would synthesize again on the newer views, so the
+# last stages are called directly.
+top-final: top-route $(SLICE_VIEWS)/vsa_slice.lef
+	$(TOP_FLOW) SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) do-finish do-gds
 
 top-clean:
 	rm -rf $(TOP_WORK)
@@ -59,7 +65,7 @@ top-check-m7:
 	ODB=$(TOP_RESULTS)/6_final.odb $(TOP_OPENROAD) tests/check_m7_reserved.tcl
 
 top-check-die:
-	ODB=$(TOP_RESULTS)/3_place.odb SLICE_ODB=$(SLICE_PLACED_ODB) $(TOP_OPENROAD) tests/check_die.tcl
+	ODB=$(TOP_RESULTS)/6_final.odb SLICE_ODB=$(SLICE_FINAL_ODB) $(TOP_OPENROAD) tests/check_die.tcl
 
 top-check-slvt:
 	ODB="$(TOP_RESULTS)/6_final.odb $(SLICE_FINAL_ODB)" $(TOP_OPENROAD) tests/check_slvt.tcl
