@@ -9,7 +9,9 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/${output}_before.spef
-read_spef $::env(RESULTS_DIR)/${output}_before.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/${output}_before.spef
+}
 puts "ECO: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -26,7 +28,23 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Legalize the new and resized cells only
+# Every cell that repair left alone is locked, so that the legalizer moves
+# only the cells whose wires are routed again.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 
 # Unroute every net of a new, resized or moved cell
@@ -67,7 +85,9 @@ check_placement
 # Check the result on new wires
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/${output}.spef
-read_spef $::env(RESULTS_DIR)/${output}.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/${output}.spef
+}
 puts "ECO: after repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -22,9 +22,15 @@ set die_centre [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 set port_box [[lindex [[$block findBTerm clk_main] getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
 
-# Split the top's own sinks into the four quarters of the two columns
+# Find the span of the partitions
+set partitions_west [tcl::mathfunc::min {*}[lmap inst [dict values $partitions] {[$inst getBBox] xMin}]]
+set partitions_east [tcl::mathfunc::max {*}[lmap inst [dict values $partitions] {[$inst getBBox] xMax}]]
+
+# Split the top's own sinks into the four quarters of the two columns and the channels
 # Registers and clock gates of a quarter get roots of their own, so that the gated branches can be
-# brought level with the free ones after the tree is built.
+# brought level with the free ones after the tree is built. Registers placed between the partitions
+# (the reset pipes beside each partition's reset pin, and parts of the bookkeeping) get a root for
+# each half of the channels; in a column's quarter they stretched its tree across half the die.
 set quarters {}
 foreach iterm [$main_net getITerms] {
   set inst [$iterm getInst]
@@ -34,6 +40,9 @@ foreach iterm [$main_net getITerms] {
   lassign [$inst getLocation] x y
   set side [expr {$x < $die_centre * $dbu ? "west" : "east"}]
   set half [expr {$y < $channel_y * $dbu ? "south" : "north"}]
+  if {$x > $partitions_west && $x < $partitions_east} {
+    set half channel
+  }
   set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "_gates" : ""}]
   dict lappend quarters ${side}_$half$kind [list [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $x $y]
 }

@@ -80,7 +80,7 @@ estimate_parasitics -placement
 # another, with the gate itself as the place to add delay.
 set groups [dict create partitions [list [get_pins {u_slice*/clk_main}] $insertion_delay \
   [lmap name [trunk_buffers column\\d] { string cat $name /A }]]]
-foreach quarter {west_south west_north east_south east_north} {
+foreach quarter {west_south west_north east_south east_north west_channel east_channel} {
   foreach root [trunk_buffers $quarter] {
     set pins [clock_sinks [[[$block findInst $root] findITerm Y] getNet] 1]
     if {[llength $pins]} {
