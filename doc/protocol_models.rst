@@ -261,6 +261,13 @@ below, and the cases for the testbench show what fails without them.
      - The order is seg0 start, seg0 end, seg1 start, seg1 end. When seg0
        carries both a start and an end, they belong to one chunk.
 
+The RTL keeps the first changed rule's guarantee in another unit. The merge
+sends the purge and the done notice of a dropped frame as soon as the frame
+is the head entry and has no grant outstanding, and the frame bookkeeping frees an entry only when it has
+seen both the frame's verdict and its done notice, so the entry is never
+reallocated while its verdict is still on the ingress chain. The bench case
+for case 1 passes on the RTL.
+
 Without the first change the data checks still pass, provided the merge
 ignores every beat of an entry between its done notice and the entry's next
 params beat (the ``verdict_wait`` copy passes them once its freeing check is

@@ -158,8 +158,10 @@ verdict, an unsupported PPS or a read beat with the bad flag, and also while
 the sink side is in reset (see Resets). For a dropped head entry the merge
 takes these steps in order:
 
-1. It waits for the last beat of a grant that is still outstanding and
-   discards the beats of that grant that arrive after the drop.
+1. It waits for the last beat of a grant that is still outstanding. Clean
+   beats of that grant are still written to the FIFO, and beats with the bad
+   flag are not. The abort marker of step 2 tells the sink to drop them with
+   the rest of the frame.
 2. If a frame header was sent for the entry, it writes an abort marker.
 3. It sends a purge for the entry on the request chain.
 4. It sends the done notice on the event chain, never before the purge.
