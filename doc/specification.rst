@@ -719,12 +719,26 @@ growth it ends at 49% routed and with 35% at 55%. The outline and the die are
 therefore recomputed from the first placed trial, with the measured cell area,
 before they are frozen at RTL freeze.
 
-At ``DESC_DEPTH`` 64 the partition came out smaller than planned. After global
-route (run 7) it holds 22,439 cells of 3,240.7 um2 and the macros' 1,444.6
-um2, 45.2% of the 98.9 x 105.8 um core. A core for 52% would be 9,010 um2,
-about 92.3 x 99.8 um (a die of about 94.5 x 102 um). The outline stays at
-100 x 108 um for now: detailed route at 45% already takes hours to clear the
-descriptor queue, and the smaller outline waits for a routed result.
+At ``DESC_DEPTH`` 64 the partition came out smaller than planned. Routed
+(run 10) it holds 21,526 cells of 3,169.9 um2 and the macros' 1,444.6 um2,
+44.6% of the 97.848 x 105.84 um core. The outline that gives 52% is recorded
+here and is not adopted in this pass:
+
+.. table:: Outlines for 52% routed partition utilization (run 10)
+
+   =========  ==========================  ==========================
+   Outline    Now                         For 52%
+   =========  ==========================  ==========================
+   Core       97.85 x 105.84 um, 10,356   90.6 x 98.0 um, 8,874 um2
+              um2
+   Partition  100 x 108 um, 10,800 um2    92.8 x 100.2 um, 9,290 um2
+   Die        489.984 x 238 um, 116,616   about 461.2 x 222.2 um,
+              um2                         102,479 um2
+   =========  ==========================  ==========================
+
+The smaller partition keeps the core's aspect and the 1.08 um margin on each
+side, and the smaller die keeps the columns and channels. The four macros
+(66.9 um of their row) still fit along the partition's north edge.
 
 Pins of the top
 ---------------
@@ -879,10 +893,18 @@ at the first top synthesis. The egress FIFO has 64 words of 66 bits (4,224
 flip-flops) and the merge's PPS store four entries of 128 bytes (4,096
 flip-flops). Both sit in the east column. The top's planned size is 28,000
 cells, and sign-off allows 1.5 times that at synthesis. The top synthesizes to
-30,499 cells (run 9), over the plan and within the allowance.
+30,307 cells (run 11), over the plan and within the allowance.
 
 SLVT cells stay under 28% of all cells. LVT is the main flavour, and RVT is
 optional.
+
+
+RTL freeze
+==========
+
+The RTL is frozen at the commit that gave each partition its own reset pipe
+(1eab6cd). A later change to ``rtl/`` needs a reason from a flow report, a
+review row or a failing test, named in its commit.
 
 
 Verification

@@ -67,7 +67,7 @@ run 11's.
    Balance target (slow corner)        579.1 ps            531.7 ps
    Delay buffers                       256                 125
    Hold endpoints / buffers, tree      1,352 / 2,813       1,128 / 1,663
-   Setup after the tree                +0.6 ps             --
+   Setup after the tree                +0.6 ps             no violation
    Global route usage, overflow        14.36%, 0           14.24%, 0
    Setup at global route               +1.1 ps             no violation
    Hold endpoints at global route      952, -96.5 ps       219, -39.2 ps

@@ -1,0 +1,14 @@
+name,figure,value
+vsa_slice,bench_ingress_accept_pct,100
+vsa_slice,cell_area_um2,3128.5
+vsa_slice,core_area_um2,10356.2
+vsa_slice,die_area_um2,10800
+vsa_slice,excepted_endpoints,0
+vsa_slice,exceptions,4
+vsa_slice,hold_slack_ns,0.002716
+vsa_slice,period_ns,0.943
+vsa_slice,power_mw,34.6615
+vsa_slice,setup_slack_ns,0.0017
+vsa_slice,synth_cells,16885
+vsa_slice,timed_endpoints,17546
+vsa_slice,wire_length_um,181877
