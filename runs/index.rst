@@ -8,7 +8,9 @@ at the fast corner. SRAM timing rests on the typical-only view of
 estimate. A dash means that the run did not reach the stage that gives the
 figure. Runs 4, 7 and 9 were stopped in detailed route, and their DRC column
 gives the router's markers at the last iteration reached; their slack is
-from global route.
+from global route. Run 11 was stopped in its first detailed-route iteration.
+Sign-off's own figures for each level are in ``signoff.csv``, which
+``signoff run --record`` writes.
 
 .. table::
 
@@ -24,8 +26,11 @@ from global route.
    6    top        Real partition views, shared tracks  placement       +60.5     0     --     --        --      east column 55%        lautoka_vsa_1_placement
    7    vsa_slice  Placement spread at the queue        detailed route  +0.4      0     -38.9  0         15      45.2% routed globally  vsa_slice_4_queue_density
    8    top        Scan, balanced tree, wider east      global route    -41.4     -284  +10.0  0         --      east column 48%        lautoka_vsa_2_scan_and_tree
+   lautoka_vsa_3_reset_and_channels
    9    top        Egress reset pipe                    detailed route  -24.0     -94   +10.0  0         2,439   east column 48%        lautoka_vsa_2_scan_and_tree
+   lautoka_vsa_3_reset_and_channels
    10   vsa_slice  Queue clock gates spread             GDS, sign-off   +1.7      0     +2.7   0         0       44.6% routed           vsa_slice_5_gate_spread
+   11   top        Reset pipe for each partition        global route    +1.1      0     -49.1  0         --      --                     lautoka_vsa_3_reset_and_channels
    ===  =========  ===================================  ==============  ========  ====  =====  ========  ======  =====================  ===========================
 
 .. toctree::
@@ -38,4 +43,5 @@ from global route.
    vsa_slice_5_gate_spread
    lautoka_vsa_1_placement
    lautoka_vsa_2_scan_and_tree
+   lautoka_vsa_3_reset_and_channels
    own_checks

@@ -70,11 +70,37 @@ dict for {name net} $touched {
 puts "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental
 
-# Route the changed nets
-set arguments [list -output_drc $::env(REPORTS_DIR)/${output}_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty OR_SEED]} {
-  lappend arguments -or_seed $::env(OR_SEED)
+# Keep route guides on the touched nets only
+# The routed database still holds every net's guides, and the router would
+# route all of them again over their own wires.
+set guided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[dict exists $touched [$net getName]]} {
+    if {![llength [$net getGuides]]} {
+      utl::error FLW 914 "Net [$net getName] was changed but has no route guide."
+    }
+    incr guided
+  } else {
+    $net clearGuides
+  }
 }
+puts "ECO: $guided nets keep their guides"
+
+# Route the changed nets
+# Route with the flow's own router settings
+# Without the platform's via-in-pin layers the router redraws every pin
+# access of the block and does not converge.
+set arguments [list -output_drc $::env(REPORTS_DIR)/${output}_drc.rpt -verbose 1]
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 detailed_route {*}$arguments
 
 # Fill and supplies
