@@ -26,7 +26,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SLICE_VIEWS=$(abspath $(TOP_TREE_VIEWS)) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-clean
-.PHONY: top-check-m7 top-check-die top-check-slvt top-picture top-bumps
+.PHONY: top-check-m7 top-check-die top-check-slvt top-picture top-routed-picture top-bumps
 
 # Flow stages
 # The scan swap rewrites the synthesized database, once after each synthesis.
@@ -73,6 +73,11 @@ top-check-slvt:
 # Layout picture of the placed top
 top-picture:
 	ODB=$(TOP_RESULTS)/3_place.odb PNG=$(TOP_WORK)/lautoka_vsa_place.png QT_QPA_PLATFORM=offscreen \
+	  $(TOP_OPENROAD) flow/lautoka_vsa/picture.tcl
+
+# Routed layout picture
+top-routed-picture:
+	ODB=$(TOP_RESULTS)/6_final.odb PNG=$(TOP_WORK)/lautoka_vsa_routed.png ROUTED=1 QT_QPA_PLATFORM=offscreen \
 	  $(TOP_OPENROAD) flow/lautoka_vsa/picture.tcl
 
 # Bump feed points for the sign-off IR analysis, from the top's power grid

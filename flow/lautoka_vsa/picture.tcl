@@ -20,6 +20,17 @@ set view {
   gui::fit
 }
 
+# Show the signal wiring and M7 on a routed database
+if {[info exists ::env(ROUTED)] && $::env(ROUTED)} {
+  append view {
+    gui::set_display_controls {Layers/M7} visible true
+    gui::set_display_controls {Shape Types/Routing/*} visible true
+    gui::set_display_controls {Nets/*} visible true
+    gui::set_display_controls {Nets/Power} visible false
+    gui::set_display_controls {Nets/Ground} visible false
+  }
+}
+
 # Save it off screen
 puts "picture: writing $::env(PNG)"
 gui::show "$view; save_image -width 1800 $::env(PNG)" false
