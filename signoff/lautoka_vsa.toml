@@ -36,7 +36,48 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
-reason = "the top's flip-flops are swapped for scan flip-flops after floorplan and stitched into chains 8 to 11 after placement"
+reason = "the top's flip-flops are swapped for scan flip-flops right after synthesis and stitched into chains 8 to 11 after placement"
+
+# Clock domain crossings, as the specification's "Clocks and crossings" gives them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress_fifo.publish_gray", "u_egress_fifo.publish_ptr[6]", "u_egress_fifo.read_gray", "u_egress_fifo.read_ptr[6]"]
+reason = "Gray pointers of the egress FIFO; synthesis merges each pointer's top Gray bit with the top bit of its binary count, so that bit leaves from the binary register"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.access_req", "u_ring_access.ring_ack"]
+reason = "request and acknowledge of the ring access's four-phase handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_main_n", "rst_sink_n", "rst_ring_n"]
+reason = "reset ports, asserted at once and released through two stages of the domain's clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_main_sync.stage[1]", "u_rst_sink_sync.stage[1]", "u_rst_egress_pipe.stage[1]"]
+reason = "one domain's reset state, passed to the other side of the egress FIFO or the ring access through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_egress_fifo.g_row[*].row_q"]
+reason = "FIFO words, read only once the synchronized write pointer covers them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.access_wdata", "u_ring_node.access_addr", "u_ring_node.access_target", "u_ring_node.access_write"]
+reason = "access fields, held while the ring's request is high and taken after its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_access.ring_rdata", "u_ring_access.ring_error"]
+reason = "answer, held while the acknowledge is high and taken after its synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["u_egress_merge.u_registers.credit_init"]
+reason = "CREDIT_INIT is loaded by the sink side only when its reset is released, and software writes it while the sink is in reset"
 
 # Own checks, each against a damaged copy of its input
 [[fault]]
