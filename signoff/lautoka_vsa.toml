@@ -88,18 +88,21 @@ says = "shapes on reserved M7 tracks"
 
 [[fault]]
 name = "channel_over_12um"
-build = "ODB=build/lautoka_vsa/results/asap7/lautoka_vsa/base/3_place.odb OUT=build/lautoka_vsa/results/asap7/lautoka_vsa/base/3_place.odb openroad -exit -no_init -no_splash tests/cases/plant_channel.tcl"
+build = "ODB=build/lautoka_vsa/results/asap7/lautoka_vsa/base/6_final.odb OUT=build/lautoka_vsa/results/asap7/lautoka_vsa/base/6_final.odb openroad -exit -no_init -no_splash tests/cases/plant_channel.tcl"
 command = "make top-check-die"
+needs = ["build/vsa_slice/results/asap7/vsa_slice/base/6_final.odb"]
 says = "over 12 um"
 
 [[fault]]
 name = "partition_over_52pct"
-build = "ODB=build/vsa_slice/results/asap7/vsa_slice/base/3_place.odb OUT=build/vsa_slice/results/asap7/vsa_slice/base/3_place.odb openroad -exit -no_init -no_splash tests/cases/plant_utilization.tcl"
+build = "ODB=build/vsa_slice/results/asap7/vsa_slice/base/6_final.odb OUT=build/vsa_slice/results/asap7/vsa_slice/base/6_final.odb openroad -exit -no_init -no_splash tests/cases/plant_utilization.tcl"
 command = "make top-check-die"
+needs = ["build/vsa_slice/results/asap7/vsa_slice/base/6_final.odb"]
 says = "is over 52%"
 
 [[fault]]
 name = "slvt_over_28pct"
 build = "ODB=build/lautoka_vsa/results/asap7/lautoka_vsa/base/6_final.odb OUT=build/lautoka_vsa/results/asap7/lautoka_vsa/base/6_final.odb openroad -exit -no_init -no_splash tests/cases/plant_slvt.tcl"
 command = "make top-check-slvt"
+needs = ["build/vsa_slice/results/asap7/vsa_slice/base/6_final.odb"]
 says = "SLVT cells, over 28%"
