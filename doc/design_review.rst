@@ -227,8 +227,8 @@ Each is held to the same rule: the row stays open until its run has passed.
      - The west column narrows to 13.9 um and the east column widens to
        38.3 um, with the die 10 um wider (489.984 um, aspect 2.06) and the
        channels unchanged.
-     - Run 8, global route
-     - closed for global route: runs 8 and 9 routed globally with no overflow (14.3% of the resources) and the east column 48% full; detailed route of run 9 had not ended
+     - Runs 8 and 12, global and detailed route
+     - closed: runs 8, 9, 11 and 12 routed globally with no overflow (14.2 to 14.4% of the resources), and run 12 routed in detail to no markers
    * - P3
      - The main reset synchronizer stands at the west edge, and its output
        reaches the egress merge 450 um away through three buffers before
@@ -244,5 +244,17 @@ Each is held to the same rule: the row stays open until its run has passed.
        attribute, because synthesis merged the equal pipes into one pair of
        registers placed east, from which a flat run missed by 54.3 ps into
        ``u_slice4``.
-     - Runs 9 and 10, global route; reset_main, reset_sink and reset_min
-     - open: the bench's twelve runs pass with the nine pipes, the synthesized top keeps all 18 stages, and run 10's global route has +1.1 ps of setup with no reset path in the worst list (run 9: -24.0 ps); flat timing on routed data is still to run
+     - Runs 9, 11 and 12; flat timing; reset_main, reset_sink and reset_min
+     - closed: the bench's twelve runs pass with the nine pipes, the synthesized top keeps all 18 stages, run 11's global route had +1.1 ps of setup with no reset path in the worst list (run 9: -24.0 ps), and flat timing of the routed run 12 passes at SS with +32.8 ps (worst path in the frame bookkeeping)
+   * - P4
+     - The top's registers placed between the partitions (375, with the
+       new reset pipes) joined the column quarters' clock trees, which
+       then ran leaf wires of 100 um and more. Balanced at the slow corner,
+       they clocked the top's registers up to 200 ps after the partitions'
+       at the fast one, and global route missed hold by up to 96 ps on 952
+       endpoints (run 11).
+     - serious
+     - Registers within the partitions' span take a clock root for each
+       half of the channels, balanced with the other groups.
+     - Run 12, global route and sign-off
+     - closed: run 12's global route repaired its 219 hold endpoints with 248 buffers, and its sign-off slack passes (hold +5.5 ps); the channel trees' long wires leave 4 clock pins over the clock slew limit, which stays open in the sign-off's pending list

@@ -21,16 +21,14 @@ Sign-off's own figures for each level are in ``signoff.csv``, which
    2    vsa_slice  Routed trial, ``DESC_DEPTH`` 32      GDS, sign-off   +16.2     0     -12.4  0         0       38.5% routed           vsa_slice_2_routed_trial
    3    vsa_slice  Macro clock lead and skew            clock tree      --        --    --     --        --      --                     vsa_slice_3_clock_tree
    4    vsa_slice  ``DESC_DEPTH`` 64, shared tracks     detailed route  +10.5     0     +10.0  0         141     40.7% placed           vsa_slice_4_queue_density
-   vsa_slice_5_gate_spread
    5    top        Trial with stand-in partition views  global route    --        --    --     not met   --      --                     lautoka_vsa_1_placement
    6    top        Real partition views, shared tracks  placement       +60.5     0     --     --        --      east column 55%        lautoka_vsa_1_placement
    7    vsa_slice  Placement spread at the queue        detailed route  +0.4      0     -38.9  0         15      45.2% routed globally  vsa_slice_4_queue_density
    8    top        Scan, balanced tree, wider east      global route    -41.4     -284  +10.0  0         --      east column 48%        lautoka_vsa_2_scan_and_tree
-   lautoka_vsa_3_reset_and_channels
    9    top        Egress reset pipe                    detailed route  -24.0     -94   +10.0  0         2,439   east column 48%        lautoka_vsa_2_scan_and_tree
-   lautoka_vsa_3_reset_and_channels
    10   vsa_slice  Queue clock gates spread             GDS, sign-off   +1.7      0     +2.7   0         0       44.6% routed           vsa_slice_5_gate_spread
    11   top        Reset pipe for each partition        global route    +1.1      0     -49.1  0         --      --                     lautoka_vsa_3_reset_and_channels
+   12   top        Channel clock roots                  GDS, sign-off   +32.8     0     +5.5   0         0       partitions 44.6%       lautoka_vsa_3_reset_and_channels
    ===  =========  ===================================  ==============  ========  ====  =====  ========  ======  =====================  ===========================
 
 .. toctree::

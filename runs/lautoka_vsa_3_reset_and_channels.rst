@@ -76,3 +76,63 @@ run 11's.
 
 Run 11's detailed route was stopped in its first iteration once run 12 had
 reached global route.
+
+Detailed route and sign-off of run 12
+-------------------------------------
+
+Detailed route on eight threads took 2 h 0 min and ended with no markers:
+
+.. table::
+
+   =========  =======  =========
+   Iteration  Markers  Minutes
+   =========  =======  =========
+   0          17,965   24
+   1          3,089    37
+   2          2,024    28
+   3          127      19
+   4          1        7
+   5, 6       1, 0     under 1
+   =========  =======  =========
+
+The final stage merged the routed partition's GDS and ran on the routed
+partition's views. The first whole ``signoff run`` (``--record``,
+``build/signoff_top12``) passed 24 checks, among them slack, routing, drc,
+lvs, equiv, rtl, gatesim, bench, coverage and mutants, and failed six::
+
+   PASS  slack        36 of 36 items passed
+   FAIL  electrical   6 of 13 items passed
+           fail slew/func/SS: 84 pins over; worst _42428_/Y 0.3788 ns (at most 0.32)
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[10]
+   FAIL  clocks       20 of 22 items passed
+           fail slew/func/TT: 109.9 ps (at most 60), u_rst_slice2_pipe.stage[0]$_DFF_PN0_/CLK; 4 of 11429 pins over
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 2.4699 % (at most 2), 17.3 mV at u_slice3 (400.644, 59.843)
+   FAIL  macros       6 of 7 items passed
+           fail lef/vsa_slice: 12 differences from the LEF that the layout was made with
+   figures: ... setup_slack_ns=0.032783 hold_slack_ns=0.005476 timed_endpoints=53124 power_mw=284.79
+
+Crossings failed because the configuration listed none of the 4,991
+crossings; they are now listed after the specification's crossing kinds,
+and ``--only crossings`` passes. Faults failed because the die and SLVT
+checks now read the routed partition, which the check's clean copies lacked;
+the entries name it under ``needs``, and ``--only faults`` passes. The other
+four stand in ``signoff/pending`` with their figures and causes:
+
+* Signal slew: the top repairs slew with no margin, and extraction after
+  routing reads the egress FIFO's write-data nets, which fan out to all 64
+  rows, above the limit. The partition keeps 20% below the limit and passes.
+* Clock slew: the new channel roots drive the reset pipes and bookkeeping
+  registers along the central channel over long wires.
+* IR drop: the worst points lie inside partitions 2 and 3, which alone drop
+  under 1%; the top's bumps and straps together with the partitions' own
+  grid exceed 2%.
+* Partition LEF: the top was routed on the LEF from the partition's tree
+  database, whose whole-block obstruction ends at y = 106.943 um, while the
+  routed partition's ends at 107.474 um. Both leave the top 0.5 to 1 um of
+  the 108 um outline unobstructed; drc passed on the 236 of 1,176 windows
+  of the merged GDS that it sampled.
+
+No ECO stage ran on the routed top. The stage in ``flow/common/eco_timing.tcl``
+failed its trial on the partition (its router reported 740,899 markers after
+the first pass), and timing passes without it.

@@ -54,3 +54,56 @@ The scan faults were planted on the placed databases of runs 7 (partition)
 and 8 (top), the flat timing faults on an earlier clock tree database of the
 top in development mode, and the four-state fault on the RTL of commit
 3903c5e. CI runs the four-state pair on every change.
+
+Results on the routed levels
+----------------------------
+
+Every own check ran on partition run 10 and top run 12, both routed to GDS,
+with the scripts of commit 6e958c0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Result
+   * - Flat timing, func and shift at SS and FF
+     - ``flat-timing``
+     - pass; setup +32.8 ps (func, SS), hold +3.0 ps (FF, inside ``u_slice3``)
+   * - Clock report
+     - ``clock-report``
+     - fail; the h1 macro pairs lead their registers by 25.9 ps, under 30 ps
+   * - Scan shift, partition
+     - ``scan-shift-slice``
+     - pass; 4 chains of 991 flip-flops
+   * - Scan shift, top
+     - ``scan-shift-top``
+     - pass; 12 chains shift as traced
+   * - Four-state run
+     - ``four-state``
+     - pass, on the RTL of commit 1eab6cd
+   * - Die, channels, routed utilization
+     - ``top-check-die``
+     - pass; 489.984 x 238 um (2.06), channels 11.84 to 11.89 um, 44.6%
+   * - Reserved M7 tracks
+     - ``top-check-m7``
+     - pass; 2,186 signal shapes on M7, none in the 80 bands
+   * - SLVT share
+     - ``top-check-slvt``
+     - pass; top 6.8%, partition 17.2%
+   * - Partition views
+     - ``check-slice-views``
+     - pass; each corner's clock to output within 5.4% of its own session
+
+The flat clock report gives these figures at the slow corner, without
+derates:
+
+.. table::
+
+   =============================  =========  ================  ======
+   Clock sinks                    Registers  Arrival (ps)      Skew
+   =============================  =========  ================  ======
+   Top, from the top's clock pin  11,151     370.9 to 459.6    88.8
+   Each partition, from its pin   3,964      187.4 to 250.1    62.7
+   Flat, from ``clk_main``        42,863     370.9 to 480.1    109.2
+   =============================  =========  ================  ======
