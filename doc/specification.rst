@@ -957,3 +957,35 @@ chunk_sizes, cases 1, 3 and 4 of late_result (with a nonconforming chunk in
 each of the 64 descriptor entries of slice 0), and cases 2, 5, 7 and 8 of
 buffer_edge. Each phase prints when it has reached its case, and the run
 fails if it never does.
+
+Sign-off's mutant check draws 30 mutants over all logic and 20 over control
+logic at each level. These survive the bench in the recorded runs (partition
+run 10, top run 12). The reasons come from reading the RTL, not from a
+proof, and each survivor still wants a better test.
+
+.. table:: Surviving mutants
+
+   ======  =====  ====================================================  ============================================
+   Level   No.    Mutant                                                Why the bench does not see it
+   ======  =====  ====================================================  ============================================
+   slice   26     ``vsa_desc_queue`` line 88: an entry made valid at    not reached from the ports
+                  its push
+   slice   27     ``vsa_decoder_model`` line 124: bit 9 of the full     not reached from the ports
+                  fill value cleared
+   slice   96     ``vsa_decoder_model`` line 72: parameters taken       not reached from the ports
+                  without ``param_valid``
+   slice   102    ``vsa_chunk_aligner`` line 266: ``suppress``          changes only when a read waits a cycle,
+                  stuck at 0                                            which the bench does not time
+   top     1      ``vsa_decoder_model`` line 133 in ``u_slice1``: bit   not reached from the ports
+                  8 of ``lines_end`` stuck at 0
+   top     16     ``vsa_clock_gate``: one queue entry's gate in         the zero-delay bench samples the same values
+                  ``u_slice5`` clocked on the other edge                on either edge of that entry's clock
+   top     31     ``vsa_desc_queue`` line 90 in ``u_slice3``            needs the 64-entry descriptor sweep in that
+                                                                        slice, about 16,000 cycles
+   top     100    ``vsa_chunk_aligner`` line 120 in ``u_slice0``:       needs slice 0 filled to exactly 256 unread
+                  ``!stop1`` stuck at 1                                 words after a cut
+   top     102,   ``vsa_desc_queue`` line 98 in ``u_slice4``            needs the descriptor sweep in that slice
+           107
+   top     104    ``vsa_chunk_buffer`` line 94 in ``u_slice6``:         enables the macro on idle cycles too, which
+                  ``write_row0`` stuck at 1 in the enable               adds reads whose data nothing takes
+   ======  =====  ====================================================  ============================================
