@@ -35,7 +35,7 @@ open on the items of `signoff/pending`.
 | Ingress acceptance (`bench_ingress_accept_pct`) | 100% | 100% | bench, workload |
 | Reserved M7 tracks free of signal wiring | none | none: 2,186 signal shapes on M7, none in the 80 reserved bands | run 12, `make top-check-m7` |
 | Macro clock lead | 30 to 40 ps | 34.1 to 34.2 ps on the h0 pairs, 25.9 ps on the h1 pairs after routing, not met | run 12, `make clock-report` |
-| Scan | full scan, every chain in one clock | every chain of both levels shifts as traced (12 chains at the top) | run 12, `make scan-shift-slice`, `scan-shift-top` |
+| Scan | full scan, every chain in one clock | every chain of both levels shifts as traced (4 chains in the partition, 12 at the top) | runs 10 and 12, `make scan-shift-slice`, `scan-shift-top` |
 | Coverage | 90% of lines and branches | partition 98.97% / 98.20%; top 99.26% / 97.70% | CI |
 | Cells | about 190,000 and 32 macros | 8 x 20,107 + 34,434 = 195,290 routed, 32 macros | run 12, `make top-check-slvt` |
 
