@@ -133,6 +133,12 @@ four stand in ``signoff/pending`` with their figures and causes:
   the 108 um outline unobstructed; drc passed on the 236 of 1,176 windows
   of the merged GDS that it sampled.
 
+The second whole run, with the crossings listed, the faults' databases
+named and the pending list in place (``build/signoff_top12b``, commit
+bd2b330), ended::
+
+   SIGNOFF OPEN lautoka_vsa (not signed off): 26 passed; open: macros, ir, clocks, electrical
+
 No ECO stage ran on the routed top. The stage in ``flow/common/eco_timing.tcl``
 failed its trial on the partition (its router reported 740,899 markers after
 the first pass), and timing passes without it.

@@ -17,8 +17,10 @@ of commit 0a15865) and top run 12 (RTL of 1eab6cd, clock tree of 3da9b68),
 both routed to GDS. The own scripts ran on those databases with the
 scripts of 6e958c0. SRAM timing rests on a typical-only view and is an
 estimate. The partition is **signed off** (`SIGNOFF PASS`, recorded in
-`runs/signoff.csv`); the top is **not signed off**: its sign-off run is
-open on the items of `signoff/pending`.
+`runs/signoff.csv`); the top is **not signed off**: its whole sign-off run
+(`build/signoff_top12b`, commit bd2b330) ends `SIGNOFF OPEN`, with 26 checks
+passed and macros, ir, clocks and electrical open on the items of
+`signoff/pending`.
 
 | Target (specification) | Limit | Measured | Where |
 |---|---|---|---|
