@@ -68,7 +68,7 @@ $(SLICE_STAMPS)/route.stamp: FORCE
 	$(call content_stamp,Routing,$(SLICE_FLOW)/grt_pre.tcl)
 
 $(SLICE_STAMPS)/views.stamp: FORCE
-	$(call content_stamp,,$(SLICE_FLOW)/views.tcl $(SLICE_FLOW)/vsa_slice.sdc)
+	$(call content_stamp,,$(SLICE_FLOW)/views.tcl $(SLICE_FLOW)/vsa_slice.sdc $(SLICE_FLOW)/abstract_outline.py)
 
 # Stages
 $(SLICE_RESULTS)/1_synth.odb: $(SLICE_STAMPS)/synth.stamp
@@ -106,19 +106,21 @@ $(SLICE_VIEWS)/vsa_slice.lef: $(SLICE_RESULTS)/6_final.gds $(SLICE_STAMPS)/views
 	  $(SLICE_ORFS) VIEW_CORNER=$$corner VIEW_DIR=$(SLICE_VIEWS) TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	    RUN_SCRIPT=$(CURDIR)/$(SLICE_FLOW)/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	done
+	$(PYTHON) $(SLICE_FLOW)/abstract_outline.py $@
 
 # Timing views from the clock tree database
 # They carry the partition's clock pin load and insertion delay, so the top
 # can build its tree before the partition is routed.
 SLICE_TREE_VIEWS = $(SLICE_WORK)/tree_views
 
-$(SLICE_TREE_VIEWS)/vsa_slice.lef: $(SLICE_RESULTS)/4_cts.odb $(SLICE_FLOW)/cts_views.tcl
+$(SLICE_TREE_VIEWS)/vsa_slice.lef: $(SLICE_RESULTS)/4_cts.odb $(SLICE_FLOW)/cts_views.tcl $(SLICE_FLOW)/abstract_outline.py
 	@mkdir -p $(SLICE_TREE_VIEWS)
 	sed '/set_driving_cell/d' $(SLICE_FLOW)/vsa_slice.sdc > $(SLICE_TREE_VIEWS)/vsa_slice_views.sdc
 	for corner in $(SLICE_CORNERS); do \
 	  $(SLICE_ORFS) VIEW_CORNER=$$corner VIEW_DIR=$(SLICE_TREE_VIEWS) TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	    RUN_SCRIPT=$(CURDIR)/$(SLICE_FLOW)/cts_views.tcl RUN_LOG_NAME_STEM=cts_views_$$corner run || exit 1; \
 	done
+	$(PYTHON) $(SLICE_FLOW)/abstract_outline.py $@
 
 # Placed layout picture
 SLICE_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
@@ -167,3 +169,5 @@ check-slice-views: $(SLICE_VIEWS)/vsa_slice.lef
 -include mk/timing.mk
 -include mk/scan.mk
 -include mk/four_state.mk
+-include mk/eco.mk
+-include mk/handoff.mk

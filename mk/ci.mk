@@ -35,6 +35,7 @@ $(CI_VIEWS)/vsa_slice.lef: $(SLICE_RESULTS)/3_place.odb $(SLICE_FLOW)/early_view
 	  $(SLICE_ORFS) VIEW_CORNER=$$corner VIEW_DIR=$(CI_VIEWS) TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	    RUN_SCRIPT=$(CURDIR)/$(SLICE_FLOW)/early_views.tcl RUN_LOG_NAME_STEM=early_views_$$corner run || exit 1; \
 	done
+	$(PYTHON) $(SLICE_FLOW)/abstract_outline.py $@
 
 # Synthesize the top on those views, in a folder of its own
 $(CI_TOP_NETLIST): $(CI_VIEWS)/vsa_slice.lef

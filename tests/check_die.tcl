@@ -118,8 +118,14 @@ set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
 foreach inst $partitions {
   puts [format "check_die: %s utilization %.1f%%" [$inst getName] $utilization]
 }
-if {$utilization > 52.0} {
-  fail [format "partition utilization %.1f%% is over 52%%" $utilization]
+# The band around 52% is derived in the specification, "Partition outline".
+set target 52.0
+set tolerance 1.5
+if {$utilization > $target + $tolerance} {
+  fail [format "partition utilization %.1f%% is over %.1f%%, 52%% plus its tolerance" $utilization [expr {$target + $tolerance}]]
+}
+if {$utilization < $target - $tolerance} {
+  fail [format "partition utilization %.1f%% is under %.1f%%, 52%% less its tolerance" $utilization [expr {$target - $tolerance}]]
 }
 
 # Report

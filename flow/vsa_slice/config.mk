@@ -39,8 +39,10 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # Floorplan
-export DIE_AREA = 0 0 100 108
-export CORE_AREA = 1.08 1.08 98.928 106.92
+# The outline gives 52% routed utilization (specification, "Partition
+# outline"); the core is a whole number of sites and rows.
+export DIE_AREA = 0 0 92.8 99.9
+export CORE_AREA = 1.08 1.08 91.692 98.82
 # The platform's settings, read after these, name its own track script.
 override export MAKE_TRACKS = $(PROJECT_DIR)/flow/common/tracks.tcl
 export POST_FLOORPLAN_TCL = $(SLICE_FLOW_DIR)/scan_swap.tcl
@@ -68,8 +70,8 @@ export POST_CTS_TCL = $(SLICE_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Flat timing of the top reads hold inside a partition up to 6 ps worse
 # than the partition alone, and extraction read hold up to 7 ps below the
-# estimate that repair works from.  The partition keeps 10 ps.
-export HOLD_SLACK_MARGIN = 10
+# estimate that repair works from.  The partition keeps 16 ps.
+export HOLD_SLACK_MARGIN = 16
 
 # Routing
 export MIN_ROUTING_LAYER = M2

@@ -240,14 +240,14 @@ proc macro_lead {macro} {
   return [list [expr {$registers - $arrival}] $arrival $registers]
 }
 
-# Distance of a pair from the middle of the window, and its smaller lead,
+# Distance of a pair from the target lead, and its smaller lead,
 # with its buffer on a tree net and of a size
 proc pair_miss {buffer macros tree_net master} {
   set input [$buffer findITerm A]
   $buffer swapMaster $master
   $input connect $tree_net
   estimate_parasitics -placement
-  set middle [expr {($::early_min + $::early_max) / 2.0}]
+  set middle $::early_target
   set miss 0.0
   set least ""
   foreach macro $macros {
@@ -261,13 +261,37 @@ proc pair_miss {buffer macros tree_net master} {
   return [list $miss $least]
 }
 
-# Hang a pair's buffer where both macros come nearest the middle of the
-# window
-# Every tree net early enough to be of use is tried with the tree's own
-# buffer.  The three that clock the pair least beyond the middle are tried
-# again with smaller buffers, which delay it in steps of a few picoseconds.
-# The wire from a tree net to the channel head adds 20 to 70 ps, so no
-# estimate picks the nets.
+# Try a pair's buffer on some tree nets
+# Every net is tried with the tree's own buffer, and the three that clock the
+# pair least beyond the target again with smaller buffers.
+proc try_nets {buffer macros nets} {
+  set tree_master [lindex $::buffer_masters 0]
+  set tried {}
+  set early {}
+  foreach candidate $nets {
+    set tree_net [lindex $candidate 0]
+    lassign [pair_miss $buffer $macros $tree_net $tree_master] miss least
+    lappend tried [list $miss $tree_net $tree_master]
+    if {$least > $::early_target} {
+      lappend early [list $least $tree_net]
+    }
+  }
+  foreach entry [lrange [lsort -real -index 0 $early] 0 2] {
+    set tree_net [lindex $entry 1]
+    foreach master [lrange $::buffer_masters 1 end] {
+      lappend tried [list [lindex [pair_miss $buffer $macros $tree_net $master] 0] $tree_net $master]
+    }
+  }
+  return $tried
+}
+
+# Hang a pair's buffer where both macros come nearest the target lead
+# Smaller buffers delay a pair in steps of a few picoseconds.  The wire from a
+# tree net to the channel head adds 20 to 70 ps, so no estimate picks the
+# nets.  Nets with a pin near the channel head are tried first, and the others
+# only when none of those brings the pair within 3 ps of the target, because
+# the routed wire from a far net came out up to 9 ps slower than its
+# placement estimate and took a pair out of the window.
 proc hang_pair {buffer macros} {
   set input [$buffer findITerm A]
   if {[$input getNet] ne "NULL"} {
@@ -280,27 +304,36 @@ proc hang_pair {buffer macros} {
     }
   }
   set registers [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set middle [expr {($::early_min + $::early_max) / 2.0}]
-
-  set tree_master [lindex $::buffer_masters 0]
-  set tried {}
-  set early {}
+  set middle $::early_target
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set near {}
+  set usable {}
   foreach candidate $::candidates {
     lassign $candidate tree_net arrival
     if {$arrival > $registers - $middle - 15.0} {
       continue
     }
-    lassign [pair_miss $buffer $macros $tree_net $tree_master] miss least
-    lappend tried [list $miss $tree_net $tree_master]
-    if {$least > $middle} {
-      lappend early [list $least $tree_net]
+    lappend usable $candidate
+    set nearest ""
+    foreach iterm [$tree_net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($::hang_dbu)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest ne "" && $nearest <= $::hang_reach} {
+      lappend near $candidate
     }
   }
-  foreach entry [lrange [lsort -real -index 0 $early] 0 2] {
-    set tree_net [lindex $entry 1]
-    foreach master [lrange $::buffer_masters 1 end] {
-      lappend tried [list [lindex [pair_miss $buffer $macros $tree_net $master] 0] $tree_net $master]
-    }
+  puts "Clock tree: [llength $near] of [llength $usable] tree nets within $::hang_reach um of [$buffer getName]"
+
+  set tried {}
+  if {[llength $near]} {
+    set tried [try_nets $buffer $macros $near]
+  }
+  if {![llength $tried] || [lindex [lsort -real -index 0 $tried] 0 0] > $::hang_slack} {
+    set tried [concat $tried [try_nets $buffer $macros $usable]]
   }
   lassign [lindex [lsort -real -index 0 $tried] 0] miss tree_net master
   $buffer swapMaster $master
@@ -322,6 +355,14 @@ proc hang_pair {buffer macros} {
 # head, fed from the tree net that puts them the wanted time ahead.
 set ::early_min 30.0
 set ::early_max 40.0
+set ::hang_reach 25.0
+
+# Aim at the middle of the window
+# Hung on nets near the channel head, the pairs led their registers by 1.6 to
+# 3.1 ps more after routing than estimated here (run 13).
+set ::early_target 35.0
+set ::hang_slack 3.0
+set ::hang_dbu $dbu
 set root [[$block findBTerm clk_main] getNet]
 set ::candidates [tree_nets $root]
 puts "Clock tree: [llength $::candidates] tree nets to hang macros on"
