@@ -258,3 +258,56 @@ Each is held to the same rule: the row stays open until its run has passed.
        half of the channels, balanced with the other groups.
      - Run 12, global route and sign-off
      - closed: run 12's global route repaired its 219 hold endpoints with 248 buffers, and its sign-off slack passes (hold +5.5 ps); the channel trees' long wires leave 4 clock pins over the clock slew limit, which stays open in the sign-off's pending list
+   * - P5
+     - The top's registers within the partitions' span had one clock root for
+       each half of the channels. A leaf buffer of the east root drove the
+       reset pipes of partitions 2 and 6 and those of partitions 3 and 7,
+       100 um apart, and four clock pins read up to 109.9 ps of slew at TT
+       against the 60 ps limit (run 12).
+     - serious
+     - Each partition column has its own channel root for the registers
+       nearest it, and the balancing step brings each root level with the
+       other groups.
+     - Run 13, sign-off clock slew
+     - open: run 13 is not yet signed off
+   * - P6
+     - The top's drop analysis draws each partition's whole current, 49.5 mA
+       a rail, at the partition's middle. With one M8 strap of a net every
+       10.8 um and an M7 pair in every second free gap, the worst partition
+       dropped 2.47% (VDD) and 2.52% (VSS) in run 12, against the top's 2%.
+     - serious
+     - M8 straps of each net every 5.4 um and an M7 pair in every free gap
+       between the reserved bands (specification, "Power plan").
+     - Grid trial on run 12's floorplan; run 13, sign-off IR drop
+     - open: the trial gave 1.67% and 1.57%; run 13 is not yet signed off
+   * - P7
+     - ``scan_in[10]`` drove its first scan flip-flop straight from the pin
+       (run 12). The flow buffers the ports before global placement, and the
+       top's own chains are stitched after it.
+     - minor
+     - The stitching step puts a buffer at the pin of every chain input that
+       meets a flip-flop.
+     - Run 13, sign-off port buffers
+     - open: run 13 is not yet signed off
+   * - P8
+     - Each bit of the egress FIFO's write data drives 32 rows. Placement
+       kept each bit's rows together but left its buffer at the data mux,
+       90 um away, and the routed nets read up to 379 ps of slew at SS
+       against 320 ps (84 pins, run 12).
+     - serious
+     - After global placement each bit's rows are split into groups of eight
+       with a buffer at each group's centre, and a trunk buffer halfway to a
+       far group. Repair keeps 20% below the slew limit, as in the partition.
+     - Run 13, sign-off slew
+     - open: run 13 is not yet signed off
+   * - P9
+     - The partition's abstract ended its whole-block obstruction at the
+       placed content (y = 106.943 um in the tree database's view and
+       107.474 um in the routed one's, of a 108 um outline), so the top was
+       routed on a LEF that differed from the final one and both left a strip
+       open to the top's router.
+     - minor
+     - Both kinds of view stretch every obstruction to the outline, so they
+       are equal and the top is routed on the final LEF's geometry.
+     - Run 13, sign-off macros
+     - open: run 13 is not yet signed off

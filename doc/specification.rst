@@ -642,7 +642,7 @@ registers in shift.
 Floorplan
 =========
 
-The die is 489.984 x 238 um (aspect 2.06) and holds two rows of four
+The die is 461.184 x 221.8 um (aspect 2.08) and holds two rows of four
 partitions, a west column for the ingress side and an east column for the
 egress side. Coordinates below are in um from the die's south-west corner.
 
@@ -654,18 +654,19 @@ egress side. Coordinates below are in um from the die's south-west corner.
    West column               0 to 15                     full height               Skid buffer, parser, splitter,
                                                                                    bookkeeping, ring node, reset
                                                                                    synchronizers, chain heads
-   Partition columns 0 to 3  from 15, 126.9, 238.8,      row 0: 5.1 to 113.1       ``u_slice0`` to ``u_slice3`` in row 0,
-                             350.6 (100 wide)            row 1: 125 to 233         ``u_slice4`` to ``u_slice7`` in row 1
-   Vertical channels         from 115, 226.9, 338.8      full height               Chain nets, and the clock trunk in the
+   Partition columns 0 to 3  from 15, 119.7, 224.4,      row 0: 5.1 to 105         ``u_slice0`` to ``u_slice3`` in row 0,
+                             329 (92.8 wide)             row 1: 116.8 to 216.7     ``u_slice4`` to ``u_slice7`` in row 1
+   Vertical channels         from 107.8, 212.5, 317.2    full height               Chain nets, and the clock trunk in the
                              (11.9 wide)                                           middle channel
-   Central channel           full width                  113.1 to 125              Partition clock, reset and scan pins,
+   Central channel           full width                  105 to 116.8              Partition clock, reset and scan pins,
                                                                                    clock branches
-   East column               450.6 to 490                full height               Egress merge, egress FIFO, credit link
+   East column               421.8 to 461.2              full height               Egress merge, egress FIFO, credit link
    ========================  ==========================  ========================  ==========================================
 
-The width adds up as 15 + 4 x 100 + 3 x 11.88 + 39.34 = 489.98, a whole
-number of M7 tracks, and the height as 5.1 + 2 x 108 + 11.9 + 5 = 238. No channel is wider than 12 um. A chain hop
-crosses one partition and one channel, about 112 um.
+The width adds up as 15 + 4 x 92.8 + 3 x 11.88 + 39.344 = 461.184, a whole
+number of M7 tracks, and the height as 5.06 + 2 x 99.9 + 11.88 + 5.06 =
+221.8. No channel is wider than 12 um. A chain hop crosses one partition and
+one channel, about 105 um.
 
 The east column is over twice as wide as the west one. The egress FIFO and
 the PPS store hold about three times the cell area of the west column's
@@ -685,18 +686,18 @@ one row along the partition's outer edge, which is north in R0. They form two
 pairs, half 0 (``u_ram_r0_h0``, ``u_ram_r1_h0``) at the west and half 1 at the
 east, so the bank mux and the write data of one half stay within one pair. The
 two macros of a pair are mirror images (MY and R0) with their pin edges facing
-a shared 10 um pin-access channel between them, which leads south into the
+a shared 11.9 um pin-access channel between them, which leads south into the
 logic and leaves room for hold buffers. A channel carries the 276 signal pins
-of its pair on 277 M3 and 208 M5 tracks. A pair is 43.4 um wide, the two
-pairs 86.9 um, which leaves about 13 um for edge spacing and the gap between
-the pairs. Rows beside the macros keep their taps.
+of its pair on about 330 M3 and 245 M5 tracks. A pair is 45.3 um wide, and
+the two pairs fill the 90.6 um core. Rows beside the macros keep their taps.
 
 The west and east edges stay free of macros for the chain pins. Each side
 carries 483 chain pins (the ingress chain 286, read 142, event 44 and request
-11), which are placed on M4 and M6 in the 80 um of the edge south of the macro
-row. That span has 1,666 M4 tracks and 1,250 M6 tracks, so one pin on every
-other track of each layer leaves room to spare. The pins of neighbouring
-partitions line up, so the chain nets cross the 6 um channels straight. The
+11), which are placed on M4 and M6 in the 71 um of the edge south of the macro
+row. That span has about 1,480 M4 tracks and 1,110 M6 tracks, so one pin on
+every other track of each layer leaves room to spare. The pins of
+neighbouring partitions line up, so the chain nets cross the 11.88 um
+channels straight. The
 clock, reset, strap and scan pins (15) are on the south side near its middle,
 on M5.
 
@@ -720,25 +721,40 @@ therefore recomputed from the first placed trial, with the measured cell area,
 before they are frozen at RTL freeze.
 
 At ``DESC_DEPTH`` 64 the partition came out smaller than planned. Routed
-(run 10) it holds 21,526 cells of 3,169.9 um2 and the macros' 1,444.6 um2,
-44.6% of the 97.848 x 105.84 um core. The outline that gives 52% is recorded
-here and is not adopted in this pass:
+(run 10) it held 21,526 cells of 3,169.9 um2 and the macros' 1,444.6 um2,
+44.6% of its first 97.848 x 105.84 um core. The outline was recomputed from
+that content and frozen at RTL freeze:
 
-.. table:: Outlines for 52% routed partition utilization (run 10)
+.. table:: Partition outline for 52% routed utilization
 
-   =========  ==========================  ==========================
-   Outline    Now                         For 52%
-   =========  ==========================  ==========================
-   Core       97.85 x 105.84 um, 10,356   90.6 x 98.0 um, 8,874 um2
+   =========  ==========================  ================================
+   Outline    First (runs 1 to 12)        Frozen (from run 13)
+   =========  ==========================  ================================
+   Core       97.848 x 105.84 um, 10,356  90.612 x 97.74 um, 8,856 um2
+              um2                         (1,678 sites by 362 rows)
+   Partition  100 x 108 um, 10,800 um2    92.8 x 99.9 um, 9,271 um2
+   Die        489.984 x 238 um, 116,616   461.184 x 221.8 um, 102,291 um2
               um2
-   Partition  100 x 108 um, 10,800 um2    92.8 x 100.2 um, 9,290 um2
-   Die        489.984 x 238 um, 116,616   about 461.2 x 222.2 um,
-              um2                         102,479 um2
-   =========  ==========================  ==========================
+   =========  ==========================  ================================
 
-The smaller partition keeps the core's aspect and the 1.08 um margin on each
-side, and the smaller die keeps the columns and channels. The four macros
-(66.9 um of their row) still fit along the partition's north edge.
+Run 10's content fills 4,614.5 / 8,856 = 52.1% of the frozen core. The core
+keeps the 1.08 um margin on each side and is a whole number of sites and
+rows, and the partition stays under the 9,300 um2 of the specification's
+outline goal. The four macros (66.9 um of their row) still fit along the
+north edge with an 11.9 um pin-access channel in each pair. The die keeps the
+west and east columns and the 11.88 um channels, so it shrinks by 4 x 7.2 um
+in width, a whole number of M7 tracks, and by 2 x 8.1 um in height, and stays
+under the 102,500 um2 of the top's outline goal.
+
+The own die check holds the routed partition to 52% within 1.5 points (50.5 to
+53.5%). With the outline frozen, the routed cell area still moves with the
+repair settings. Raising the hold margin from 10 to 16 ps or a change in the
+tree adds or removes a few hundred buffers, and each point of utilization is
+89 um2 of cell area (about 1,000 of the smallest buffers, 2.8% of run 10's
+cell area), so a band of 1.5 points either way takes that spread without
+hiding a wrong outline. A partition over 53.5% no longer has the room that routing needed at
+run 7's density, and one under 50.5% means the outline no longer fits the
+content.
 
 Pins of the top
 ---------------
@@ -756,10 +772,11 @@ Layers
 Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
 only. The chip keeps one third of the M7 tracks over the whole block for its
 own routing. M7 is vertical with a 0.064 um pitch, the first track at
-x = 0.016 um, and the 489.984 um die holds 7,656 tracks. Every track ``k`` with
+x = 0.016 um, and the 461.184 um die holds 7,206 tracks. Every track ``k`` with
 ``k mod 96 < 32`` is reserved, that is bands of 32 tracks (2.048 um) in every
 96 (6.144 um) across the full height, starting at the first track from the west
-edge. That makes 80 full bands, 2,560 tracks (33.4%). The top floorplan places a routing blockage over each band, the power
+edge. That makes 75 full bands and 6 tracks of a 76th at the east edge, 2,406
+tracks (33.4%). The top floorplan places a routing blockage over each band, the power
 grid puts no via or M7 shape there, and the LEF abstract leaves the bands
 open.
 
@@ -816,6 +833,32 @@ straps of each net are therefore no more than 8 um apart, so every pad lies
 over at least two straps of its net. For the analysis the VDD bumps are at
 (25 + 50i, 25 + 50j) um and the VSS bumps at (50 + 50i, 50 + 50j) um, inside
 the die.
+
+The top's analysis sees each partition as its abstract and draws the
+partition's whole current at its middle: 34.7 mW, or 49.5 mA on each rail, an
+eighth of the block's 407 mA. The bumps nearest a partition's middle lie 20 to
+35 um from it, so this current crosses the top's mesh sideways, and the
+drop is set by the mesh's resistance over that distance rather than by the
+bumps. At 0.4 ohm per square, a 1.6 um strap on M8 or M9 has 0.25 ohm per um.
+With one M8 strap of each net every 10.8 um and an M7 pair in every second gap
+between the reserved bands (runs 1 to 12), the worst partition dropped 17.3 mV
+(2.47%) on VDD and 17.6 mV (2.52%) on VSS in run 12's sign-off. The grid
+therefore has:
+
+* an M8 strap of each net every 5.4 um, which halves the sideways resistance
+  of M8 and doubles the M7 to M8 joints,
+* an M7 pair in every gap between the reserved bands (every 6.144 um), which
+  doubles the stacks from M8 onto the partitions' M6 pins,
+* M9 unchanged, 1.6 um straps 8 um apart for each net, so each 16 um pad
+  feeds two of them.
+
+A trial of this grid on run 12's floorplan, with the partitions at 34.7 mW
+each and the flow's own drop analysis fed at the same bump points, gave
+11.7 mV (1.67%) on VDD and 11.0 mV (1.57%) on VSS, against 17.3 and 17.6 mV
+for the old grid in the same trial and 15.6 mV on VDD with the M7 change
+alone. The partition's own drop, from its M6 pins to its cells and macros,
+comes on top and is held under 1% by the partition's sign-off, so the two
+shares stay within the 3% per rail.
 
 
 Timing budget

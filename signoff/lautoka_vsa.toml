@@ -98,7 +98,14 @@ name = "partition_over_52pct"
 build = "ODB=build/vsa_slice/results/asap7/vsa_slice/base/6_final.odb OUT=build/vsa_slice/results/asap7/vsa_slice/base/6_final.odb openroad -exit -no_init -no_splash tests/cases/plant_utilization.tcl"
 command = "make top-check-die"
 needs = ["build/vsa_slice/results/asap7/vsa_slice/base/6_final.odb"]
-says = "is over 52%"
+says = "is over 53.5%"
+
+[[fault]]
+name = "partition_under_52pct"
+build = "ODB=build/vsa_slice/results/asap7/vsa_slice/base/6_final.odb OUT=build/vsa_slice/results/asap7/vsa_slice/base/6_final.odb openroad -exit -no_init -no_splash tests/cases/plant_empty.tcl"
+command = "make top-check-die"
+needs = ["build/vsa_slice/results/asap7/vsa_slice/base/6_final.odb"]
+says = "is under 50.5%"
 
 [[fault]]
 name = "slvt_over_28pct"

@@ -26,11 +26,19 @@ set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
 set partitions_west [tcl::mathfunc::min {*}[lmap inst [dict values $partitions] {[$inst getBBox] xMin}]]
 set partitions_east [tcl::mathfunc::max {*}[lmap inst [dict values $partitions] {[$inst getBBox] xMax}]]
 
+# Find the middle of each partition column
+set column_middles {}
+for {set column 0} {$column < 4} {incr column} {
+  set box [[dict get $partitions $column] getBBox]
+  lappend column_middles [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
 # Split the top's own sinks into the four quarters of the two columns and the channels
 # Registers and clock gates of a quarter get roots of their own, so that the gated branches can be
 # brought level with the free ones after the tree is built. Registers placed between the partitions
 # (the reset pipes beside each partition's reset pin, and parts of the bookkeeping) get a root for
-# each half of the channels; in a column's quarter they stretched its tree across half the die.
+# each partition column; in a column's quarter they stretched its tree across half the die, and
+# with one root for each half of the channels a leaf buffer drove reset pipes 100 um apart.
 set quarters {}
 foreach iterm [$main_net getITerms] {
   set inst [$iterm getInst]
@@ -38,13 +46,22 @@ foreach iterm [$main_net getITerms] {
     continue
   }
   lassign [$inst getLocation] x y
-  set side [expr {$x < $die_centre * $dbu ? "west" : "east"}]
-  set half [expr {$y < $channel_y * $dbu ? "south" : "north"}]
-  if {$x > $partitions_west && $x < $partitions_east} {
-    set half channel
-  }
   set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "_gates" : ""}]
-  dict lappend quarters ${side}_$half$kind [list [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $x $y]
+  if {$x > $partitions_west && $x < $partitions_east} {
+    set nearest 0
+    for {set column 1} {$column < 4} {incr column} {
+      if {abs($x - [lindex $column_middles $column]) < abs($x - [lindex $column_middles $nearest])} {
+        set nearest $column
+      }
+    }
+    set side [expr {$nearest < 2 ? "west" : "east"}]
+    set quarter ${side}_channel$kind$nearest
+  } else {
+    set side [expr {$x < $die_centre * $dbu ? "west" : "east"}]
+    set half [expr {$y < $channel_y * $dbu ? "south" : "north"}]
+    set quarter ${side}_$half$kind
+  }
+  dict lappend quarters $quarter [list [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $x $y]
 }
 dict for {quarter sinks} $quarters {
   puts "Clock: [llength $sinks] sinks of clk_main at the $quarter root"

@@ -42,8 +42,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 943
 # left a 19 um column 55% full in the first trial. The width is a multiple of
 # the M7 pitch, so the reserved tracks stay on the chip's grid in every
 # orientation.
-export DIE_AREA         = 0 0 489.984 238
-export CORE_AREA        = 1.08 1.08 488.904 236.92
+export DIE_AREA         = 0 0 461.184 221.8
+export CORE_AREA        = 1.08 1.08 460.104 220.72
 # The platform's settings, read after these, name its own track script.
 override export MAKE_TRACKS = $(PROJECT_ROOT)/flow/common/tracks.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
@@ -58,6 +58,9 @@ export PLACE_DENSITY    = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+# Extraction after routing reads some slews above the estimate that repair
+# works from, so repair keeps 20% below the Liberty limit, as in the partition.
+export SLEW_MARGIN      = 20
 
 # Clock tree
 export PRE_CTS_TCL      = $(TOP_FLOW_DIR)/clock.tcl

@@ -28,7 +28,7 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 pairs in every second free gap
+# M7 pairs in every free gap
 # Each VDD and VSS pair is centred in its gap, so no M7 shape or via reaches a reserved band.
 # pdngen measures the offset from the core edge to the centre of the first strap.
 set m7_width 0.544
@@ -36,13 +36,14 @@ set m7_spacing 1.456
 set pair_width [expr {2 * $m7_width + $m7_spacing}]
 set first_centre [expr {($gap_low + $gap_high - $pair_width + $m7_width) / 2}]
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing \
-  -pitch [expr {2 * $band_period}] -offset [expr {$first_centre - $core_left}]
-puts [format "Power grid: M7 pairs in gaps %.3f-%.3f um, every %.3f um" $gap_low $gap_high \
-  [expr {2 * $band_period}]]
+  -pitch $band_period -offset [expr {$first_centre - $core_left}]
+puts [format "Power grid: M7 pairs in gaps %.3f-%.3f um, every %.3f um" $gap_low $gap_high $band_period]
 
 # M8 and M9 over the whole die
-# M9 straps of one net are 8 um apart, so each 16 um bump pad lies over two of them.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+# M9 straps of one net are 8 um apart, so each 16 um bump pad lies over two of them. The sign-off
+# analysis draws each partition's whole current at its middle, so M8 straps of one net stand
+# 5.4 um apart to spread it (specification, "Power grid").
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
 
 # Via stacks

@@ -84,7 +84,7 @@ foreach quarter {west_south west_north east_south east_north west_channel east_c
   foreach root [trunk_buffers $quarter] {
     set pins [clock_sinks [[[$block findInst $root] findITerm Y] getNet] 1]
     if {[llength $pins]} {
-      dict set groups $quarter [list $pins 0.0 [list $root/A]]
+      dict set groups $root [list $pins 0.0 [list $root/A]]
     }
   }
   foreach root [trunk_buffers ${quarter}_gates] {

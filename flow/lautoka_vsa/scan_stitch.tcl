@@ -217,3 +217,36 @@ stitch 9 $east
 stitch 10 [dict get $groups sink]
 stitch 11 [dict get $groups ring]
 puts "Scan: $unclocked scan flip-flops without a clock"
+
+# Buffer the chain inputs that meet a flip-flop
+# The flow buffers the ports before the chains are stitched, so the inputs of the top's own chains
+# would drive their first scan flip-flop straight from the pin. The stitching changed the netlist
+# under the timer, which refuses new buffers until the parasitics are estimated again.
+estimate_parasitics -placement
+set port_buffers 0
+foreach port [lsort [lmap bterm [$block getBTerms] {$bterm getName}]] {
+  if {![string match {scan_in\[*\]} $port]} {
+    continue
+  }
+  set net [[$block findBTerm $port] getNet]
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set direct 1
+    }
+  }
+  if {!$direct} {
+    continue
+  }
+  lassign [[$block findBTerm $port] getFirstPinLocation] found x y
+  regexp {\[(\d+)\]} $port -> chain
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] \
+    -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+    -buffer_name scan_in${chain}_port_buffer -net_name scan_in${chain}_port_net
+  incr port_buffers
+}
+puts "Scan: $port_buffers chain inputs buffered at their pins"
+
+# Build the egress write-data tree
+estimate_parasitics -placement
+source $::env(TOP_FLOW_DIR)/egress_tree.tcl
