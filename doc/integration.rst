@@ -2,135 +2,248 @@
 Lautoka-VSA integration
 =======================
 
-Lautoka-VSA is delivered as a hard block, ``lautoka_vsa``, of 489.984 x 238 um
-in ASAP7, with eight hardened ``vsa_slice`` partitions and 32
-``fakeram7_128x64`` macros inside. The chip carries two instances, one for each
-DisplayPort receive port. This document lists what the block hands over and
-what the chip must provide around it. Ports, formats and registers are given
-in the Lautoka-VSA interface document, and the figures quoted here come from
-the Lautoka-VSA specification.
+Lautoka-VSA is a hard block, ``lautoka_vsa``, that takes the DSC stream of one
+DisplayPort receive port and passes whole frames to the emulator-side frame
+store. It is built in ASAP7 with eight hardened ``vsa_slice`` partitions and 32
+``fakeram7_128x64`` macros inside, and routes on M1 to M7 with its supply grid
+on M8 and M9. The chip carries two instances, one for each receive port. Ports,
+formats and registers are given in the Lautoka-VSA interface document, and the
+derivation of the figures below is in the Lautoka-VSA specification. The
+outline is the ``SIZE`` of the LEF abstract, and the README's results table
+gives the signed-off outline.
 
 
 Views
 =====
 
-The Makefile builds every view from a clean checkout. Figures that depend on
-the ``fakeram7_128x64`` timing rest on its typical-only Liberty, derated by
-10%, and are estimates.
+You build the views with ``make handoff`` from the routed databases of the top
+and the partition. Every view lands in its own folder under ``build/handoff``:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 14 30 56
+
+   * - Folder
+     - Files
+     - Content and origin
+   * - ``gds``
+     - ``lautoka_vsa.gds``
+     - The top's final GDS from the flow, which already holds the
+       partitions' layout. The kit has no layout for ``fakeram7_128x64``,
+       so its 32 instances are empty cells of that name, and you must merge
+       the memory's own layout into them.
+   * - ``lef``
+     - ``lautoka_vsa.lef``
+     - Abstract written by ``write_abstract_lef`` and then edited by
+       ``flow/handoff/abstract.tcl``: signal pins as routed, VDD and VSS
+       pins on every M8 and M9 strap, obstructions over the whole outline
+       on M1 to M6, and M7 obstructions between the reserved bands only
+   * - ``lib``
+     - ``lautoka_vsa_slow.lib``, ``_typ.lib``, ``_fast.lib``,
+       ``lautoka_vsa_views.sdc``
+     - Timing model for each corner: slow (SS, 0.63 V, 100 C), typical
+       (TT, 0.7 V, 25 C) and fast (FF, 0.77 V, 0 C). Each is written by
+       ``write_timing_model`` in an OpenROAD session with that corner alone,
+       on the routed top with its extracted parasitics and the partitions'
+       own Liberty views, from ``lautoka_vsa_views.sdc`` (the functional
+       constraints without ``set_driving_cell``).
+   * - ``netlist``
+     - ``lautoka_vsa.v``, ``vsa_slice.v``
+     - Gate-level netlists written from the routed databases, without taps,
+       fill and decaps. The top instantiates ``u_slice0`` to ``u_slice7`` as
+       ``vsa_slice``.
+   * - ``spef``
+     - ``lautoka_vsa_CORNER.spef``, ``vsa_slice_CORNER.spef``
+     - Parasitics extracted by OpenRCX from the routed databases. The kit has
+       one set of extraction rules, so the three corners' files are equal.
+       Read the partition's file once for each instance, with
+       ``read_spef -path u_sliceN``.
+   * - ``sdc``
+     - ``lautoka_vsa_func.sdc``, ``lautoka_vsa_shift.sdc``,
+       ``vsa_slice_func.sdc``, ``vsa_slice_shift.sdc``
+     - Sign-off constraints of each level and mode
+   * - (top)
+     - ``sources.txt``
+     - Checksums of the databases, GDS and partition views that the views
+       were made from, and the commit
+
+The source databases are set by ``HANDOFF_TOP_ODB`` and ``HANDOFF_SLICE_ODB``
+(by default the final databases under ``build/lautoka_vsa`` and
+``build/vsa_slice``), the partition views by ``HANDOFF_SLICE_VIEWS`` and the
+output folder by ``HANDOFF_DIR``. The GDS is taken from beside the top
+database. Every step runs with four threads.
+
+The SDCs source the sign-off tool's port budget helper (``/opt/signoff/sdc.tcl``),
+which defines ``at_mean_arrival``. Without it, replace each
+``{*}[at_mean_arrival CLOCK]`` by ``-clock CLOCK``.
+
+
+Checking the views
+------------------
+
+``make check-handoff`` reads every view and compares it with the routed top
+and with flat timing. It fails on any fault and on any step that cannot run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
 
    * - View
-     - Content
+     - What the check does
    * - GDS
-     - The whole block, partitions and macros included
-   * - LEF abstract
-     - Outline, signal pins on M4, M5 and M6, supply pins on M9, and
-       obstructions on M1 to M9 except the reserved M7 bands, which are left
-       open
+     - Reads it in KLayout. The one top cell must be ``lautoka_vsa``, span the
+       abstract's outline and hold 8 ``vsa_slice`` and 32 ``fakeram7_128x64``
+       instances, and the partition cell must have layout.
+   * - LEF
+     - Reads it in OpenROAD beside the routed top. The outline, every signal
+       pin (name, direction, layer and shape) and the supply pins on M8 and
+       M9 must equal the routed top. M1 to M6 must be obstructed over the
+       whole outline, nothing above M7 may be obstructed, every free M7 track
+       must be covered, and no M7 obstruction or pin may come nearer to a
+       reserved track than the layer's minimum spacing.
+   * - Netlist, SPEF, SDC
+     - Reads each level at the typical corner in OpenSTA, with each mode's
+       constraints in turn, and fails on any warning while linking, reading
+       the parasitics or reading the constraints.
    * - Liberty
-     - A timing model for each corner: slow (SS, 0.63 V, 100 C), fast
-       (FF, 0.77 V, 0 C) and typical (TT, 0.7 V, 25 C). Each is written in a
-       session with that corner alone and from an SDC without a driving cell
-       on the clock ports.
-   * - Netlist
-     - Gate-level Verilog of the top, with the partitions as instances and
-       their own netlists alongside
-   * - SPEF
-     - Parasitics of the top and of the partition for each corner
-   * - SDC
-     - One file for each mode, ``func`` and ``shift``, with the clocks, port
-       budgets and crossing constraints used at sign-off
+     - Reads each corner's model under a wrapper in OpenSTA. At SS and FF it
+       compares every port's setup, hold and clock to output with flat timing
+       of the hand-off netlists and parasitics, read the way
+       ``make flat-timing`` reads them. The model must lie within 5 ps
+       (``HANDOFF_TOLERANCE``).
 
-The sign-off run of the block and of the partition gives the final outline,
-the clock insertion delay of each clock pin, the power at the workload and the
-static IR drop. Use those figures, not the planning figures below, once they
-exist.
+``make check-handoff-fault`` runs the check on two damaged copies and passes
+only when both fail: an abstract with an M7 obstruction over the first
+reserved band, and a slow model whose ``in_valid`` setup is 20 ps too small.
 
 
-Power
+Ports
 =====
 
-The block takes its supply on M9. The IR analysis assumes power bumps on a
-50 um pitch for each rail, VDD and VSS offset from each other by half a pitch
-in both directions, each bump a 16 um pad. For the analysis the VDD bumps are
-at (25 + 50i, 25 + 50j) um and the VSS bumps at (50 + 50i, 50 + 50j) um from
-the block's south-west corner. The chip's bump map over the block must be at
-least this dense, and each pad must feed the M9 straps beneath it over its
-whole width.
-
-The static IR limit of 3% per rail is shared between 1% inside a partition and
-2% in the top. The chip's own drop to the bumps is not part of it. The macros alone
-take 4 mW each at full load, 128 mW for the block. M8 and M9 over the block
-belong to the block's grid and carry no chip wiring.
-
-
-Reserved M7 tracks
-==================
-
-The block leaves one third of the M7 tracks free for the chip's
-receiver-to-memory routing. M7 is vertical with a 0.064 um pitch. Counting the
-block's M7 tracks from ``k`` = 0 at x = 0.016 um from its west edge, every track
-with ``k mod 96 < 32`` is reserved over the full height. These are bands
-2.048 um wide every 6.144 um, 2,560 of the 7,656 tracks of the 489.984 um block. No signal, supply
-shape or via of the block lies on them, and the LEF abstract shows them open.
-
-To keep the block's tracks on the chip's M7 grid, place the instance with its
-origin on a multiple of 0.064 um in x when it is placed R0 or MX. Because the
-block width is a multiple of the pitch, an MY or R180 instance has its tracks
-0.032 um off that grid and must be shifted by 0.032 um. In a mirrored
-instance the bands start from the chip-level east edge of the instance.
-
-
-Clocks and resets
-=================
+Every port has a register at its pin. The pins lie on the edges as follows:
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 18 64
+   :widths: 12 10 10 68
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+   * - West
+     - M4
+     - 132
+     - ``in_data[127:0]``, ``in_valid``, ``in_ready``, ``in_sof``,
+       ``in_eof``, centred on the edge at a 1.2 um pitch
+   * - East
+     - M4
+     - 70
+     - ``eg_data[63:0]``, ``eg_kind[1:0]``, ``eg_valid``, ``clk_sink``,
+       ``rst_sink_n``, ``eg_credit``, centred on the edge at a 2 um pitch
+   * - North
+     - M5
+     - 36
+     - ``clk_ring``, ``rst_ring_n``, ``ring_in_valid``,
+       ``ring_in_data[15:0]``, ``ring_out_valid``, ``ring_out_data[15:0]``,
+       at the west end
+   * - South
+     - M5
+     - 28
+     - ``clk_main`` in the middle; ``rst_main_n``, ``scan_en``,
+       ``test_mode``, ``scan_in[7:0]`` and both scan ports of chains 8 and
+       11 at the west end; ``scan_out[7:0]`` and both scan ports of chains 9
+       and 10 at the east end
+   * - All
+     - M8, M9
+     - 2
+     - ``VDD`` and ``VSS`` on every strap of their net
+
+The LEF abstract gives each pin's exact shape, and the check compares them
+with the routed top.
+
+
+Clocks
+======
+
+The three clocks are asynchronous to each other, and the block synchronizes
+every crossing itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 14 56
 
    * - Port
      - Edge
-     - Requirement
+     - Frequency
+     - Source and use
    * - ``clk_main``
      - south, middle
-     - 1.06 GHz (0.943 ns), asynchronous to the other clocks. The chip
-       balances its tree to the block's insertion delay from the Liberty.
+     - 1.06 GHz
+     - The chip's main clock. It clocks the ingress port, every partition
+       and the write side of the egress FIFO.
    * - ``clk_sink``
      - east
-     - 250 MHz (4.0 ns), the clock of the frame store's end of the link
+     - 250 MHz
+     - The clock of the frame store's end of the credit link. It clocks
+       ``eg_*`` and the read side of the egress FIFO.
    * - ``clk_ring``
      - north, west end
-     - 50 MHz (20 ns), the register ring clock
+     - 50 MHz
+     - The register ring's clock. It clocks ``ring_*`` and the ring node.
+
+In shift mode every clock runs at 100 MHz. Balance the chip's tree to the
+block's insertion delay from the clock report of the sign-off run
+(``make clock-report``). The ``min_clock_tree_path`` and
+``max_clock_tree_path`` entries of ``clk_main`` in the timing model are not
+consistent (the minimum exceeds the maximum at SS and TT), so do not balance
+to them.
+
+
+Resets
+======
+
+Each clock domain has its own reset port, asserted low. A reset asserts
+asynchronously and is released through two flip-flops of its own domain's
+clock. The domain is out of reset from the second rising edge of its clock
+after the port rises, or the third if the port rises within a setup time of
+an edge. While a reset is asserted, the block holds the outputs below and
+ignores the inputs of its domain:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 22 48
+
+   * - Reset
+     - Minimum length
+     - Outputs held
+     - Inputs ignored
    * - ``rst_main_n``
-     - south
-     - Main reset
+     - 80 ns
+     - ``in_ready`` low
+     - ``in_valid``, ``in_data``, ``in_sof``, ``in_eof``
    * - ``rst_sink_n``
-     - east
-     - Sink reset. The same reset must reset the frame store's end of the
-       link.
+     - 17.9 ns
+     - ``eg_valid`` low
+     - ``eg_credit``
    * - ``rst_ring_n``
-     - north
-     - Ring reset
-   * - ``scan_en``, ``test_mode``
-     - south
-     - 0 in functional use. In shift both are 1 and every clock runs at
-       100 MHz.
+     - 80 ns
+     - ``ring_out_valid`` low
+     - ``ring_in_valid``, ``ring_in_data``
 
-The resets may be asserted at any time, alone or together, and must be held
-for at least the minimum lengths given in the specification's Resets section.
-After a reset each domain needs two or three edges of its own clock before it
-takes a transfer.
+The minimum lengths hold for each reset alone and for any combination, from
+any state, and let every other domain that watches the reset act on it. The
+same ``rst_sink_n`` must also reset the frame store's end of the link. What
+a reset of one domain alone does is given in the specification's Resets
+section. In ``test_mode`` the reset ports pass straight to their domains.
 
 
-Timing budgets at the ports
-===========================
+Port budgets
+============
 
-Every port has a register at its pin. The chip must meet the outside part of
-each budget, measured from the mean clock arrival at the block's port
-registers, with the drive and load given here.
+The chip must meet the outside part of each budget. The delays are counted
+from the mean clock arrival at the block's port registers, and the minimum
+delays are 0, so the chip must hold each input until the clock edge at the
+block's register.
 
 .. list-table::
    :header-rows: 1
@@ -156,38 +269,131 @@ registers, with the drive and load given here.
      - 10 ns
      - 10 ns
      - 5 fF
-   * - All, in shift
+   * - Every port, in shift
      - every clock, 10 ns
      - 3 ns
      - 3 ns
      - 5 fF
 
-Inputs are taken as driven by a ``BUFx4_ASAP7_75t_L``. The minimum delays are
-0 ps, so the chip must hold each input at least until the clock edge at the
-block's register. The 380 ps ingress budget assumes that the receiver's output
-registers sit at the block's west edge.
+At sign-off the inputs are driven by a ``BUFx4_ASAP7_75t_L``, and the clocks
+have 30 ps of setup and 8 ps of hold uncertainty. In the functional mode
+``scan_en``, ``test_mode`` and ``scan_in`` are held at 0, each ``scan_out`` is
+bounded by one main period from its last register, and each reset port by one
+main period to its synchronizer with no hold check. The 380 ps ingress budget
+assumes that the receiver's output registers sit at the block's west edge.
 
 
-Ring placement
-==============
+Using the timing model
+======================
 
-The ring pins are at the west end of the north edge, next to the ring node.
-The chip joins the ring nodes of the chip in a daisy chain, ``ring_out`` of one
-node to ``ring_in`` of the next, and a packet addresses a node by its ``hop``
-count. The ring master must keep the packet spacing and latencies given in the
-interface document's Register ring section, and must start no packet while
-the node's ring domain is in reset.
+Each model carries setup and hold for every functional input and clock to
+output for every output, with the block's insertion delay inside. It carries
+no clock uncertainty, so your analysis adds its own. Note the following
+before you use it:
+
+* The model is written without the block's 5% on-chip variation derate. The
+  check reports how much the derate moves each figure in flat timing, and
+  you must leave that margin on the block's port paths.
+* The model has one clock to output table for each output, the latest path.
+  The earliest arrival at a port can be far earlier (at ``in_ready`` it comes
+  from another register), and the check lists both, so take the hold
+  margin at the receiving register from the check's figures.
+* The reset ports carry only a setup arc, which is the recovery check of the
+  synchronizer's first stage against the clock; the block's own constraints
+  bound these paths by one main period instead.
+* The ``scan_out`` ports of chains 0 to 7 leave the last partition of their
+  row, so their clock to output comes from the partitions' timing views.
+
+No port path passes through a partition's SRAM, so no port figure rests on the
+typical-only SRAM view. The check marks a path that does as an estimate.
+Timing inside the block does, and every sign-off figure that involves the SRAM
+is an estimate.
 
 
-Two adapters
-============
+Power
+=====
+
+The block takes its supply on the M8 and M9 straps, which the abstract shows as
+the ``VDD`` and ``VSS`` pins. M8 and M9 over the block belong to its grid and
+carry no chip wiring. The IR analysis assumes power bumps on a 50 um pitch for
+each rail, with VSS offset from VDD by half a pitch in both directions. Each
+bump is a 16 um pad that feeds the M9 straps of its net beneath it at four
+points along each strap, with the VDD bumps at (25 + 50i, 25 + 50j) um and the
+VSS bumps at (50 + 50i, 50 + 50j) um from the block's south-west corner. The
+chip's bump map over the block must be at least this dense, and each pad must
+feed the straps under its whole width.
+
+The static IR limit of 3% per rail is shared between the levels, since their
+drops add:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Level
+     - Share
+     - Measured
+   * - Partition (``vsa_slice``)
+     - 1%
+     - See the README's results table
+   * - Top (``lautoka_vsa``)
+     - 2%
+     - See the README's results table
+
+The chip's own drop to the bumps is not part of the 3%. The macros alone take
+4 mW each at full load, 128 mW for the block.
+
+
+Reserved M7 tracks
+==================
+
+The block leaves one third of the M7 tracks free for the chip's
+receiver-to-memory routing. M7 is vertical with a 0.064 um pitch. Counting the
+block's M7 tracks from ``k`` = 0 at x = 0.016 um from its west edge, every track
+with ``k mod 96 < 32`` is reserved over the full height, which gives bands of 32
+tracks every 6.144 um. No signal, supply shape or via of the block lies on
+them.
+
+The abstract shows the bands as gaps in the M7 obstruction. Each M7
+obstruction covers a run of the block's own tracks and ends at the edge of the
+last free track's wire, so a chip wire on the nearest reserved track keeps the
+minimum M7 spacing to it. The abstract has no M7 pin.
+
+To keep the block's tracks on the chip's M7 grid, place the instance with its
+origin on a multiple of 0.064 um in x when it is placed R0 or MX. The block
+width is a multiple of the pitch, so an MY or R180 instance has its tracks
+0.032 um off that grid and must be shifted by 0.032 um. In a mirrored
+instance the bands start from the chip-level east edge of the instance.
+
+
+Ring and the two adapters
+=========================
+
+The chip joins the ring nodes in a daisy chain, ``ring_out`` of one node to
+``ring_in`` of the next, and a packet addresses a node by its ``hop`` count.
+The ring master must keep the packet spacing and latencies given in the
+interface document's Register ring section, and must start no packet while the
+node's ring domain is in reset.
 
 Each receive port has its own instance, placed with its west edge against its
 receiver and its east edge toward its frame store. The two instances share no
-logic and no ports. Each needs its own frame store link, its own ``rst_sink_n``
-and its own power bumps, and each leaves its own M7 bands free.
+logic. Each needs its own frame store link, its own ``rst_sink_n`` and its own
+power bumps, and each leaves its own M7 bands free. The two may share
+``clk_main``, ``clk_ring``, ``rst_ring_n``, ``scan_en`` and ``test_mode``. On
+the register ring each instance is one node, told apart by its ``hop`` count.
+Each instance has 12 scan chains, so the chip carries 24.
 
-The two instances may share ``clk_main``, ``clk_ring``, ``rst_ring_n``,
-``scan_en`` and ``test_mode``. On the register ring each instance is one
-node, told apart from the other by its ``hop`` count, and the registers of
-either are reached with the same ``target`` and ``addr`` values. Each instance has 12 scan chains, so the chip carries 24.
+
+What is not checked
+===================
+
+* The GDS is not compared with the abstract beyond its outline and cell
+  counts, and no DRC or LVS is run on it here. The macro cells are empty.
+* The abstract has no antenna figures.
+* The timing model is compared with flat timing only in the functional mode
+  at SS and FF. The typical model is read, not compared, and no shift-mode
+  model is written.
+* The early clock to output, the reset ports' setup and the ``scan_out``
+  bounds are reported by the check but not held to its tolerance.
+* The SPEFs come from the one extraction rule set of the kit and are not
+  compared with a sign-off extractor.
