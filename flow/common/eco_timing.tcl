@@ -1,42 +1,111 @@
-# Timing ECO on the routed database
+# Timing ECO on a routed database
 
-# Load the routed stage with extracted wires
 source $::env(SCRIPTS_DIR)/load.tcl
-set input $::env(ECO_INPUT)
-set output $::env(ECO_OUTPUT)
-load_design $input.odb $input.sdc
+set started [clock seconds]
+set source_dir $::env(RESULTS_DIR)/../$::env(ECO_SOURCE_VARIANT)
+set output $::env(RESULTS_DIR)/6_1_fill
+
+proc eco_step {text} {
+  puts "ECO: $text ([expr {[clock seconds] - $::started}] s)"
+}
+
+proc report_slack {label} {
+  foreach corner $::env(CORNERS) {
+    puts [format "ECO: %s %s setup %.1f ps, hold %.1f ps" $label $corner \
+      [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+  }
+  puts "ECO: $label slew violations [sta::max_slew_violation_count],\
+    capacitance violations [sta::max_capacitance_violation_count]"
+}
+
+# Read the routed database and its parasitics
+# The database is read from the routed variant beside this one.  Its
+# parasitics come from a session of their own, because extraction drops the
+# patches of the routed wires and rewrites their paths in memory, and the
+# router then breaks the nets that it should keep.
+load_design ../$::env(ECO_SOURCE_VARIANT)/5_route.odb ../$::env(ECO_SOURCE_VARIANT)/5_route.sdc
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/${output}_before.spef
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/${output}_before.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_before.spef
 }
-puts "ECO: before repair"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+report_slack before
+eco_step "parasitics read"
 
-# Note every cell's master and place
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
-# Repair on the routed wires
+# Note every cell and the pins of every net
 remove_fillers
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set block [ord::get_db_block]
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
 
-# Legalize the new and resized cells only
-# Every cell that repair left alone is locked, so that the legalizer moves
-# only the cells whose wires are routed again.
-set locked {}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set nets_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+
+# Repair on the extracted wires
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+  repair_design_helper
+}
+repair_timing_helper -setup
+repair_timing_helper -hold
+eco_step "repaired"
+
+# Find the changed cells and nets
+set new_masters {}
+set resized_cells 0
+set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $cells_before $name]} {
+    dict incr new_masters $master
+    lappend changed_cells $inst
+  } elseif {[lindex [dict get $cells_before $name] 0] ne $master} {
+    incr resized_cells
+    lappend changed_cells $inst
+  }
+}
+set removed_cells 0
+dict for {name record} $cells_before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed_cells
+  }
+}
+set new_buffers 0
+dict for {master count} $new_masters {
+  if {[regexp {^(BUF|HB)} $master]} {
+    incr new_buffers $count
+  }
+}
+puts "ECO: [llength $changed_cells] new or resized cells: $new_buffers new buffers,\
+  $resized_cells resized, $removed_cells removed"
+puts "ECO: new cells by master: $new_masters"
+
+# Legalize the new and resized cells only
+# Every other cell is locked, so that only the repaired cells move.
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed_cells $inst] < 0} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -47,12 +116,24 @@ foreach inst $locked {
 }
 check_placement
 
-# Unroute every net of a new, resized or moved cell
+# Collect the nets whose pins changed or moved
 set touched {}
-foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} {
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
     continue
+  }
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name]} {
+    set record [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict get $cells_before $name] eq $record} {
+      continue
+    }
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -61,39 +142,29 @@ foreach inst [$block getInsts] {
     }
   }
 }
+puts "ECO: [dict size $touched] nets touched"
+
+# Keep the routed database when nothing changed
+if {![dict size $touched]} {
+  file copy -force $source_dir/5_route.odb $output.odb
+  file copy -force $source_dir/5_route.sdc $output.sdc
+  eco_step "nothing to repair, database copied"
+  exit
+}
+
+# Unroute the touched nets and plan them again
+# Every net keeps its route guides.  The router's first passes route only the
+# open nets, and its repair passes can move the wires of their neighbours.
 dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental
+eco_step "global route done"
 
-# Keep route guides on the touched nets only
-# The routed database still holds every net's guides, and the router would
-# route all of them again over their own wires.
-set guided 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  if {[dict exists $touched [$net getName]]} {
-    if {![llength [$net getGuides]]} {
-      utl::error FLW 914 "Net [$net getName] was changed but has no route guide."
-    }
-    incr guided
-  } else {
-    $net clearGuides
-  }
-}
-puts "ECO: $guided nets keep their guides"
-
-# Route the changed nets
-# Route with the flow's own router settings
-# Without the platform's via-in-pin layers the router redraws every pin
-# access of the block and does not converge.
-set arguments [list -output_drc $::env(REPORTS_DIR)/${output}_drc.rpt -verbose 1]
+# Route with the flow's router settings
+set arguments [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
 append_env_var arguments dbProcessNode -db_process_node 1
 append_env_var arguments OR_SEED -or_seed 1
 append_env_var arguments OR_K -or_k 1
@@ -101,21 +172,75 @@ append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-detailed_route {*}$arguments
+append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
-# Fill and supplies
+# Route again after a pin without access
+# The router can stop with DRT-1231 on a net that repair never touched,
+# where a new neighbour took the access point of its routed pin.  That net
+# is unrouted as well and the router runs again.
+proc route_touched {} {
+  set_thread_count $::env(ECO_ROUTE_THREADS)
+  set attempts 0
+  while 1 {
+    incr attempts
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$::arguments} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$attempts >= 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
+      error $message
+    }
+    set bterm [$::block findBTerm $pin]
+    if {$bterm ne "NULL"} {
+      set net [$bterm getNet]
+    } else {
+      set slash [string last / $pin]
+      set inst [$::block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    }
+    puts "ECO: pin $pin has no access point, net [$net getName] is routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set ::touched [$net getName] $net
+  }
+  set_thread_count $::env(NUM_CORES)
+  eco_step "detailed route done in $attempts runs, [dict size $::touched] nets routed again"
+}
+route_touched
+
+# Repair antennas on the new wires
+set rounds 0
+while {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)
+       && [check_antennas]} {
+  repair_antennas
+  route_touched
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+if {![design_is_routed]} {
+  error "ECO left unrouted nets"
+}
+
+# Fill and connect the supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# Check the result on new wires
+# Write the result ahead of extraction
+# Extraction drops the patches of the routed wires, which the minimum-area
+# rule needs.
+write_db $output.odb
+write_sdc -no_timestamp $output.sdc
+eco_step "written"
+
+# Time the result on new parasitics
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/${output}.spef
+write_spef $::env(RESULTS_DIR)/6_0_eco_after.spef
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/${output}.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_after.spef
 }
-puts "ECO: after repair"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-orfs_write_db $::env(RESULTS_DIR)/$output.odb
-orfs_write_sdc $::env(RESULTS_DIR)/$output.sdc
+report_slack after
