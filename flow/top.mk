@@ -51,9 +51,10 @@ top-route: top-cts
 	$(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_THREADS) route
 
 # The flow's own targets would synthesize again on the newer views, so the
-# last stages are called directly.
+# last stages are called directly, with the routed-database ECO in place of
+# the fill step.
 top-final: top-route $(SLICE_VIEWS)/vsa_slice.lef
-	$(TOP_FLOW) SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) do-finish do-gds
+	$(call eco_in_place,$(TOP_FLOW) SLICE_VIEWS=$(abspath $(SLICE_VIEWS)),$(TOP_ROUTE_THREADS),$(TOP_RESULTS))
 
 top-clean:
 	rm -rf $(TOP_WORK)

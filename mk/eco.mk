@@ -2,12 +2,10 @@
 
 ECO_VARIANT       ?= eco
 ECO_THREADS       ?= 4
-ECO_SCRIPT         = $(CURDIR)/flow/common/eco_timing.tcl
-ECO_EXTRACT        = $(CURDIR)/flow/common/eco_extract.tcl
-
-# The ECO writes the routed database of a variant of its own, as the fill
-# step would.  The flow's final report and GDS steps then run on that
-# variant, so every result after routing comes from the repaired database.
+# Trial ECO in a variant of its own
+# The flow runs the ECO in place of the fill step (the Makefile's
+# eco_in_place).  These targets run it into a separate variant of a routed
+# level, whose final report and GDS then come from the repaired database.
 define eco_stage
 	$(1) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS) ECO_SOURCE_VARIANT=$(notdir $(3)) \
 	  RUN_SCRIPT=$(ECO_EXTRACT) RUN_LOG_NAME_STEM=6_0_eco_extract run
