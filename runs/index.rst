@@ -27,8 +27,11 @@ Sign-off's own figures for each level are in ``signoff.csv``, which
    8    top        Scan, balanced tree, wider east      global route    -41.4     -284  +10.0  0         --      east column 48%        lautoka_vsa_2_scan_and_tree
    9    top        Egress reset pipe                    detailed route  -24.0     -94   +10.0  0         2,439   east column 48%        lautoka_vsa_2_scan_and_tree
    10   vsa_slice  Queue clock gates spread             GDS, sign-off   +1.7      0     +2.7   0         0       44.6% routed           vsa_slice_5_gate_spread
+   vsa_slice_6_frozen_outline
    11   top        Reset pipe for each partition        global route    +1.1      0     -49.1  0         --      --                     lautoka_vsa_3_reset_and_channels
    12   top        Channel clock roots                  GDS, sign-off   +32.8     0     +5.5   0         0       partitions 44.6%       lautoka_vsa_3_reset_and_channels
+   13   vsa_slice  Frozen outline, pairs aimed at 38    GDS             +2.4      0     +15.5  0         0       --                     vsa_slice_6_frozen_outline
+   14   vsa_slice  Pairs aimed at 35, ECO stage         GDS, sign-off   +27.3     0     +15.4  0         0       52.9% routed           vsa_slice_6_frozen_outline
    ===  =========  ===================================  ==============  ========  ====  =====  ========  ======  =====================  ===========================
 
 .. toctree::
@@ -39,6 +42,7 @@ Sign-off's own figures for each level are in ``signoff.csv``, which
    vsa_slice_3_clock_tree
    vsa_slice_4_queue_density
    vsa_slice_5_gate_spread
+   vsa_slice_6_frozen_outline
    lautoka_vsa_1_placement
    lautoka_vsa_2_scan_and_tree
    lautoka_vsa_3_reset_and_channels

@@ -14,15 +14,15 @@ lautoka_vsa,synth_cells,30299
 lautoka_vsa,timed_endpoints,53124
 lautoka_vsa,wire_length_um,347813
 vsa_slice,bench_ingress_accept_pct,100
-vsa_slice,cell_area_um2,3128.5
-vsa_slice,core_area_um2,10356.2
-vsa_slice,die_area_um2,10800
+vsa_slice,cell_area_um2,3198.84
+vsa_slice,core_area_um2,8856.42
+vsa_slice,die_area_um2,9270.72
 vsa_slice,excepted_endpoints,0
 vsa_slice,exceptions,4
-vsa_slice,hold_slack_ns,0.002716
+vsa_slice,hold_slack_ns,0.01541
 vsa_slice,period_ns,0.943
-vsa_slice,power_mw,34.6615
-vsa_slice,setup_slack_ns,0.0017
+vsa_slice,power_mw,34.5575
+vsa_slice,setup_slack_ns,0.027285
 vsa_slice,synth_cells,16885
 vsa_slice,timed_endpoints,17546
-vsa_slice,wire_length_um,181877
+vsa_slice,wire_length_um,179143
