@@ -8,7 +8,9 @@ CI_TOP_NETLIST := $(CI_TOP)/results/asap7/lautoka_vsa/base/1_2_yosys.v
 
 .PHONY: test test-function test-slice-placed test-early
 
-test: test-function test-slice-placed test-early
+# The function checks and the slice flow run side by side.
+test:
+	$(MAKE) --no-print-directory -j2 --output-sync=target test-function test-slice-placed test-early
 	@echo "test: every check passed"
 
 # Function checks at both levels
