@@ -55,6 +55,22 @@ top-route: top-cts
 # the fill step.
 top-final: top-route $(SLICE_VIEWS)/vsa_slice.lef
 	$(call eco_in_place,$(TOP_FLOW) SLICE_VIEWS=$(abspath $(SLICE_VIEWS)),$(TOP_ROUTE_THREADS),$(TOP_RESULTS))
+	$(call top_merge,$(TOP_RESULTS))
+
+# Stream the top again with the partition's own layout
+# The flow's merge reads the partition's GDS into the top's layout, where its
+# generated vias took on the shapes of the top's vias of the same name.
+TOP_CELL_GDS = $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+define top_merge
+	cd $(1) && klayout -zz -rd design=lautoka_vsa -rd def_file=6_final.def \
+	  -rd tech_file=$(abspath $(1)/../../../../objects/asap7/lautoka_vsa/$(notdir $(1)))/klayout.lyt \
+	  -rd cell_gds="$(TOP_CELL_GDS)" -rd slice_gds=$(abspath $(SLICE_DATABASES))/6_final.gds -rd out_file=6_final.gds \
+	  -rd allow_empty='fakeram.*' -r $(CURDIR)/flow/lautoka_vsa/merge_gds.py
+endef
+
+.PHONY: top-merge
+top-merge:
+	$(call top_merge,$(TOP_RESULTS))
 
 top-clean:
 	rm -rf $(TOP_WORK)
