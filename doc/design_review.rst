@@ -62,7 +62,7 @@ Review of the plan
        registers that drive them.
      - Hold report on the routed partition, with the hold buffers on macro
        inputs counted
-     - open: macro clocks lead by 31.9 to 35.7 ps after slice run 3 and 1,374 hold buffers were added; the routed hold report at DESC_DEPTH 64 is not yet run
+     - closed: after routing, the flat clock report of top run 15 with partition run 14 reads every pair of every partition 34.3 to 36.3 ps ahead of its registers; run 10's h1 pairs had lost 9 ps in routing from a far tree net, and the tree step now tries nets near the channel head first
    * - R5
      - Macros stacked in two pairs at the east corners leave a 13.6 um window
        for about 360 east-edge pins, past macros that block M1 to M4.
@@ -268,8 +268,8 @@ Each is held to the same rule: the row stays open until its run has passed.
      - Each partition column has its own channel root for the registers
        nearest it, and the balancing step brings each root level with the
        other groups.
-     - Run 13, sign-off clock slew
-     - open: run 13 is not yet signed off
+     - Run 15, sign-off clock slew
+     - closed: in run 15's sign-off (before its ECO stage) no channel clock pin is over the limit; one pin of a PPS store entry's gated tree reads 64.5 ps and stays open in the sign-off's pending list
    * - P6
      - The top's drop analysis draws each partition's whole current, 49.5 mA
        a rail, at the partition's middle. With one M8 strap of a net every
@@ -278,8 +278,8 @@ Each is held to the same rule: the row stays open until its run has passed.
      - serious
      - M8 straps of each net every 5.4 um and an M7 pair in every free gap
        between the reserved bands (specification, "Power plan").
-     - Grid trial on run 12's floorplan; run 13, sign-off IR drop
-     - open: the trial gave 1.67% and 1.57%; run 13 is not yet signed off
+     - Grid trial on run 12's floorplan; run 15, sign-off IR drop
+     - closed: run 15's sign-off (before its ECO stage) reads 1.29% (VDD) and 1.95% (VSS) at the top, and with the partition's 0.66% and 0.51% the rails drop 1.95% and 2.46% of the 3%
    * - P7
      - ``scan_in[10]`` drove its first scan flip-flop straight from the pin
        (run 12). The flow buffers the ports before global placement, and the
@@ -287,8 +287,8 @@ Each is held to the same rule: the row stays open until its run has passed.
      - minor
      - The stitching step puts a buffer at the pin of every chain input that
        meets a flip-flop.
-     - Run 13, sign-off port buffers
-     - open: run 13 is not yet signed off
+     - Run 15, sign-off port buffers
+     - closed: run 15's sign-off passes port_buffers
    * - P8
      - Each bit of the egress FIFO's write data drives 32 rows. Placement
        kept each bit's rows together but left its buffer at the data mux,
@@ -298,8 +298,8 @@ Each is held to the same rule: the row stays open until its run has passed.
      - After global placement each bit's rows are split into groups of eight
        with a buffer at each group's centre, and a trunk buffer halfway to a
        far group. Repair keeps 20% below the slew limit, as in the partition.
-     - Run 13, sign-off slew
-     - open: run 13 is not yet signed off
+     - Run 15, sign-off slew
+     - open: run 15 before its ECO stage has 5 pins over at SS (worst 332.7 ps, 84 in run 12); the ECO stage found five slew violations and repaired them, and its database is not yet signed off
    * - P9
      - The partition's abstract ended its whole-block obstruction at the
        placed content (y = 106.943 um in the tree database's view and
@@ -309,5 +309,18 @@ Each is held to the same rule: the row stays open until its run has passed.
      - minor
      - Both kinds of view stretch every obstruction to the outline, so they
        are equal and the top is routed on the final LEF's geometry.
-     - Run 13, sign-off macros
-     - open: run 13 is not yet signed off
+     - Run 15, sign-off macros
+     - closed: run 15's sign-off passes macros lef/vsa_slice
+   * - P10
+     - The flow's GDS merge reads the partition's GDS into the top's layout.
+       The top's DEF and the partition's GDS hold generated vias of the same
+       name and different shapes, which the merge made one cell, so the
+       partition's tree in the top's GDS drew four M6 pieces that its own GDS
+       does not have, and sign-off lvs found ``vsa_slice`` not drawn as in
+       its library (run 15).
+     - serious
+     - ``merge_gds.py`` streams the top from its DEF with the kit's cells and
+       copies the partition's cell tree whole, so that clashing cells keep
+       their shapes under new names.
+     - Run 15, sign-off lvs on the re-streamed GDS
+     - closed: lvs passes 7 of 7 items on run 15's re-streamed GDS

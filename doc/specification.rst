@@ -793,7 +793,10 @@ partitions' insertion delay, taken from their timing views, so that chain hops
 between the top and a partition see little skew.
 
 In each quarter of the top, the free registers and the clock gates hang on
-separate roots. Once the tree is built, every gated branch (the 64 rows of the
+separate roots. The registers placed between the partitions (the reset pipes
+beside each partition's reset pin and parts of the bookkeeping) hang on one
+root for each partition column, so that no leaf buffer reaches across a
+partition. Once the tree is built, every gated branch (the 64 rows of the
 egress FIFO, the four PPS entries and the smaller gates) and every quarter's
 free registers are brought to the latest mean arrival among them by short
 buffer chains ahead of the gate or the root. Without this step the gated

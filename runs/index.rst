@@ -8,7 +8,9 @@ at the fast corner. SRAM timing rests on the typical-only view of
 estimate. A dash means that the run did not reach the stage that gives the
 figure. Runs 4, 7 and 9 were stopped in detailed route, and their DRC column
 gives the router's markers at the last iteration reached; their slack is
-from global route. Run 11 was stopped in its first detailed-route iteration.
+from global route. Run 11 was stopped in its first detailed-route iteration. Run 13's slack is
+from the clock tree step. Run 15's slack is from its sign-off run before the
+ECO stage, whose own detailed route had not ended at this record.
 Sign-off's own figures for each level are in ``signoff.csv``, which
 ``signoff run --record`` writes.
 
@@ -32,6 +34,7 @@ Sign-off's own figures for each level are in ``signoff.csv``, which
    12   top        Channel clock roots                  GDS, sign-off   +32.8     0     +5.5   0         0       partitions 44.6%       lautoka_vsa_3_reset_and_channels
    13   vsa_slice  Frozen outline, pairs aimed at 38    GDS             +2.4      0     +15.5  0         0       --                     vsa_slice_6_frozen_outline
    14   vsa_slice  Pairs aimed at 35, ECO stage         GDS, sign-off   +27.3     0     +15.4  0         0       52.9% routed           vsa_slice_6_frozen_outline
+   15   top        Frozen outline, grid, egress tree    GDS, sign-off   +63.8     0     +5.9   0         0       partitions 52.9%       lautoka_vsa_4_frozen_outline
    ===  =========  ===================================  ==============  ========  ====  =====  ========  ======  =====================  ===========================
 
 .. toctree::
@@ -46,4 +49,5 @@ Sign-off's own figures for each level are in ``signoff.csv``, which
    lautoka_vsa_1_placement
    lautoka_vsa_2_scan_and_tree
    lautoka_vsa_3_reset_and_channels
+   lautoka_vsa_4_frozen_outline
    own_checks

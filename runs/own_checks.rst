@@ -107,3 +107,44 @@ derates:
    Each partition, from its pin   3,964      187.4 to 250.1    62.7
    Flat, from ``clk_main``        42,863     370.9 to 480.1    109.2
    =============================  =========  ================  ======
+
+Results on run 15
+-----------------
+
+The own scripts ran on top run 15 finished without its ECO stage and on
+partition run 14 (through its ECO stage), with the scripts of commit
+1bd5b0d. Each passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Check
+     - Target
+     - Result
+   * - Flat timing, func and shift at SS and FF
+     - ``flat-timing``
+     - pass; setup +43.7 ps (``u_slice7`` address into its macro), hold
+       +5.9 ps at FF (PPS store scan path)
+   * - Clock report
+     - ``clock-report``
+     - pass; every macro pair of every partition 34.3 to 36.3 ps ahead of
+       its registers
+   * - Scan shift
+     - ``scan-shift-slice``, ``scan-shift-top``
+     - pass; 4 chains in the partition and 12 at the top shift as traced
+   * - Four-state run
+     - ``four-state``
+     - pass
+   * - Die, channels, routed utilization
+     - ``top-check-die``
+     - pass; 461.184 x 221.8 um (2.08), channels 11.84 to 11.89 um, 52.9%
+   * - Reserved M7 tracks
+     - ``top-check-m7``
+     - pass; 2,270 signal shapes on M7, none in the 76 bands
+   * - SLVT share
+     - ``top-check-slvt``
+     - pass; top 6.6%, partition 16.4%
+   * - Partition views
+     - ``check-slice-views``
+     - pass

@@ -8,74 +8,76 @@ sends the kept frames over a 64-bit credit link at 250 MHz. It is built in ASAP7
 as the top level `lautoka_vsa` with eight identical hardened slice partitions
 `vsa_slice`, each with four `fakeram7_128x64` macros.
 
-![routed top level with its eight partitions, run 12](runs/lautoka_vsa_run12_routed.png)
+![routed top level with its eight partitions, run 15](runs/lautoka_vsa_run15_routed.png)
 
 ## Targets and results
 
-Figures come from the runs listed in `runs/index.rst`: partition run 10 (flow
-of commit 0a15865) and top run 12 (RTL of 1eab6cd, clock tree of 3da9b68),
-both routed to GDS. The own scripts ran on those databases with the
-scripts of 6e958c0. SRAM timing rests on a typical-only view and is an
-estimate. The partition is **signed off** (`SIGNOFF PASS`, recorded in
-`runs/signoff.csv`); the top is **not signed off**: its whole sign-off run
-(`build/signoff_top12b`, commit bd2b330) ends `SIGNOFF OPEN`, with 26 checks
-passed and macros, ir, clocks and electrical open on the items of
-`signoff/pending`.
+Figures come from the runs listed in `runs/index.rst`, on the outline frozen
+at RTL freeze: partition run 14 and top run 15, both routed to GDS and
+finished through the ECO stage, with the flow of commit 1bd5b0d (GDS merge of 88736df). The own
+scripts ran on those databases with the scripts of the same commit. SRAM
+timing rests on a typical-only view and is an estimate. The partition is
+**signed off** (`SIGNOFF PASS`, `build/signoff_slice14`, recorded in
+`runs/signoff.csv`). The top is **not signed off**. The ECO stage of run 15 was still routing its repairs when this landing was made, so its database has no sign-off run. The whole sign-off run of run 15 finished without the ECO (`build/signoff_top15_plain`, not recorded) passed slack, IR drop, port buffers, the partition abstract and every function check that had finished, and misses signal slew (5 pins at SS) and clock slew (1 pin at TT), which stand in `signoff/pending`. Its lvs failure came from the flow's GDS merge, which is fixed; lvs passes on the re-streamed GDS. The top's figures below are from run 15 before its ECO stage.
 
 | Target (specification) | Limit | Measured | Where |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | partition +1.7 ps; top +32.8 ps on the partition views; flat +32.8 ps | sign-off runs 10 and 12, `make flat-timing` |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | partition +2.7 ps; top +5.5 ps; flat +3.0 ps | sign-off runs 10 and 12, `make flat-timing` |
+| Main clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | partition +27.3 ps; top +63.8 ps on the partition views; flat +43.7 ps | sign-off runs 14 and 15, `make flat-timing` |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | partition +15.4 ps; top +5.9 ps; flat +5.9 ps | sign-off runs 14 and 15, `make flat-timing` |
 | Port budgets: ingress 380 ps, egress 1.8 ns, ring 10 ns | as locked | held by the SDCs in every mode | sign-off, constrained and sdc |
-| Partition utilization, routed | 52% | 44.6%; a 92.8 x 100.2 um partition would give 52% (specification, Partition outline) | run 10, `make top-check-die` |
-| Channels between partitions | <= 12 um | 11.84 to 11.89 um | run 12, `make top-check-die` |
-| Die aspect | about 2:1 | 489.984 x 238 um (2.06) | run 12, `make top-check-die` |
-| SLVT share | <= 28% of cells | top 6.8%, partition 17.2% | run 12, `make top-check-slvt` |
-| Static IR drop | <= 1% partition, <= 2% top | partition passes; top 2.47% (VDD), 2.52% (VSS), not met | sign-off runs 10 and 12 |
-| Signal slew | <= 320 ps | partition passes; top up to 379 ps on 84 pins at SS, not met | sign-off run 12 |
+| Partition outline | <= 9,300 um2 | 92.8 x 99.9 um, 9,270.7 um2 | run 14, sign-off goals |
+| Die outline | <= 102,500 um2 | 461.184 x 221.8 um, 102,291 um2 | run 15, sign-off goals |
+| Partition utilization, routed | 52% (50.5 to 53.5%) | 52.9% | run 14, `make top-check-die` |
+| Channels between partitions | <= 12 um | 11.84 to 11.89 um | run 15, `make top-check-die` |
+| Die aspect | about 2:1 | 461.184 x 221.8 um (2.08) | run 15, `make top-check-die` |
+| SLVT share | <= 28% of cells | top 6.6%, partition 16.4% | run 15, `make top-check-slvt` |
+| Static IR drop | <= 1% partition, <= 2% top, 3% together | partition 0.66% (VDD), 0.51% (VSS); top 1.29% (VDD), 1.95% (VSS); together 1.95% and 2.46% | sign-off runs 14 and 15 |
+| Signal slew | <= 320 ps | partition passes; top 5 pins over at SS (worst 332.7 ps) before the ECO stage, which found five slew violations and repaired them; not met until its database is signed off | sign-off runs 14 and 15 |
+| Clock slew | <= 60 ps at TT | partition 33.4 ps; top 1 pin at 64.5 ps (a PPS store entry's gated tree), not met | sign-off runs 14 and 15 |
 | Read latency, address register to read data | <= 3 cycles | 2 cycles, asserted in every bench run | bench |
 | Ingress acceptance (`bench_ingress_accept_pct`) | 100% | 100% | bench, workload |
-| Reserved M7 tracks free of signal wiring | none | none: 2,186 signal shapes on M7, none in the 80 reserved bands | run 12, `make top-check-m7` |
-| Macro clock lead | 30 to 40 ps | 34.1 to 34.2 ps on the h0 pairs, 25.9 ps on the h1 pairs after routing, not met | run 12, `make clock-report` |
-| Scan | full scan, every chain in one clock | every chain of both levels shifts as traced (4 chains in the partition, 12 at the top) | runs 10 and 12, `make scan-shift-slice`, `scan-shift-top` |
+| Reserved M7 tracks free of signal wiring | none | none: 2,270 signal shapes on M7, none in the 76 reserved bands | run 15, `make top-check-m7` |
+| Macro clock lead | 30 to 40 ps | 34.3 to 36.3 ps on every pair of every partition after routing | runs 14 and 15, `make clock-report` |
+| Scan | full scan, every chain in one clock | every chain of both levels shifts as traced (4 chains in the partition, 12 at the top) | runs 14 and 15, `make scan-shift-slice`, `scan-shift-top` |
 | Coverage | 90% of lines and branches | partition 98.97% / 98.20%; top 99.26% / 97.70% | CI |
-| Cells | about 190,000 and 32 macros | 8 x 20,107 + 34,434 = 195,290 routed, 32 macros | run 12, `make top-check-slvt` |
+| Cells | about 190,000 and 32 macros | 8 x 21,123 + 35,451 = 204,435 routed, 32 macros | run 15, `make top-check-slvt` |
 
 ## Status
 
 RTL freeze is declared at commit 1eab6cd (specification, RTL freeze). A later
 change to `rtl/` needs a reason from a flow report, a review row or a failing
-test.
+test. The outline was frozen with it: the partition is 92.8 x 99.9 um and the
+die 461.184 x 221.8 um (specification, Partition outline).
 
 Closed: the specification, interface, integration notes and review table
 (`doc/`), the Murphi models, the RTL at `DESC_DEPTH` 64, the self-checking
-bench, coverage in CI, both levels routed to GDS with scan, clock trees and
-the reserved M7 bands, the partition's whole sign-off run (`SIGNOFF PASS`),
-flat timing across the hierarchy on routed data at SS and FF in both modes
-(passes), the scan shift, four-state, die, channel, utilization, SLVT, M7 and
-view checks (all pass), and the outline for 52% routed partition utilization
-(recorded, not adopted).
+bench, coverage in CI, both levels routed to GDS on the frozen outline with
+scan, clock trees and the reserved M7 bands, the routed-database ECO stage in
+place of the fill step at both levels, the partition's whole sign-off run
+(`SIGNOFF PASS`), the macro clock lead after routing, the own scripts on run
+15 before its ECO stage (die, channels, utilization, M7, SLVT, views, flat
+timing, clock report, scan shift at both levels, four-state: all pass), the
+hand-off views (`make handoff`), and CI in 14.2 minutes on a clean clone of
+0cf83df.
 
 Open:
-- The top's sign-off run is open on the items in `signoff/pending`: signal
-  slew (84 pins over 320 ps at SS, worst 379 ps, mostly the egress FIFO's
-  write-data nets), a missing buffer on the port `scan_in[10]`, clock slew (4
-  channel clock pins over 60 ps at TT, worst 109.9 ps), static IR drop (2.47%
-  VDD, 2.52% VSS against 2%), and the partition LEF that the top was routed
-  on (its whole-block obstruction stops 0.53 um short of the routed
-  partition's). Each needs a new top run; the fixes are named in the run
-  record.
-- The macro clock lead of the h1 macro pairs is 25.9 ps after routing
-  (34.5 ps estimated at the tree), below the 30 to 40 ps window; the own
-  clock report fails on it. The partition's tree step aims at the middle of
-  the window from placement estimates, and routing takes about 9 ps from the
-  h1 pairs.
-- The ECO stage on a routed database (`flow/common/eco_timing.tcl`) does not
-  work yet: its router reported 740,899 markers after the first pass on a
-  copy of the routed partition.
-- `make signoff` has not been run from a clean checkout; the runs above were
-  made stage by stage from the committed flow, and top run 12 started from
-  run 11's placement.
+- The top is not signed off. Run 15's ECO stage (97 hold buffers, 29
+  resized cells, 264 nets) was still in detailed route at this landing, and
+  its database has no sign-off run. Before the ECO, run 15 misses signal slew
+  on 5 pins at SS (worst 332.7 ps; the ECO found five slew violations and
+  repaired them) and clock slew on one
+  pin at TT (64.5 ps on a PPS store entry's gated tree, cause not yet read);
+  both stand in `signoff/pending`.
+- `make signoff` has not been run from a clean checkout. Runs 14 and 15 were
+  made stage by stage from the committed flow; the top was built on
+  partition run 13's tree views and finished on run 14's routed views, whose
+  pins and abstract are the same.
+- `make check-handoff` fails on run 12's databases by 1.1 ps: the fast
+  model's clock to output on `eg_data[48]` is 6.1 ps under flat timing,
+  against a 5 ps tolerance, and the cause is not found. The views and the
+  check have not been run on run 15.
+- Release 1.0 is not made, and the exit criteria are not yet shown from a
+  release run.
 - The bench's twelve runs take 38 to 46 s in sign-off depending on the
   machine's load, against a 40 s budget.
 
@@ -90,9 +92,11 @@ sign-off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with
 |---|---|
 | `make test` | The continuous-integration test: sign-off's lock, design, bench and coverage checks at both levels and its mutant check over the whole RTL at the top, the four-state run and its damaged copy, the slice flow through placement with the floorplan, scan and withdrawn-macro checks, and the early sign-off of the placed slice and the synthesized top |
 | `make signoff` | Both levels from synthesis to GDS, the sign-off command on each, and the project's own scripts, with one result line for each |
-| `make slice-final`, `make slice-views` | The slice partition to GDS, and its LEF and one Liberty view per corner (slow, fast, typical) |
+| `make slice-final`, `make slice-views` | The slice partition to GDS, through the routed-database ECO in place of the fill step, and its LEF and one Liberty view per corner (slow, fast, typical) |
 | `make slice-tree-views` | Views from the partition's clock tree database, for starting the top before the partition is routed |
-| `make top-final` | The top level to GDS: through detailed route on the partition's tree views, finished on the routed partition's views |
+| `make top-final` | The top level to GDS: through detailed route on the partition's tree views, finished through the ECO stage on the routed partition's views |
+| `make slice-eco`, `make top-eco` | The ECO stage into a variant of its own, for trials on a routed level |
+| `make handoff`, `make check-handoff` | The chip-integration views (GDS, LEF abstract, Liberty per corner, netlists, SPEF, SDC) in `build/handoff`, and their check against the routed top and flat timing |
 | `make top-routed-picture` | The routed top's layout picture, with signal wiring and M7 |
 | `make top-check-die`, `top-check-m7`, `top-check-slvt`, `check-slice-views` | Die aspect, channels and partition utilization; reserved M7 tracks; SLVT share; the views' corners |
 | `make scan-shift-slice`, `scan-shift-top` | Scan shift simulation through every chain of a level, from its netlist |
@@ -103,7 +107,7 @@ sign-off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with
 
 Each own check has a target that plants a fault and must see the check fail:
 `scan-shift-fault`, `scan-shift-fault-top`, `flat-timing-fault`,
-`four-state-fault`, and the `[[fault]]` entries of the sign-off
+`four-state-fault`, `check-handoff-fault`, and the `[[fault]]` entries of the sign-off
 configurations for the layout checks.
 
 The specification, interface, integration notes and review table are in
