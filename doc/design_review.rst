@@ -269,7 +269,7 @@ Each is held to the same rule: the row stays open until its run has passed.
        nearest it, and the balancing step brings each root level with the
        other groups.
      - Run 15, sign-off clock slew
-     - closed: in run 15's sign-off (before its ECO stage) no channel clock pin is over the limit; one pin of a PPS store entry's gated tree reads 64.5 ps and stays open in the sign-off's pending list
+     - closed: in run 15's sign-off (before its ECO stage) no channel clock pin is over the limit; one pin of a PPS store entry's gated tree, whose second-level buffer drives 15 loads over 59 x 43 um, reads 64.5 ps and stays open in the sign-off's pending list
    * - P6
      - The top's drop analysis draws each partition's whole current, 49.5 mA
        a rail, at the partition's middle. With one M8 strap of a net every

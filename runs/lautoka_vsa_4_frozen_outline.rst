@@ -133,8 +133,15 @@ on the routed partition's views) and given the whole ``signoff run``
 
 The ECO stage found five slew violations on the routed database and
 repaired them; whether they are the same five pins is not checked. The clock
-pin is ``u_egress_merge.u_pps_store.g_entry[3].words[1][446]``, on a PPS
-store entry's gated tree of 1,024 registers; its cause is not yet read.
+pin is ``u_egress_merge.u_pps_store.g_entry[3].words[1][446]``, on the
+gated tree of a PPS store entry (1,024 registers). Its second-level buffer
+drives 15 loads spread over 59 x 43 um of the east column::
+
+   clkbuf_2_2_0_u_egress_merge.u_pps_store.g_entry[3].entry_clk
+     BUFx12f_ASAP7_75t_L at (433.9, 45.9) um, 15 loads, x 395.6 to 454.6, y 2.4 to 45.9
+
+The tree builder's clustering limits only the leaves' diameter, so the
+upper levels of the large gated trees are left wide.
 
 The top's drop of 1.95% (VSS) and the partition's 0.51% add up to 2.46%, and
 1.29% and 0.66% to 1.95% on VDD, within the 3% per rail.

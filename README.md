@@ -33,7 +33,7 @@ timing rests on a typical-only view and is an estimate. The partition is
 | SLVT share | <= 28% of cells | top 6.6%, partition 16.4% | run 15, `make top-check-slvt` |
 | Static IR drop | <= 1% partition, <= 2% top, 3% together | partition 0.66% (VDD), 0.51% (VSS); top 1.29% (VDD), 1.95% (VSS); together 1.95% and 2.46% | sign-off runs 14 and 15 |
 | Signal slew | <= 320 ps | partition passes; top 5 pins over at SS (worst 332.7 ps) before the ECO stage, which found five slew violations and repaired them; not met until its database is signed off | sign-off runs 14 and 15 |
-| Clock slew | <= 60 ps at TT | partition 33.4 ps; top 1 pin at 64.5 ps (a PPS store entry's gated tree), not met | sign-off runs 14 and 15 |
+| Clock slew | <= 60 ps at TT | partition 33.4 ps; top 1 pin at 64.5 ps (a wide upper level of a PPS store entry's gated tree), not met | sign-off runs 14 and 15 |
 | Read latency, address register to read data | <= 3 cycles | 2 cycles, asserted in every bench run | bench |
 | Ingress acceptance (`bench_ingress_accept_pct`) | 100% | 100% | bench, workload |
 | Reserved M7 tracks free of signal wiring | none | none: 2,270 signal shapes on M7, none in the 76 reserved bands | run 15, `make top-check-m7` |
@@ -66,7 +66,8 @@ Open:
   its database has no sign-off run. Before the ECO, run 15 misses signal slew
   on 5 pins at SS (worst 332.7 ps; the ECO found five slew violations and
   repaired them) and clock slew on one
-  pin at TT (64.5 ps on a PPS store entry's gated tree, cause not yet read);
+  pin at TT (64.5 ps on a PPS store entry's gated tree, whose second-level
+  buffer drives 15 loads over 59 x 43 um);
   both stand in `signoff/pending`.
 - `make signoff` has not been run from a clean checkout. Runs 14 and 15 were
   made stage by stage from the committed flow; the top was built on
