@@ -109,13 +109,16 @@ The ECO stage (extraction, repair, incremental route) was started on the
 routed database with the routed partition's views. Its extraction read 5
 slew violations and FF hold at +5.9 ps (without derates), and it inserted 97
 hold buffers and resized 29 cells, touching 264 nets. Its detailed route
-went through a first pass of 1,122 markers and was still clearing them
-(434 at the third pass) when this record was written, so the ECO's database
-is not signed off.
+left 1,122 markers after the first pass, 435 after the second and 424 after
+the third, about 95 minutes in, and was stopped with the session, so the
+ECO's database is not signed off. The ECO's incremental route at the top does
+not converge as the partition's did (130, 38, 0 in nine minutes).
 
 The same routed database was finished without the ECO (final report and GDS
 on the routed partition's views) and given the whole ``signoff run``
-(``build/signoff_top15_plain``, not recorded). Against run 12:
+(``build/signoff_top15_plain``, not recorded). Its drc, faults and goals had
+not finished when this record was written; every other check passed but
+these, against run 12:
 
 .. table::
 

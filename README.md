@@ -13,12 +13,22 @@ as the top level `lautoka_vsa` with eight identical hardened slice partitions
 ## Targets and results
 
 Figures come from the runs listed in `runs/index.rst`, on the outline frozen
-at RTL freeze: partition run 14 and top run 15, both routed to GDS and
-finished through the ECO stage, with the flow of commit 1bd5b0d (GDS merge of 88736df). The own
-scripts ran on those databases with the scripts of the same commit. SRAM
-timing rests on a typical-only view and is an estimate. The partition is
-**signed off** (`SIGNOFF PASS`, `build/signoff_slice14`, recorded in
-`runs/signoff.csv`). The top is **not signed off**. The ECO stage of run 15 was still routing its repairs when this landing was made, so its database has no sign-off run. The whole sign-off run of run 15 finished without the ECO (`build/signoff_top15_plain`, not recorded) passed slack, IR drop, port buffers, the partition abstract and every function check that had finished, and misses signal slew (5 pins at SS) and clock slew (1 pin at TT), which stand in `signoff/pending`. Its lvs failure came from the flow's GDS merge, which is fixed; lvs passes on the re-streamed GDS. The top's figures below are from run 15 before its ECO stage.
+at RTL freeze: partition run 14, routed to GDS and finished through the ECO
+stage, and top run 15, routed to GDS and finished without its ECO stage, with
+the flow of commit 1bd5b0d and the GDS merge of 88736df. The own scripts ran
+on those databases with the scripts of the same commits. SRAM timing rests on
+a typical-only view and is an estimate.
+
+The partition is **signed off** (`SIGNOFF PASS`, `build/signoff_slice14`,
+recorded in `runs/signoff.csv`). The top is **not signed off**. Its ECO stage
+had not converged in detailed route at this landing, so the ECO's database has
+no sign-off run. The whole sign-off run of run 15 without the ECO
+(`build/signoff_top15_plain`, not recorded) passed slack, IR drop, port
+buffers, the partition abstract, mutants, gate simulation and the other
+checks that had finished, and misses signal slew (5 pins at SS) and clock
+slew (1 pin at TT), which stand in `signoff/pending`. Its drc, faults and
+goals had not finished at this landing. Its lvs failure came from the flow's GDS merge, which is
+fixed, and lvs passes on the re-streamed GDS.
 
 | Target (specification) | Limit | Measured | Where |
 |---|---|---|---|
@@ -58,11 +68,12 @@ place of the fill step at both levels, the partition's whole sign-off run
 15 before its ECO stage (die, channels, utilization, M7, SLVT, views, flat
 timing, clock report, scan shift at both levels, four-state: all pass), the
 hand-off views (`make handoff`), and CI in 14.2 minutes on a clean clone of
-0cf83df.
+0cf83df (18.2 minutes on 88736df with the machine loaded).
 
 Open:
 - The top is not signed off. Run 15's ECO stage (97 hold buffers, 29
-  resized cells, 264 nets) was still in detailed route at this landing, and
+  resized cells, 264 nets) did not converge in detailed route (1,122, 435
+  and 424 markers after its first three passes) before this landing, and
   its database has no sign-off run. Before the ECO, run 15 misses signal slew
   on 5 pins at SS (worst 332.7 ps; the ECO found five slew violations and
   repaired them) and clock slew on one
