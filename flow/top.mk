@@ -3,8 +3,9 @@
 TOP_CONFIG  ?= $(CURDIR)/flow/lautoka_vsa/config.mk
 TOP_WORK    ?= $(CURDIR)/build/lautoka_vsa
 TOP_THREADS ?= 4
-# Detailed routing of the top takes eight threads; the router's result depends on the count.
-TOP_ROUTE_THREADS ?= 8
+# Detailed routing of the top takes twelve threads, since it runs alone in the
+# full build; the router's result depends on the count.
+TOP_ROUTE_THREADS ?= 12
 TOP_RESULTS  = $(TOP_WORK)/results/asap7/lautoka_vsa/base
 
 # Partition views and databases
@@ -21,6 +22,13 @@ SLICE_FINAL_ODB  ?= $(SLICE_DATABASES)/6_final.odb
 # the ones that the scan swap puts in.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 
+# The partition's views as prerequisites of the top's first and last stages.
+# The full sign-off build empties them for the top's sub-makes, once the
+# partition's own steps have built the views, so that the two levels' makes
+# never run one stage at once.
+TOP_TREE_DEP  ?= $(TOP_TREE_VIEWS)/vsa_slice.lef
+TOP_FINAL_DEP ?= $(SLICE_VIEWS)/vsa_slice.lef
+
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) \
   SLICE_VIEWS=$(abspath $(TOP_TREE_VIEWS)) DONT_USE_CELLS="$(TOP_DONT_USE)"
@@ -30,7 +38,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Flow stages
 # The scan swap rewrites the synthesized database, once after each synthesis.
-top-synth: $(TOP_TREE_VIEWS)/vsa_slice.lef
+top-synth: $(TOP_TREE_DEP)
 	$(TOP_FLOW) synth
 	@if [ ! -f $(TOP_RESULTS)/1_3_scan_swap.done ] || [ $(TOP_RESULTS)/1_synth.odb -nt $(TOP_RESULTS)/1_3_scan_swap.done ]; then \
 	  $(TOP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/lautoka_vsa/scan_swap.tcl RUN_LOG_NAME_STEM=1_3_scan_swap run && \
@@ -53,7 +61,7 @@ top-route: top-cts
 # The flow's own targets would synthesize again on the newer views, so the
 # last stages are called directly, with the routed-database ECO in place of
 # the fill step.
-top-final: top-route $(SLICE_VIEWS)/vsa_slice.lef
+top-final: top-route $(TOP_FINAL_DEP)
 	$(call eco_in_place,$(TOP_FLOW) SLICE_VIEWS=$(abspath $(SLICE_VIEWS)),$(TOP_ROUTE_THREADS),$(TOP_RESULTS))
 	$(call top_merge,$(TOP_RESULTS))
 

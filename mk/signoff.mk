@@ -1,47 +1,73 @@
 # Full build and sign-off
 
 SIGNOFF_LOGS := build/signoff_logs
+# Extra arguments to the sign-off command, such as --record for a run that
+# the run table keeps
+SIGNOFF_RUN_FLAGS ?=
 
-.PHONY: signoff signoff-build signoff-slice signoff-top signoff-scripts
+.PHONY: signoff signoff-build signoff-tree signoff-slice signoff-top-route signoff-top \
+  signoff-top-check signoff-scripts
 
 # Build both levels, run the sign-off command on each and the own scripts,
 # and list every step's result.  Every step runs even after one fails, and
 # the target fails unless each step passed.
+#
+# The steps run side by side where their inputs allow: once the partition's
+# clock tree views exist, the top is built through detailed route while the
+# partition is routed, finished and signed off; the top's sign-off and the
+# own scripts then run side by side on the finished top.  The sub-makes of
+# the two levels never share a stage: the top's are called without the
+# partition's views as prerequisites, which the steps ahead of them built.
+SIGNOFF_STEPS = slice-tree-views slice-build slice-signoff top-route top-build top-signoff $(SIGNOFF_SCRIPTS)
+
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/*.result
-	$(MAKE) --no-print-directory signoff-build
+	$(MAKE) --no-print-directory -j3 signoff-build
 	@echo "signoff: results"
-	@status=0; for step in slice-build slice-signoff top-build top-signoff $(SIGNOFF_SCRIPTS); do \
+	@status=0; for step in $(SIGNOFF_STEPS); do \
 	  result=$$(cat $(SIGNOFF_LOGS)/$$step.result 2>/dev/null || echo "not run"); \
 	  printf '  %-22s %s\n' $$step "$$result"; \
 	  case "$$result" in pass*|"SIGNOFF PASS") ;; *) status=1 ;; esac; \
 	done; exit $$status
 
-# Record one step: run a command, keep its log and a one-line result
+# Record one step: run a command, keep its log, its times and a one-line result
 define signoff_step
-	@echo "signoff: $(1)"
+	@echo "signoff: $(1) started $$(date -u +%H:%M:%S)"
 	@if $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then echo pass > $(SIGNOFF_LOGS)/$(1).result; \
 	  else echo "fail (see $(SIGNOFF_LOGS)/$(1).log)" > $(SIGNOFF_LOGS)/$(1).result; fi
+	@echo "signoff: $(1) ended $$(date -u +%H:%M:%S): $$(cat $(SIGNOFF_LOGS)/$(1).result)"
 endef
 
 # The sign-off command prints its verdict on the last line
 define signoff_verdict
-	@echo "signoff: $(1)"
-	@signoff run $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+	@echo "signoff: $(1) started $$(date -u +%H:%M:%S)"
+	@signoff run $(2) $(SIGNOFF_RUN_FLAGS) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
 	  tail -1 $(SIGNOFF_LOGS)/$(1).log > $(SIGNOFF_LOGS)/$(1).result
+	@echo "signoff: $(1) ended $$(date -u +%H:%M:%S): $$(cat $(SIGNOFF_LOGS)/$(1).result)"
 endef
 
 SIGNOFF_SCRIPTS = check-die check-m7 check-slvt check-views flat-timing clock-report scan-shift-slice scan-shift-top four-state
 
-signoff-build: signoff-slice signoff-top signoff-scripts
+# The top's sub-makes leave out the partition's views as prerequisites
+SIGNOFF_TOP_MAKE = $(MAKE) --no-print-directory TOP_TREE_DEP= TOP_FINAL_DEP=
 
-signoff-slice:
+signoff-build: signoff-top-check signoff-scripts
+
+signoff-tree:
+	$(call signoff_step,slice-tree-views,$(MAKE) --no-print-directory slice-tree-views)
+
+signoff-slice: signoff-tree
 	$(call signoff_step,slice-build,$(MAKE) --no-print-directory slice-final slice-views)
 	$(call signoff_verdict,slice-signoff,signoff/vsa_slice.toml)
 
-signoff-top: signoff-slice
-	$(call signoff_step,top-build,$(MAKE) --no-print-directory top-final)
+signoff-top-route: signoff-tree
+	$(call signoff_step,top-route,$(SIGNOFF_TOP_MAKE) top-route)
+
+signoff-top: signoff-slice signoff-top-route
+	$(call signoff_step,top-build,$(SIGNOFF_TOP_MAKE) top-final)
+
+signoff-top-check: signoff-top
 	$(call signoff_verdict,top-signoff,signoff/lautoka_vsa.toml)
 
 signoff-scripts: signoff-top

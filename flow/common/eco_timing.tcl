@@ -1,5 +1,6 @@
 # Timing ECO on a routed database
 
+set eco_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 set started [clock seconds]
 set source_dir $::env(RESULTS_DIR)/../$::env(ECO_SOURCE_VARIANT)
@@ -60,6 +61,28 @@ foreach net [$block getNets] {
 # Repair on the extracted wires
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Clock slew
+# Leaf clock nets whose registers read a clock slew over ECO_CLOCK_SLEW_SLOW
+# at the slow corner are split in two (clock_split.tcl).  Unset, no net is
+# split.
+source $eco_dir/clock_split.tcl
+if {[info exists ::env(ECO_CLOCK_SLEW_SLOW)] && $::env(ECO_CLOCK_SLEW_SLOW) ne ""} {
+  set split [split_slow_clock_nets $::env(ECO_CLOCK_SLEW_SLOW)]
+  puts "ECO: $split clock nets split"
+}
+
+# Margins
+# ECO_HOLD_SLACK_MARGIN and ECO_SLEW_MARGIN, where a level sets them, replace
+# the flow's margins, which allow for the estimates ahead of routing; here
+# the wires are extracted as sign-off extracts them.
+foreach {eco_name flow_name unit} {ECO_HOLD_SLACK_MARGIN HOLD_SLACK_MARGIN ps ECO_SLEW_MARGIN SLEW_MARGIN %} {
+  if {[info exists ::env($eco_name)] && $::env($eco_name) ne ""} {
+    set was [expr {[info exists ::env($flow_name)] ? $::env($flow_name) : "none"}]
+    puts "ECO: $flow_name $::env($eco_name) $unit in place of $was"
+    set ::env($flow_name) $::env($eco_name)
+  }
+}
 if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
   repair_design_helper
 }

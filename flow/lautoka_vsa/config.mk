@@ -71,6 +71,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
+# Routed-database ECO
+# The ECO times the routed top on the same extraction as sign-off (run 15:
+# setup +63.8 ps and hold +5.9 ps in both), so it repairs to small margins
+# and touches few nets: a wide ECO of 264 nets did not converge in detailed
+# route on run 15.  Clock sinks over 60 ps at the slow corner get their
+# leaf net split: on run 15 the clock sinks' slew at SS is 1.11 to 1.26
+# times that at TT, so 60 ps at SS keeps the TT figure under 54 ps, 10%
+# below the 60 ps clock slew limit.
+export ECO_HOLD_SLACK_MARGIN = 2
+export ECO_SLEW_MARGIN = 5
+export ECO_CLOCK_SLEW_SLOW = 60
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
