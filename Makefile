@@ -23,7 +23,9 @@ SLICE_RTL = $(shell sed -e 's://.*::' -e 's:\#.*::' $(SLICE_FILELIST) 2>/dev/nul
 # that repair can size the x1 flip-flops that the scan swap puts in.
 SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
-SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's stage targets have no order among themselves, so its make runs
+# one job at a time even under a parallel make.
+SLICE_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(SLICE_FLOW)/config.mk \
 	WORK_HOME=$(abspath $(SLICE_WORK)) \
 	SLICE_FILELIST=$(abspath $(SLICE_FILELIST)) \

@@ -29,7 +29,8 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 TOP_TREE_DEP  ?= $(TOP_TREE_VIEWS)/vsa_slice.lef
 TOP_FINAL_DEP ?= $(SLICE_VIEWS)/vsa_slice.lef
 
-TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's stage targets have no order among themselves: one job at a time.
+TOP_FLOW = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) \
   SLICE_VIEWS=$(abspath $(TOP_TREE_VIEWS)) DONT_USE_CELLS="$(TOP_DONT_USE)"
 

@@ -41,7 +41,7 @@ $(CI_VIEWS)/vsa_slice.lef: $(SLICE_RESULTS)/3_place.odb $(SLICE_FLOW)/early_view
 
 # Synthesize the top on those views, in a folder of its own
 $(CI_TOP_NETLIST): $(CI_VIEWS)/vsa_slice.lef
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
+	$(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
 	  WORK_HOME=$(CI_TOP) NUM_CORES=$(TOP_THREADS) SLICE_VIEWS=$(CI_VIEWS) \
 	  DONT_USE_CELLS="$(TOP_DONT_USE)" synth
 
