@@ -937,9 +937,13 @@ it limits for chunks of 64 bytes and less.
 Two parts of the top are large for their function and are the first to check
 at the first top synthesis. The egress FIFO has 64 words of 66 bits (4,224
 flip-flops) and the merge's PPS store four entries of 128 bytes (4,096
-flip-flops). Both sit in the east column. The top's planned size is 28,000
-cells, and sign-off allows 1.5 times that at synthesis. The top synthesizes to
-30,307 cells (run 11), over the plan and within the allowance.
+flip-flops). Both sit in the east column. The top's planned size is the
+14,000 cells of the table. It synthesizes to 30,299 cells (run 12) and is
+35,451 cells routed (run 15), more than twice the estimate, because the egress
+FIFO and the PPS store are built from flip-flops with their write and read
+multiplexers, since all 32 macros are in the partitions. The sign-off
+configuration's cell setting of 28,000 is a ceiling of twice the estimate, not
+the plan, and sign-off allows 1.5 times that setting at synthesis.
 
 SLVT cells stay under 28% of all cells. LVT is the main flavour, and RVT is
 optional.

@@ -57,7 +57,7 @@ export PLACE_DENSITY    = 0.55
 # sparse logic, so placement is driven by timing alone.
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
 # Extraction after routing reads some slews above the estimate that repair
 # works from, so repair keeps 20% below the Liberty limit, as in the partition.
 export SLEW_MARGIN      = 20
