@@ -218,3 +218,42 @@ proc split_slow_clock_nets {limit} {
   }
   return $split
 }
+
+# Move every register on an upper net of the tree to a leaf net
+# A net counts as an upper net when it drives a buffer whose own net drives
+# further loads; dummy loads that the tree builder adds do not count.
+# Returns the number of registers moved.
+proc rehang_upper_registers {} {
+  set moved 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+        set out [$inst findITerm Y]
+        if {$out ne "NULL" && [$out getNet] ne "NULL" && [llength [[$out getNet] getITerms]] > 1} {
+          incr buffers
+        }
+      } elseif {![string match ICG* [$master getName]]} {
+        lappend registers $iterm
+      }
+    }
+    if {$buffers} {
+      foreach iterm $registers {
+        incr moved [clock_rehang $iterm]
+      }
+    }
+  }
+  return $moved
+}

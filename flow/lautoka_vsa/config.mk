@@ -59,8 +59,10 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
 # Extraction after routing reads some slews above the estimate that repair
-# works from, so repair keeps 20% below the Liberty limit, as in the partition.
-export SLEW_MARGIN      = 20
+# works from.  At 20% below the limit, run 15 still had 5 pins over it at SS
+# after routing (worst 332.7 ps), on the ingress head-row nets that an INVx1
+# drives to two partitions 75 um apart, so repair keeps 35% below the limit.
+export SLEW_MARGIN      = 35
 
 # Clock tree
 export PRE_CTS_TCL      = $(TOP_FLOW_DIR)/clock.tcl
@@ -74,12 +76,13 @@ export SETUP_SLACK_MARGIN = 0
 # Routed-database ECO
 # The ECO times the routed top on the same extraction as sign-off (run 15:
 # setup +63.8 ps and hold +5.9 ps in both), so it repairs to small margins
-# and touches few nets: a wide ECO of 264 nets did not converge in detailed
-# route on run 15.  Clock sinks over 60 ps at the slow corner get their
-# leaf net split: on run 15 the clock sinks' slew at SS is 1.11 to 1.26
-# times that at TT, so 60 ps at SS keeps the TT figure under 54 ps, 10%
-# below the 60 ps clock slew limit.
-export ECO_HOLD_SLACK_MARGIN = 2
+# and touches few nets.  Any change costs a detailed route of the whole top,
+# about 30 minutes a pass on eight threads, so the stages ahead of it leave
+# it nothing to do where they can.  Clock sinks over 60 ps at the slow
+# corner get their leaf net split: on run 15 the clock sinks' slew at SS is
+# 1.11 to 1.26 times that at TT, so 60 ps at SS keeps the TT figure under
+# 54 ps, 10% below the 60 ps clock slew limit.
+export ECO_HOLD_SLACK_MARGIN = 1
 export ECO_SLEW_MARGIN = 5
 export ECO_CLOCK_SLEW_SLOW = 60
 

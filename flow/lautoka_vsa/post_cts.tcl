@@ -71,6 +71,13 @@ proc clock_sinks {net stop_at_gates} {
   return $pins
 }
 
+# Hang registers from the tree's upper nets on leaf nets
+# The tree builder can leave a register on a net of leaf buffers, at the far
+# end of its wire and a stage ahead of its branch (run 15: 64.5 ps of clock
+# slew at TT on one PPS store register).
+source $::env(PROJECT_ROOT)/flow/common/clock_split.tcl
+puts "Balance: [rehang_upper_registers] registers moved from upper tree nets to leaf nets"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
