@@ -324,3 +324,25 @@ Each is held to the same rule: the row stays open until its run has passed.
        their shapes under new names.
      - Run 15, sign-off lvs on the re-streamed GDS
      - closed: lvs passes 7 of 7 items on run 15's re-streamed GDS
+   * - P11
+     - The tree builder left one register of PPS store entry 3 on the net of
+       the entry's twelve leaf buffers, at the far end of that net's wire, so
+       its clock pin read 64.5 ps of slew at TT against the 60 ps limit
+       (run 15).
+     - minor
+     - After the tree, every register on a net that drives leaf buffers
+       moves to the nearest leaf buffer's net. The ECO stage splits or
+       moves any clock sink that still reads over 60 ps at SS.
+     - Run 17, sign-off clock slew
+     - open: run 17 has not finished
+   * - P12
+     - The placer put port buffers beside their logic. The buffer of
+       ``eg_data[48]`` stood 46 um from its pin, and the block's timing model,
+       which lumps that wire into the port's capacitance, read its clock to
+       output 5.0 ps under flat timing at FF, at the hand-off check's 5 ps
+       tolerance (run 15).
+     - minor
+     - After global placement every port buffer moves to the core edge at
+       its pin.
+     - Run 17, ``make check-handoff``
+     - open: run 17 has not finished

@@ -50,4 +50,5 @@ Sign-off's own figures for each level are in ``signoff.csv``, which
    lautoka_vsa_2_scan_and_tree
    lautoka_vsa_3_reset_and_channels
    lautoka_vsa_4_frozen_outline
+   lautoka_vsa_5_clean_build
    own_checks
