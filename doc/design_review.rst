@@ -297,9 +297,11 @@ Each is held to the same rule: the row stays open until its run has passed.
      - serious
      - After global placement each bit's rows are split into groups of eight
        with a buffer at each group's centre, and a trunk buffer halfway to a
-       far group. Repair keeps 20% below the slew limit, as in the partition.
-     - Run 15, sign-off slew
-     - open: run 15 before its ECO stage has 5 pins over at SS (worst 332.7 ps, 84 in run 12); the ECO stage found five slew violations and repaired them, and its database is not yet signed off
+       far group. Repair keeps 35% below the slew limit, since run 15's last
+       five pins over it (ingress head-row nets that an INVx1 drives to two
+       partitions) read 30% above the estimate after routing.
+     - Runs 15 and 17, sign-off slew
+     - open: run 15 had 5 pins over at SS (worst 332.7 ps, 84 in run 12); run 17's ECO stage reads no slew violation on its routed database, and run 17's top has no sign-off run
    * - P9
      - The partition's abstract ended its whole-block obstruction at the
        placed content (y = 106.943 um in the tree database's view and
@@ -334,15 +336,15 @@ Each is held to the same rule: the row stays open until its run has passed.
        moves to the nearest leaf buffer's net. The ECO stage splits or
        moves any clock sink that still reads over 60 ps at SS.
      - Run 17, sign-off clock slew
-     - open: run 17 has not finished
+     - open: run 17 moved three such registers after its tree; its top has no sign-off run
    * - P12
      - The placer put port buffers beside their logic. The buffer of
        ``eg_data[48]`` stood 46 um from its pin, and the block's timing model,
        which lumps that wire into the port's capacitance, read its clock to
-       output 5.0 ps under flat timing at FF, at the hand-off check's 5 ps
-       tolerance (run 15).
+       output 5.0 ps under flat timing at FF, and the hand-off check failed
+       it against its 5 ps tolerance (run 15).
      - minor
      - After global placement every port buffer moves to the core edge at
        its pin.
      - Run 17, ``make check-handoff``
-     - open: run 17 has not finished
+     - open: run 17 moved 263 port buffers to their pins; its top is not finished, and the check has not run on it

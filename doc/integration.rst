@@ -28,8 +28,9 @@ and the partition. Every view lands in its own folder under ``build/handoff``:
      - Content and origin
    * - ``gds``
      - ``lautoka_vsa.gds``
-     - The top's final GDS from the flow, which already holds the
-       partitions' layout. The kit has no layout for ``fakeram7_128x64``,
+     - The top's final GDS, streamed by ``merge_gds.py`` from the top's DEF
+       with the kit's cells and the partition's own GDS, so it holds the
+       partitions' layout as signed off. The kit has no layout for ``fakeram7_128x64``,
        so its 32 instances are empty cells of that name, and you must merge
        the memory's own layout into them.
    * - ``lef``
@@ -120,7 +121,10 @@ reserved band, and a slow model whose ``in_valid`` setup is 20 ps too small.
 Ports
 =====
 
-Every port has a register at its pin. The pins lie on the edges as follows:
+Every port has a register at its pin. From run 17 on, each port's buffer is
+placed at the core edge beside its pin, so the wire between the buffer and
+the pin is short and the timing model's lumped port capacitance holds. The
+pins lie on the edges as follows:
 
 .. list-table::
    :header-rows: 1

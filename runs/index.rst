@@ -10,7 +10,9 @@ figure. Runs 4, 7 and 9 were stopped in detailed route, and their DRC column
 gives the router's markers at the last iteration reached; their slack is
 from global route. Run 11 was stopped in its first detailed-route iteration. Run 13's slack is
 from the clock tree step. Run 15's slack is from its sign-off run before the
-ECO stage, whose own detailed route had not ended at this record.
+ECO stage, whose own detailed route had not ended at this record. Run 16's
+top was stopped in placement. Run 17's top figures are from its ECO stage's
+extraction of the routed database, before the ECO's repairs.
 Sign-off's own figures for each level are in ``signoff.csv``, which
 ``signoff run --record`` writes.
 
@@ -35,6 +37,9 @@ Sign-off's own figures for each level are in ``signoff.csv``, which
    13   vsa_slice  Frozen outline, pairs aimed at 38    GDS             +2.4      0     +15.5  0         0       --                     vsa_slice_6_frozen_outline
    14   vsa_slice  Pairs aimed at 35, ECO stage         GDS, sign-off   +27.3     0     +15.4  0         0       52.9% routed           vsa_slice_6_frozen_outline
    15   top        Frozen outline, grid, egress tree    GDS, sign-off   +63.8     0     +5.9   0         0       partitions 52.9%       lautoka_vsa_4_frozen_outline
+   16   vsa_slice  ``make signoff``, clean clone        GDS, sign-off   +27.3     0     +15.4  0         0       52.9% routed           lautoka_vsa_5_clean_build
+   17   vsa_slice  ``make signoff``, clean clone        GDS, sign-off   +27.3     0     +15.4  0         0       52.9% routed           lautoka_vsa_5_clean_build
+   17   top        Idle ECO aims, port buffers          ECO stage       +65.1     0     -3.5   0         0       partitions 52.9%       lautoka_vsa_5_clean_build
    ===  =========  ===================================  ==============  ========  ====  =====  ========  ======  =====================  ===========================
 
 .. toctree::

@@ -107,3 +107,44 @@ for the changes above::
 Its partition equals run 14: the same synthesized netlist, the same 2,436
 hold buffers at the tree, and the same sign-off figures (setup +27.3 ps,
 hold +15.4 ps, 34.56 mW).
+
+Run 17, from a clean clone of commit 827df86 with an empty build folder,
+carries the changes above. Its steps, as ``make signoff`` logged them::
+
+   signoff: slice-tree-views started 21:13:49
+   signoff: slice-tree-views ended 21:33:49: pass
+   signoff: slice-build ended 22:21:36: pass
+   signoff: slice-signoff ended 22:34:57: SIGNOFF PASS vsa_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: top-route ended 01:14:52: pass
+   signoff: top-build started 01:14:52
+
+The partition again equals run 14 and passes sign-off, with the lock
+compared, and ``signoff run --record`` wrote the same figures to
+``signoff.csv``. Until 22:59 the top shared the machine with the remains of
+run 16, whose top had kept running after its make was stopped.
+
+The top moved three registers from upper tree nets to leaf nets and 263
+port buffers to their pins, and put 163 balancing delay buffers in the tree
+(partition insertion delay 191.6 ps). Global route had no overflow (16.0%
+of the resources), repaired 121 slew violations at the 35% margin, found no
+setup violation, and took 332 buffers for 281 hold endpoints. Detailed
+route on twelve threads took 2 h 39 min::
+
+   Number of violations = 19353 / 3310 / 2364 / 85 / 7 / 7 / 0
+
+The ECO stage was not idle. On the extracted routed database it read::
+
+   ECO: before slow setup 65.1 ps, hold 20.2 ps
+   ECO: before fast setup 391.9 ps, hold -3.5 ps
+   ECO: before slew violations 0, capacitance violations 0
+   Clock split: u_pps_parser.divisor_multiple[33]$_DFFE_PP_/CLK reads 60.4 ps (limit here 60.0 ps)
+   ECO: 2 new or resized cells: 2 new buffers, 0 resized, 0 removed
+   ECO: 5 nets touched
+
+Six hold endpoints were under 1 ps, the worst the scan enable pin of
+``u_pps_parser.out_data[5]`` (-3.5 ps, shift mode), and one buffer mended
+them all. Two clock sinks of the PPS parser's derive clock read just over
+60 ps at SS, and their leaf net of 20 registers was split. The signal slew
+of run 15 is gone. The ECO's detailed route then started its first pass over
+the whole top, as in the trials on run 15, and had not ended when this
+record was written, so run 17 has no top sign-off.

@@ -13,37 +13,38 @@ as the top level `lautoka_vsa` with eight identical hardened slice partitions
 ## Targets and results
 
 Figures come from the runs listed in `runs/index.rst`, on the outline frozen
-at RTL freeze: partition run 14, routed to GDS and finished through the ECO
-stage, and top run 15, routed to GDS and finished without its ECO stage, with
-the flow of commit 1bd5b0d and the GDS merge of 88736df. The own scripts ran
-on those databases with the scripts of the same commits. SRAM timing rests on
-a typical-only view and is an estimate.
+at RTL freeze. The partition's are from run 17, the first whole `make
+signoff` from a clean clone (commit 827df86, empty build folder), which
+rebuilt partition run 14 exactly. The top's are from top run 15 (commit
+1bd5b0d, GDS merge of 88736df), routed to GDS and finished without its ECO
+stage, and where marked from top run 17 of the same `make signoff`, which
+routed to no markers and did not finish its ECO stage in this session. The
+own scripts ran on runs 14 and 15. SRAM timing rests on a typical-only view
+and is an estimate.
 
-The partition is **signed off** (`SIGNOFF PASS`, `build/signoff_slice14`,
-recorded in `runs/signoff.csv`). The top is **not signed off**. Its ECO stage
-had not converged in detailed route at this landing, so the ECO's database has
-no sign-off run. The whole sign-off run of run 15 without the ECO
-(`build/signoff_top15_plain`, not recorded) passed slack, IR drop, port
-buffers, the partition abstract, mutants, gate simulation and the other
-checks that had finished, and misses signal slew (5 pins at SS) and clock
-slew (1 pin at TT), which stand in `signoff/pending`. Its drc, faults and
-goals had not finished at this landing. Its lvs failure came from the flow's GDS merge, which is
-fixed, and lvs passes on the re-streamed GDS.
+The partition is **signed off**: `SIGNOFF PASS` in run 17's `make signoff`,
+recorded in `runs/signoff.csv`, as in runs 14 and 16. The top is **not signed
+off**. Its ECO stage, which every level's `make signoff` runs, needs a
+detailed route of the whole top for any change, and the reloaded routed top
+shows some 360 router markers of its own, so each pass takes about 30
+minutes whatever the change. Run 17 needed one hold buffer (-3.5 ps at FF on
+a scan enable pin) and one clock net split, and its ECO route had not ended
+at this landing (`runs/lautoka_vsa_5_clean_build.rst`).
 
 | Target (specification) | Limit | Measured | Where |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | partition +27.3 ps; top +63.8 ps on the partition views; flat +43.7 ps | sign-off runs 14 and 15, `make flat-timing` |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | partition +15.4 ps; top +5.9 ps; flat +5.9 ps | sign-off runs 14 and 15, `make flat-timing` |
+| Main clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | partition +27.3 ps; top +63.8 ps on the partition views (run 17: +65.1 ps before its ECO stage); flat +43.7 ps | sign-off runs 17 and 15, `make flat-timing` |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | partition +15.4 ps; top +5.9 ps; flat +5.9 ps; top run 17 -3.5 ps before its ECO stage, which adds one buffer | sign-off runs 17 and 15, `make flat-timing`; run 17 ECO stage |
 | Port budgets: ingress 380 ps, egress 1.8 ns, ring 10 ns | as locked | held by the SDCs in every mode | sign-off, constrained and sdc |
-| Partition outline | <= 9,300 um2 | 92.8 x 99.9 um, 9,270.7 um2 | run 14, sign-off goals |
+| Partition outline | <= 9,300 um2 | 92.8 x 99.9 um, 9,270.7 um2 | run 17, sign-off goals |
 | Die outline | <= 102,500 um2 | 461.184 x 221.8 um, 102,291 um2 | run 15, sign-off goals |
 | Partition utilization, routed | 52% (50.5 to 53.5%) | 52.9% | run 14, `make top-check-die` |
 | Channels between partitions | <= 12 um | 11.84 to 11.89 um | run 15, `make top-check-die` |
 | Die aspect | about 2:1 | 461.184 x 221.8 um (2.08) | run 15, `make top-check-die` |
 | SLVT share | <= 28% of cells | top 6.6%, partition 16.4% | run 15, `make top-check-slvt` |
 | Static IR drop | <= 1% partition, <= 2% top, 3% together | partition 0.66% (VDD), 0.51% (VSS); top 1.29% (VDD), 1.95% (VSS); together 1.95% and 2.46% | sign-off runs 14 and 15 |
-| Signal slew | <= 320 ps | partition passes; top 5 pins over at SS (worst 332.7 ps) before the ECO stage, which found five slew violations and repaired them; not met until its database is signed off | sign-off runs 14 and 15 |
-| Clock slew | <= 60 ps at TT | partition 33.4 ps; top 1 pin at 64.5 ps (a wide upper level of a PPS store entry's gated tree), not met | sign-off runs 14 and 15 |
+| Signal slew | <= 320 ps | partition passes; top run 15 5 pins over at SS (worst 332.7 ps); top run 17, with repair 35% below the limit, none over in its ECO stage's extraction; not signed off at the top | sign-off runs 17 and 15; run 17 ECO stage |
+| Clock slew | <= 60 ps at TT | partition 33.4 ps; top run 15 1 pin at 64.5 ps (a register left on an upper tree net); run 17 moves such registers after the tree, and its ECO stage split one net with two sinks at 60.4 ps at SS; not signed off at the top | sign-off runs 17 and 15; run 17 ECO stage |
 | Read latency, address register to read data | <= 3 cycles | 2 cycles, asserted in every bench run | bench |
 | Ingress acceptance (`bench_ingress_accept_pct`) | 100% | 100% | bench, workload |
 | Reserved M7 tracks free of signal wiring | none | none: 2,270 signal shapes on M7, none in the 76 reserved bands | run 15, `make top-check-m7` |
@@ -62,32 +63,33 @@ die 461.184 x 221.8 um (specification, Partition outline).
 Closed: the specification, interface, integration notes and review table
 (`doc/`), the Murphi models, the RTL at `DESC_DEPTH` 64, the self-checking
 bench, coverage in CI, both levels routed to GDS on the frozen outline with
-scan, clock trees and the reserved M7 bands, the routed-database ECO stage in
-place of the fill step at both levels, the partition's whole sign-off run
-(`SIGNOFF PASS`), the macro clock lead after routing, the own scripts on run
-15 before its ECO stage (die, channels, utilization, M7, SLVT, views, flat
-timing, clock report, scan shift at both levels, four-state: all pass), the
-hand-off views (`make handoff`), and CI in 14.2 minutes on a clean clone of
-0cf83df (18.2 minutes on 88736df with the machine loaded).
+scan, clock trees and the reserved M7 bands, the partition's sign-off
+(`SIGNOFF PASS` from `make signoff` on a clean clone, runs 16 and 17, equal to
+run 14), the macro clock lead after routing, the own scripts on runs 14 and
+15 (all pass), the hand-off views (`make handoff`), `make signoff` running
+the partition and the top side by side from a clean clone through the top's
+detailed route, and CI in 25.1 minutes on a clean clone of 827df86 with the
+machine loaded (14.2 minutes on 0cf83df unloaded).
 
 Open:
-- The top is not signed off. Run 15's ECO stage (97 hold buffers, 29
-  resized cells, 264 nets) did not converge in detailed route (1,122, 435
-  and 424 markers after its first three passes) before this landing, and
-  its database has no sign-off run. Before the ECO, run 15 misses signal slew
-  on 5 pins at SS (worst 332.7 ps; the ECO found five slew violations and
-  repaired them) and clock slew on one
-  pin at TT (64.5 ps on a PPS store entry's gated tree, whose second-level
-  buffer drives 15 loads over 59 x 43 um);
-  both stand in `signoff/pending`.
-- `make signoff` has not been run from a clean checkout. Runs 14 and 15 were
-  made stage by stage from the committed flow; the top was built on
-  partition run 13's tree views and finished on run 14's routed views, whose
-  pins and abstract are the same.
-- `make check-handoff` fails on run 12's databases by 1.1 ps: the fast
-  model's clock to output on `eg_data[48]` is 6.1 ps under flat timing,
-  against a 5 ps tolerance, and the cause is not found. The views and the
-  check have not been run on run 15.
+- The top is not signed off. The ECO stage's detailed route at the top
+  starts from some 360 router markers that the reloaded routed database
+  shows (`drt::check_drc` on run 15), and each pass takes about 30 minutes,
+  so run 17's `make signoff` did not finish in this session. The flow now
+  aims to leave the top's ECO stage nothing to do (registers off upper tree
+  nets, 35% slew margin, 1 ps hold margin in the ECO); run 17 still needed
+  one hold buffer (-3.5 ps at FF on a scan enable pin) and one clock net
+  split. Next: give the top's flow the hold margin that its routed hold
+  needs, or make the ECO's route start clean.
+- Whole sign-off of the top with the run 17 changes, and the own scripts on
+  run 17, have not run. Top run 15 (before these changes) passes every item
+  but signal slew (5 pins at SS) and clock slew (1 pin at TT), and its drc,
+  faults and goals did not finish.
+- `make check-handoff` on run 15 fails one item: the fast model's clock to
+  output on `eg_data[48]` is 5.0 ps under flat timing, at the 5 ps
+  tolerance, because the port's buffer stood 46 um from its pin. Port
+  buffers now move to their pins after global placement (review row P12);
+  the check has not run on a top built so.
 - Release 1.0 is not made, and the exit criteria are not yet shown from a
   release run.
 - The bench's twelve runs take 38 to 46 s in sign-off depending on the
@@ -103,7 +105,7 @@ sign-off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with
 | Command | What it does |
 |---|---|
 | `make test` | The continuous-integration test: sign-off's lock, design, bench and coverage checks at both levels and its mutant check over the whole RTL at the top, the four-state run and its damaged copy, the slice flow through placement with the floorplan, scan and withdrawn-macro checks, and the early sign-off of the placed slice and the synthesized top |
-| `make signoff` | Both levels from synthesis to GDS, the sign-off command on each, and the project's own scripts, with one result line for each |
+| `make signoff` | Both levels from synthesis to GDS, the sign-off command on each, and the project's own scripts, with one result line for each; the top is routed while the partition is finished and signed off, and `SIGNOFF_RUN_FLAGS=--record` records the run |
 | `make slice-final`, `make slice-views` | The slice partition to GDS, through the routed-database ECO in place of the fill step, and its LEF and one Liberty view per corner (slow, fast, typical) |
 | `make slice-tree-views` | Views from the partition's clock tree database, for starting the top before the partition is routed |
 | `make top-final` | The top level to GDS: through detailed route on the partition's tree views, finished through the ECO stage on the routed partition's views |
