@@ -301,7 +301,7 @@ Each is held to the same rule: the row stays open until its run has passed.
        five pins over it (ingress head-row nets that an INVx1 drives to two
        partitions) read 30% above the estimate after routing.
      - Runs 15 and 17, sign-off slew
-     - open: run 15 had 5 pins over at SS (worst 332.7 ps, 84 in run 12); run 17's ECO stage reads no slew violation on its routed database, and run 17's top has no sign-off run
+     - closed: run 17's routed top, signed off without its ECO stage, passes signal slew at every corner (worst 270 ps at SS; run 15 had 5 pins over, run 12 84)
    * - P9
      - The partition's abstract ended its whole-block obstruction at the
        placed content (y = 106.943 um in the tree database's view and
@@ -336,7 +336,7 @@ Each is held to the same rule: the row stays open until its run has passed.
        moves to the nearest leaf buffer's net. The ECO stage splits or
        moves any clock sink that still reads over 60 ps at SS.
      - Run 17, sign-off clock slew
-     - open: run 17 moved three such registers after its tree; its top has no sign-off run
+     - closed: run 17 moved three such registers after its tree, and its routed top, signed off without its ECO stage, passes clock slew (worst 47.9 ps at TT)
    * - P12
      - The placer put port buffers beside their logic. The buffer of
        ``eg_data[48]`` stood 46 um from its pin, and the block's timing model,

@@ -148,3 +148,54 @@ them all. Two clock sinks of the PPS parser's derive clock read just over
 of run 15 is gone. The ECO's detailed route then started its first pass over
 the whole top, as in the trials on run 15, and had not ended when this
 record was written, so run 17 has no top sign-off.
+
+Run 17 finished without the ECO stage
+-------------------------------------
+
+Since the ECO's route could not end in this session, run 17's routed
+database was finished without the ECO stage (final report, GDS and the GDS
+merge, in a variant of its own) and given the whole ``signoff run``
+(``build/signoff_r17plain_full``, not recorded), from a work tree of commit
+827df86 whose build folder links to run 17's. It fails only on what that
+set-up lacks::
+
+   SIGNOFF FAIL lautoka_vsa (not signed off): 28 passed; failed: levels, record; not applicable: lock, frozen, antenna, rebuilt
+   fail vsa_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   fail die_area_um2: 1.0229e+05, recorded as 1.1662e+05 (within 2.33e+03)
+
+The partition's own sign-off lay in run 17's build folder, not in the work
+tree's, so levels failed, the partitions' power was left out of power and
+IR drop (7.63 mW for the whole block), and the drop figures of this run are
+not valid. ``record`` compares with top run 12's row, on the old outline,
+which only a recorded run replaces. Every other check passed, drc and lvs
+among them:
+
+.. table::
+
+   ========================  ========================  ==========================
+   Sign-off item             Run 15, without the ECO   Run 17, without the ECO
+   ========================  ========================  ==========================
+   setup, SS                 +63.8 ps                  +65.1 ps
+   hold, FF                  +5.9 ps                   +4.2 ps
+   signal slew, SS           5 pins, worst 332.7 ps    none, worst 270 ps
+   clock slew, TT            1 pin, 64.5 ps            none, worst 47.9 ps
+   lvs                       pass (re-streamed GDS)    pass
+   drc                       not finished              pass
+   ========================  ========================  ==========================
+
+So both of the ECO's repairs on run 17 were ones that sign-off does not ask
+for. The hold endpoint at -3.5 ps is a scan enable pin, which the ECO times
+with the flow's constraints, where ``scan_en`` is free, while sign-off's
+shift mode holds it. The split clock net's sinks read 60.4 ps at SS in the
+ECO and 47.9 ps at TT in sign-off, a ratio of 1.26, the top of the range
+that set the ECO's 60 ps threshold. The ECO should time the sign-off modes'
+constraints, and its clock threshold can follow the TT limit more closely;
+neither is changed yet.
+
+The own die, M7 and SLVT checks passed on the same database: 461.184 x
+221.8 um (2.08), channels 11.84 to 11.89 um, 52.9% in each partition; 1,912
+signal shapes on M7, none in the 76 reserved bands; SLVT 6.6% at the top
+(35,388 cells) and 16.4% in the partition.
+
+.. image:: lautoka_vsa_run17_routed.png
+   :width: 100%

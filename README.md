@@ -8,7 +8,7 @@ sends the kept frames over a 64-bit credit link at 250 MHz. It is built in ASAP7
 as the top level `lautoka_vsa` with eight identical hardened slice partitions
 `vsa_slice`, each with four `fakeram7_128x64` macros.
 
-![routed top level with its eight partitions, run 15](runs/lautoka_vsa_run15_routed.png)
+![routed top level with its eight partitions, run 17](runs/lautoka_vsa_run17_routed.png)
 
 ## Targets and results
 
@@ -18,23 +18,28 @@ signoff` from a clean clone (commit 827df86, empty build folder), which
 rebuilt partition run 14 exactly. The top's are from top run 15 (commit
 1bd5b0d, GDS merge of 88736df), routed to GDS and finished without its ECO
 stage, and where marked from top run 17 of the same `make signoff`, which
-routed to no markers and did not finish its ECO stage in this session. The
-own scripts ran on runs 14 and 15. SRAM timing rests on a typical-only view
-and is an estimate.
+routed to no markers, did not finish its ECO stage in this session, and was
+signed off without it in a separate work tree. The
+own scripts ran on runs 14 and 15, and the die, M7 and SLVT checks also on
+run 17. SRAM timing rests on a typical-only view and is an estimate.
 
 The partition is **signed off**: `SIGNOFF PASS` in run 17's `make signoff`,
 recorded in `runs/signoff.csv`, as in runs 14 and 16. The top is **not signed
-off**. Its ECO stage, which every level's `make signoff` runs, needs a
+off**. Its ECO stage, which `make signoff` runs at every level, needs a
 detailed route of the whole top for any change, and the reloaded routed top
 shows some 360 router markers of its own, so each pass takes about 30
-minutes whatever the change. Run 17 needed one hold buffer (-3.5 ps at FF on
-a scan enable pin) and one clock net split, and its ECO route had not ended
-at this landing (`runs/lautoka_vsa_5_clean_build.rst`).
+minutes whatever the change. Run 17's ECO added one hold buffer and split
+one clock net, and its route had not ended at this landing. Run 17's routed
+top finished without the ECO stage passes 28 sign-off checks, drc, lvs,
+slack, slew and clock slew among them, in a sign-off run from a separate
+work tree whose set-up lacked the partition's own run (levels, and with it
+the partitions' power in the IR drop) and the top's record
+(`runs/lautoka_vsa_5_clean_build.rst`).
 
 | Target (specification) | Limit | Measured | Where |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | partition +27.3 ps; top +63.8 ps on the partition views (run 17: +65.1 ps before its ECO stage); flat +43.7 ps | sign-off runs 17 and 15, `make flat-timing` |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | partition +15.4 ps; top +5.9 ps; flat +5.9 ps; top run 17 -3.5 ps before its ECO stage, which adds one buffer | sign-off runs 17 and 15, `make flat-timing`; run 17 ECO stage |
+| Main clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | partition +27.3 ps; top +65.1 ps on the partition views (run 17 without the ECO; run 15 +63.8 ps); flat +43.7 ps (run 15) | sign-off runs 17 and 15, `make flat-timing` |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | partition +15.4 ps; top +4.2 ps (run 17 without the ECO; run 15 +5.9 ps); flat +5.9 ps (run 15) | sign-off runs 17 and 15, `make flat-timing` |
 | Port budgets: ingress 380 ps, egress 1.8 ns, ring 10 ns | as locked | held by the SDCs in every mode | sign-off, constrained and sdc |
 | Partition outline | <= 9,300 um2 | 92.8 x 99.9 um, 9,270.7 um2 | run 17, sign-off goals |
 | Die outline | <= 102,500 um2 | 461.184 x 221.8 um, 102,291 um2 | run 15, sign-off goals |
@@ -43,11 +48,11 @@ at this landing (`runs/lautoka_vsa_5_clean_build.rst`).
 | Die aspect | about 2:1 | 461.184 x 221.8 um (2.08) | run 15, `make top-check-die` |
 | SLVT share | <= 28% of cells | top 6.6%, partition 16.4% | run 15, `make top-check-slvt` |
 | Static IR drop | <= 1% partition, <= 2% top, 3% together | partition 0.66% (VDD), 0.51% (VSS); top 1.29% (VDD), 1.95% (VSS); together 1.95% and 2.46% | sign-off runs 14 and 15 |
-| Signal slew | <= 320 ps | partition passes; top run 15 5 pins over at SS (worst 332.7 ps); top run 17, with repair 35% below the limit, none over in its ECO stage's extraction; not signed off at the top | sign-off runs 17 and 15; run 17 ECO stage |
-| Clock slew | <= 60 ps at TT | partition 33.4 ps; top run 15 1 pin at 64.5 ps (a register left on an upper tree net); run 17 moves such registers after the tree, and its ECO stage split one net with two sinks at 60.4 ps at SS; not signed off at the top | sign-off runs 17 and 15; run 17 ECO stage |
+| Signal slew | <= 320 ps | partition passes; top run 17 none over (worst 270 ps at SS, repair 35% below the limit); run 15 had 5 pins over (332.7 ps) | sign-off runs 17 and 15 |
+| Clock slew | <= 60 ps at TT | partition 33.4 ps; top run 17 47.9 ps (registers moved off upper tree nets after the tree); run 15 had 1 pin at 64.5 ps | sign-off runs 17 and 15 |
 | Read latency, address register to read data | <= 3 cycles | 2 cycles, asserted in every bench run | bench |
 | Ingress acceptance (`bench_ingress_accept_pct`) | 100% | 100% | bench, workload |
-| Reserved M7 tracks free of signal wiring | none | none: 2,270 signal shapes on M7, none in the 76 reserved bands | run 15, `make top-check-m7` |
+| Reserved M7 tracks free of signal wiring | none | none: 1,912 signal shapes on M7, none in the 76 reserved bands | run 17, `make top-check-m7` |
 | Macro clock lead | 30 to 40 ps | 34.3 to 36.3 ps on every pair of every partition after routing | runs 14 and 15, `make clock-report` |
 | Scan | full scan, every chain in one clock | every chain of both levels shifts as traced (4 chains in the partition, 12 at the top) | runs 14 and 15, `make scan-shift-slice`, `scan-shift-top` |
 | Coverage | 90% of lines and branches | partition 98.97% / 98.20%; top 99.26% / 97.70% | CI |
@@ -72,27 +77,30 @@ detailed route, and CI in 25.1 minutes on a clean clone of 827df86 with the
 machine loaded (14.2 minutes on 0cf83df unloaded).
 
 Open:
-- The top is not signed off. The ECO stage's detailed route at the top
-  starts from some 360 router markers that the reloaded routed database
-  shows (`drt::check_drc` on run 15), and each pass takes about 30 minutes,
-  so run 17's `make signoff` did not finish in this session. The flow now
-  aims to leave the top's ECO stage nothing to do (registers off upper tree
-  nets, 35% slew margin, 1 ps hold margin in the ECO); run 17 still needed
-  one hold buffer (-3.5 ps at FF on a scan enable pin) and one clock net
-  split. Next: give the top's flow the hold margin that its routed hold
-  needs, or make the ECO's route start clean.
-- Whole sign-off of the top with the run 17 changes, and the own scripts on
-  run 17, have not run. Top run 15 (before these changes) passes every item
-  but signal slew (5 pins at SS) and clock slew (1 pin at TT), and its drc,
-  faults and goals did not finish.
+- The top is not signed off through `make signoff`. Run 17's ECO stage added
+  a hold buffer for a scan enable pin at -3.5 ps, timed with the flow's
+  constraints where `scan_en` is free (sign-off's modes pass it at +4.2 ps),
+  and split a clock net whose sinks read 60.4 ps at SS (47.9 ps at TT in
+  sign-off). Its detailed route over the whole top, which starts from some
+  360 markers of the reloaded database (`drt::check_drc` on run 15), had not
+  ended when the run was stopped for this landing. Next: time the ECO on the
+  sign-off modes' constraints and tie its clock threshold to the TT limit,
+  so that it is idle where sign-off passes, or make its route start clean;
+  then `make signoff` from a clean clone again, with `--record`.
+- Run 17's top sign-off ran in a work tree without the partition's own run
+  beside it, so levels failed and its IR drop and power left out the
+  partitions; run 15's drop with them was 1.29% (VDD) and 1.95% (VSS).
+  `runs/signoff.csv` still holds top run 12's figures.
+- The own flat timing, clock report, scan shift and four-state scripts have
+  not run on run 17 (they pass on runs 14 and 15).
 - `make check-handoff` on run 15 fails one item: the fast model's clock to
-  output on `eg_data[48]` is 5.0 ps under flat timing, at the 5 ps
+  output on `eg_data[48]` is 5.0 ps under flat timing, over the 5 ps
   tolerance, because the port's buffer stood 46 um from its pin. Port
   buffers now move to their pins after global placement (review row P12);
   the check has not run on a top built so.
 - Release 1.0 is not made, and the exit criteria are not yet shown from a
   release run.
-- The bench's twelve runs take 38 to 46 s in sign-off depending on the
+- The bench's twelve runs take 38 to 48 s in sign-off depending on the
   machine's load, against a 40 s budget.
 
 ## Building
