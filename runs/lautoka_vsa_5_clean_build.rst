@@ -164,11 +164,14 @@ set-up lacks::
    fail die_area_um2: 1.0229e+05, recorded as 1.1662e+05 (within 2.33e+03)
 
 The partition's own sign-off lay in run 17's build folder, not in the work
-tree's, so levels failed, the partitions' power was left out of power and
-IR drop (7.63 mW for the whole block), and the drop figures of this run are
-not valid. ``record`` compares with top run 12's row, on the old outline,
-which only a recorded run replaces. Every other check passed, drc and lvs
-among them:
+tree's, so levels failed and the partitions' power was left out of power
+and IR drop (7.63 mW for the whole block). With the work tree's sign-off
+folder linked to run 17's, ``--only ir,power,levels``
+(``build/signoff_r17plain_ir``) passed all three: 284.09 mW, and 1.29%
+(VDD, 9.04 mV at ``u_slice4``) and 1.95% (VSS, 13.6 mV at ``u_slice2``) of
+the top's 2%. ``record`` compares with top run 12's row, on the old
+outline, which only a recorded run replaces. Every other check passed, drc
+and lvs among them:
 
 .. table::
 
@@ -181,6 +184,7 @@ among them:
    clock slew, TT            1 pin, 64.5 ps            none, worst 47.9 ps
    lvs                       pass (re-streamed GDS)    pass
    drc                       not finished              pass
+   IR drop VDD / VSS         1.29% / 1.95%             1.29% / 1.95%
    ========================  ========================  ==========================
 
 So both of the ECO's repairs on run 17 were ones that sign-off does not ask

@@ -32,8 +32,7 @@ minutes whatever the change. Run 17's ECO added one hold buffer and split
 one clock net, and its route had not ended at this landing. Run 17's routed
 top finished without the ECO stage passes 28 sign-off checks, drc, lvs,
 slack, slew and clock slew among them, in a sign-off run from a separate
-work tree whose set-up lacked the partition's own run (levels, and with it
-the partitions' power in the IR drop) and the top's record
+work tree whose set-up lacked the partition's own run (levels, which passes with it linked) and the top's record
 (`runs/lautoka_vsa_5_clean_build.rst`).
 
 | Target (specification) | Limit | Measured | Where |
@@ -88,9 +87,10 @@ Open:
   so that it is idle where sign-off passes, or make its route start clean;
   then `make signoff` from a clean clone again, with `--record`.
 - Run 17's top sign-off ran in a work tree without the partition's own run
-  beside it, so levels failed and its IR drop and power left out the
-  partitions; run 15's drop with them was 1.29% (VDD) and 1.95% (VSS).
-  `runs/signoff.csv` still holds top run 12's figures.
+  beside it, so levels failed and its first IR drop left out the
+  partitions; rerun with that run linked, levels, power (284.09 mW) and IR
+  drop (1.29% VDD, 1.95% VSS) pass. `runs/signoff.csv` still holds top run
+  12's figures, so record fails until a recorded top run.
 - The own flat timing, clock report, scan shift and four-state scripts have
   not run on run 17 (they pass on runs 14 and 15).
 - `make check-handoff` on run 15 fails one item: the fast model's clock to
