@@ -78,13 +78,23 @@ export SETUP_SLACK_MARGIN = 0
 # setup +63.8 ps and hold +5.9 ps in both), so it repairs to small margins
 # and touches few nets.  Any change costs a detailed route of the whole top,
 # about 30 minutes a pass on eight threads, so the stages ahead of it leave
-# it nothing to do where they can.  Clock sinks over 60 ps at the slow
-# corner get their leaf net split: on run 15 the clock sinks' slew at SS is
-# 1.11 to 1.26 times that at TT, so 60 ps at SS keeps the TT figure under
-# 54 ps, 10% below the 60 ps clock slew limit.
+# it nothing to do where they can.
 export ECO_HOLD_SLACK_MARGIN = 1
 export ECO_SLEW_MARGIN = 5
-export ECO_CLOCK_SLEW_SLOW = 60
+
+# The ECO is timed on the functional mode's constraints, as sign-off times
+# it.  The flow's constraints also time scan_en from its port, which both
+# sign-off modes hold constant, and run 17's ECO put a hold buffer on one
+# scan enable pin (-3.5 ps at FF) that no sign-off mode sees.  Shift mode
+# is left to the stages ahead, which repair both modes at once.
+export ECO_SDC_FILE = $(TOP_FLOW_DIR)/lautoka_vsa_func.sdc
+
+# Clock sinks over 63 ps at the slow corner get their leaf net split.  On
+# runs 15 and 17 the clock sinks' slew at SS is 1.11 to 1.26 times that at
+# TT, where the clock slew limit of 60 ps applies, so 63 ps at SS keeps the
+# TT figure under 57 ps, 5% below the limit (run 17's worst sink: 60.4 ps at
+# SS, 47.9 ps at TT).
+export ECO_CLOCK_SLEW_SLOW = 63
 
 # Routing
 export MIN_ROUTING_LAYER = M2
