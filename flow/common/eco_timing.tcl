@@ -19,28 +19,39 @@ proc report_slack {label} {
     capacitance violations [sta::max_capacitance_violation_count]"
 }
 
-# Choose the repair's constraints
-# Where a level sets ECO_SDC_FILE, the repair is timed on that sign-off mode
-# in place of the flow's constraints, which also time ports that every
-# sign-off mode holds constant.  The written database keeps the flow's file.
-set sdc_file ../$::env(ECO_SOURCE_VARIANT)/5_route.sdc
-if {[info exists ::env(ECO_SDC_FILE)] && $::env(ECO_SDC_FILE) ne ""} {
-  set wrapper [open $::env(RESULTS_DIR)/6_0_eco_timing.sdc w]
-  puts $wrapper "source [file normalize $::env(ECO_SDC_FILE)]"
-  close $wrapper
-  set sdc_file 6_0_eco_timing.sdc
-  puts "ECO: constraints from $::env(ECO_SDC_FILE)"
-}
-
 # Read the routed database and its parasitics
 # The database is read from the routed variant beside this one.  Its
 # parasitics come from a session of their own, because extraction drops the
 # patches of the routed wires and rewrites their paths in memory, and the
 # router then breaks the nets that it should keep.
-load_design ../$::env(ECO_SOURCE_VARIANT)/5_route.odb $sdc_file
-set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_before.spef
+set sdc_file ../$::env(ECO_SOURCE_VARIANT)/5_route.sdc
+if {[info exists ::env(ECO_SDC_FILE)] && $::env(ECO_SDC_FILE) ne ""} {
+
+  # Time the repair on a sign-off mode
+  # Where a level sets ECO_SDC_FILE, that mode's constraints replace the
+  # flow's, which also time ports that every sign-off mode holds constant.
+  # They are read after the parasitics with the tree marked as built, as
+  # sign-off reads them, so that the port budgets take their reference
+  # registers from the routed tree.  The written database keeps the flow's
+  # file.
+  set sdc_file ""
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db {*}[hier_options] $source_dir/5_route.odb
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_before.spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_propagated_clock [all_clocks]
+  puts "ECO: constraints from $::env(ECO_SDC_FILE)"
+} else {
+  load_design ../$::env(ECO_SOURCE_VARIANT)/5_route.odb $sdc_file
+  set_propagated_clock [all_clocks]
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_before.spef
+  }
 }
 report_slack before
 eco_step "parasitics read"
@@ -269,7 +280,7 @@ check_placement
 # Extraction drops the patches of the routed wires, which the minimum-area
 # rule needs.
 write_db $output.odb
-if {$sdc_file eq "6_0_eco_timing.sdc"} {
+if {$sdc_file eq ""} {
   file copy -force $source_dir/5_route.sdc $output.sdc
 } else {
   write_sdc -no_timestamp $output.sdc
