@@ -5,7 +5,7 @@ SIGNOFF_LOGS := build/signoff_logs
 # the run table keeps
 SIGNOFF_RUN_FLAGS ?=
 
-.PHONY: signoff signoff-build signoff-tree signoff-slice signoff-top-route signoff-top \
+.PHONY: signoff signoff-summary signoff-summary-fault signoff-build signoff-tree signoff-slice signoff-top-route signoff-top \
   signoff-top-check signoff-scripts
 
 # Build both levels, run the sign-off command on each and the own scripts,
@@ -24,12 +24,31 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/*.result
 	$(MAKE) --no-print-directory -j3 signoff-build
+	@$(MAKE) --no-print-directory signoff-summary
+
+# List each step's result and fail unless every step passed
+# The sign-off command's verdict line goes on after SIGNOFF PASS with the
+# level's name and its counts.
+signoff-summary:
 	@echo "signoff: results"
 	@status=0; for step in $(SIGNOFF_STEPS); do \
 	  result=$$(cat $(SIGNOFF_LOGS)/$$step.result 2>/dev/null || echo "not run"); \
 	  printf '  %-22s %s\n' $$step "$$result"; \
-	  case "$$result" in pass*|"SIGNOFF PASS") ;; *) status=1 ;; esac; \
+	  case "$$result" in pass|"SIGNOFF PASS "*) ;; *) status=1 ;; esac; \
 	done; exit $$status
+
+# Check of the result list on a damaged copy
+# A copy of the last run's results gets an open verdict at the top and
+# loses the four-state result, and the list must fail.
+SIGNOFF_FAULT_LOGS := build/signoff_logs_fault
+signoff-summary-fault:
+	@rm -rf $(SIGNOFF_FAULT_LOGS) && mkdir -p $(SIGNOFF_FAULT_LOGS)
+	cp $(SIGNOFF_LOGS)/*.result $(SIGNOFF_FAULT_LOGS)/
+	echo "SIGNOFF OPEN lautoka_vsa: planted" > $(SIGNOFF_FAULT_LOGS)/top-signoff.result
+	rm -f $(SIGNOFF_FAULT_LOGS)/four-state.result
+	@if $(MAKE) --no-print-directory signoff-summary SIGNOFF_LOGS=$(SIGNOFF_FAULT_LOGS); then \
+	  echo "signoff-summary-fault: FAIL, the damaged results passed"; exit 1; \
+	else echo "signoff-summary-fault: PASS, the damaged results failed"; fi
 
 # Record one step: run a command, keep its log, its times and a one-line result
 define signoff_step
