@@ -52,7 +52,7 @@ Review of the plan
        sign-off mode SDCs hold them. Every gate's test enable is ``scan_en``.
      - Early sign-off of the placed partition in shift mode at the fast
        corner
-     - open: the early sign-off of the placed partition passes in both modes; the routed partition missed hold in shift at the fast corner by 12.4 ps (slice run 2), fixed in the constraints and not yet rerun
+     - closed: the routed partition's sign-off passes hold in shift mode at every corner (runs 14, 16 and 17, +15.4 ps at FF); slice run 2 had missed it by 12.4 ps before the constraints were fixed
    * - R4
      - Fast corner. A macro clocked 50 ps after its address register needs
        about 70 ps of hold buffering on each of its inputs, 292 per
@@ -80,7 +80,7 @@ Review of the plan
        floorplan) and the die 480 x 238 um, both recomputed from the first
        placed trial.
      - Utilization check
-     - open: the partition is 45.2% full after global route at DESC_DEPTH 64 (run 7), below 52% because it is smaller than planned; an outline of about 94.5 x 102 um would give 52%, and it waits for a routed result
+     - closed: on the outline frozen at RTL freeze (92.8 x 99.9 um) the routed partition is 52.9% full (runs 14 and 17, ``make top-check-die``, 50.5 to 53.5% allowed); run 7 had 45.2% on the larger first outline
    * - R7
      - A 2,560-pixel slice at 13 bits per pixel gives 4,160-byte chunks, which
        can never be reserved, so every frame is dropped without a flag.
@@ -347,4 +347,17 @@ Each is held to the same rule: the row stays open until its run has passed.
      - After global placement every port buffer moves to the core edge at
        its pin.
      - Run 17, ``make check-handoff``
-     - open: run 17 moved 263 port buffers to their pins; its top is not finished, and the check has not run on it
+     - closed: run 17 moved 263 port buffers to their pins, and ``make check-handoff`` on its routed top passes, with the fast model's clock to output on ``eg_data[48]`` within 0.3 ps of flat timing (5.0 ps on run 15) and no port more than 0.7 ps from it
+   * - P13
+     - The top's ECO timed the routed top with the flow's constraints, which
+       leave ``scan_en`` free, and split clock nets at 60 ps at SS. On run 17
+       it put a hold buffer on a scan enable pin (-3.5 ps at FF) and split a
+       clock net whose sinks read 47.9 ps at TT, neither of which sign-off
+       asks for, and each change costs a detailed route of the whole top.
+     - minor
+     - The ECO reads the functional mode's constraints after the
+       parasitics, as sign-off reads them, and splits clock nets over 63 ps
+       at SS, 5% under the TT limit at the smallest SS to TT ratio measured
+       (1.11).
+     - Run 18, the top's ECO stage and sign-off
+     - closed: run 18's ECO stage read +65.1 ps of setup and +3.8 ps of hold in the functional mode, split no clock net and copied the routed database, and the top's sign-off passes (hold +4.2 ps, clock slew 47.9 ps at TT)

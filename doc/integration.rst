@@ -17,7 +17,9 @@ Views
 =====
 
 You build the views with ``make handoff`` from the routed databases of the top
-and the partition. Every view lands in its own folder under ``build/handoff``:
+and the partition. The views of release 1.0 come from its release run (run
+18, commit c3d5c16), on which ``make check-handoff`` passes. Every view lands
+in its own folder under ``build/handoff``:
 
 .. list-table::
    :header-rows: 1

@@ -12,7 +12,8 @@ from global route. Run 11 was stopped in its first detailed-route iteration. Run
 from the clock tree step. Run 15's slack is from its sign-off run before the
 ECO stage, whose own detailed route had not ended at this record. Run 16's
 top was stopped in placement. Run 17's top figures are from its ECO stage's
-extraction of the routed database, before the ECO's repairs.
+extraction of the routed database, before the ECO's repairs. Run 18's
+figures are from its recorded sign-off runs.
 Sign-off's own figures for each level are in ``signoff.csv``, which
 ``signoff run --record`` writes.
 
@@ -31,7 +32,6 @@ Sign-off's own figures for each level are in ``signoff.csv``, which
    8    top        Scan, balanced tree, wider east      global route    -41.4     -284  +10.0  0         --      east column 48%        lautoka_vsa_2_scan_and_tree
    9    top        Egress reset pipe                    detailed route  -24.0     -94   +10.0  0         2,439   east column 48%        lautoka_vsa_2_scan_and_tree
    10   vsa_slice  Queue clock gates spread             GDS, sign-off   +1.7      0     +2.7   0         0       44.6% routed           vsa_slice_5_gate_spread
-   vsa_slice_6_frozen_outline
    11   top        Reset pipe for each partition        global route    +1.1      0     -49.1  0         --      --                     lautoka_vsa_3_reset_and_channels
    12   top        Channel clock roots                  GDS, sign-off   +32.8     0     +5.5   0         0       partitions 44.6%       lautoka_vsa_3_reset_and_channels
    13   vsa_slice  Frozen outline, pairs aimed at 38    GDS             +2.4      0     +15.5  0         0       --                     vsa_slice_6_frozen_outline
@@ -40,6 +40,8 @@ Sign-off's own figures for each level are in ``signoff.csv``, which
    16   vsa_slice  ``make signoff``, clean clone        GDS, sign-off   +27.3     0     +15.4  0         0       52.9% routed           lautoka_vsa_5_clean_build
    17   vsa_slice  ``make signoff``, clean clone        GDS, sign-off   +27.3     0     +15.4  0         0       52.9% routed           lautoka_vsa_5_clean_build
    17   top        Idle ECO aims, port buffers          ECO stage       +65.1     0     -3.5   0         0       partitions 52.9%       lautoka_vsa_5_clean_build
+   18   vsa_slice  ``make signoff``, release 1.0        GDS, sign-off   +27.3     0     +15.4  0         0       52.9% routed           lautoka_vsa_6_release
+   18   top        ECO on the sign-off mode, 1.0        GDS, sign-off   +65.1     0     +4.2   0         0       partitions 52.9%       lautoka_vsa_6_release
    ===  =========  ===================================  ==============  ========  ====  =====  ========  ======  =====================  ===========================
 
 .. toctree::
@@ -56,4 +58,5 @@ Sign-off's own figures for each level are in ``signoff.csv``, which
    lautoka_vsa_3_reset_and_channels
    lautoka_vsa_4_frozen_outline
    lautoka_vsa_5_clean_build
+   lautoka_vsa_6_release
    own_checks

@@ -49,6 +49,12 @@ message.
      - ``[[fault]]`` entries in ``signoff/lautoka_vsa.toml``
      - wide channel, full partition, M7 wire on a band, SLVT cells
      - over 12 um; is over 52%; shapes on reserved M7 tracks; over 28%
+   * - Result list of ``make signoff``
+     - ``signoff-summary-fault``
+     - a copy of run 18's results with an open verdict at the top and no
+       four-state result
+     - ``SIGNOFF OPEN lautoka_vsa: planted``, ``four-state not run``, and
+       the list fails
 
 The scan faults were planted on the placed databases of runs 7 (partition)
 and 8 (top), the flat timing faults on an earlier clock tree database of the
@@ -148,3 +154,46 @@ partition run 14 (through its ECO stage), with the scripts of commit
    * - Partition views
      - ``check-slice-views``
      - pass
+
+Results on run 18
+-----------------
+
+``make signoff`` ran every own script on run 18 (commit c3d5c16), beside the
+top's sign-off, and each passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Check
+     - Target
+     - Result
+   * - Flat timing, func and shift at SS and FF
+     - ``flat-timing``
+     - pass; setup +43.8 ps (``u_slice3`` address into its macro), hold
+       +3.7 ps at FF (egress merge event into ``u_slice3``)
+   * - Clock report
+     - ``clock-report``
+     - pass; every macro pair of every partition 34.3 to 36.3 ps ahead of
+       its registers
+   * - Scan shift
+     - ``scan-shift-slice``, ``scan-shift-top``
+     - pass; 4 chains in the partition and 12 at the top shift as traced
+   * - Four-state run
+     - ``four-state``
+     - pass
+   * - Die, channels, routed utilization
+     - ``top-check-die``
+     - pass; 461.184 x 221.8 um (2.079), channels 11.840 to 11.888 um, 52.9%
+   * - Reserved M7 tracks
+     - ``top-check-m7``
+     - pass; 1,912 signal shapes on M7, none in the 76 bands
+   * - SLVT share
+     - ``top-check-slvt``
+     - pass; top 6.6% of 35,388 cells, partition 16.4% of 21,123
+   * - Partition views
+     - ``check-slice-views``
+     - pass
+   * - Hand-off views
+     - ``check-handoff``
+     - pass; clock to output within 0.7 ps of flat timing at SS and FF

@@ -1,18 +1,18 @@
 name,figure,value
 lautoka_vsa,bench_ingress_accept_pct,100
-lautoka_vsa,cell_area_um2,6419.53
-lautoka_vsa,core_area_um2,114975
-lautoka_vsa,die_area_um2,116616
+lautoka_vsa,cell_area_um2,6509.75
+lautoka_vsa,core_area_um2,100755
+lautoka_vsa,die_area_um2,102291
 lautoka_vsa,excepted_endpoints,730
 lautoka_vsa,exceptions,38
-lautoka_vsa,hold_slack_ns,0.005476
+lautoka_vsa,hold_slack_ns,0.004202
 lautoka_vsa,max_delays_ns,10.943
 lautoka_vsa,period_ns,0.943
-lautoka_vsa,power_mw,284.788
-lautoka_vsa,setup_slack_ns,0.032783
+lautoka_vsa,power_mw,284.092
+lautoka_vsa,setup_slack_ns,0.065061
 lautoka_vsa,synth_cells,30299
 lautoka_vsa,timed_endpoints,53124
-lautoka_vsa,wire_length_um,347813
+lautoka_vsa,wire_length_um,349342
 vsa_slice,bench_ingress_accept_pct,100
 vsa_slice,cell_area_um2,3198.84
 vsa_slice,core_area_um2,8856.42
