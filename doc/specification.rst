@@ -938,8 +938,8 @@ Two parts of the top are large for their function and are the first to check
 at the first top synthesis. The egress FIFO has 64 words of 66 bits (4,224
 flip-flops) and the merge's PPS store four entries of 128 bytes (4,096
 flip-flops). Both sit in the east column. The top's planned size is the
-14,000 cells of the table. It synthesizes to 30,299 cells (run 12) and is
-35,451 cells routed (run 15), more than twice the estimate, because the egress
+14,000 cells of the table. It synthesizes to 30,299 cells (runs 12 and 18)
+and is 35,388 cells routed (run 18), more than twice the estimate, because the egress
 FIFO and the PPS store are built from flip-flops with their write and read
 multiplexers, since all 32 macros are in the partitions. The sign-off
 configuration's cell setting of 28,000 is a ceiling of twice the estimate, not
@@ -1010,7 +1010,7 @@ fails if it never does.
 
 Sign-off's mutant check draws 30 mutants over all logic and 20 over control
 logic at each level. These survive the bench in the recorded runs (partition
-run 10, top run 12). The reasons come from reading the RTL, not from a
+runs 10 and 18, top runs 12 and 18). The reasons come from reading the RTL, not from a
 proof, and each survivor still wants a better test.
 
 .. table:: Surviving mutants
@@ -1029,7 +1029,8 @@ proof, and each survivor still wants a better test.
    top     1      ``vsa_decoder_model`` line 133 in ``u_slice1``: bit   not reached from the ports
                   8 of ``lines_end`` stuck at 0
    top     16     ``vsa_clock_gate``: one queue entry's gate in         the zero-delay bench samples the same values
-                  ``u_slice5`` clocked on the other edge                on either edge of that entry's clock
+                  ``u_slice5`` clocked on the other edge (run 12);      on either edge of that entry's clock; run
+                  PPS store entry 0's gate in run 18                    18's draw was not analysed further
    top     31     ``vsa_desc_queue`` line 90 in ``u_slice3``            needs the 64-entry descriptor sweep in that
                                                                         slice, about 16,000 cycles
    top     100    ``vsa_chunk_aligner`` line 120 in ``u_slice0``:       needs slice 0 filled to exactly 256 unread
