@@ -390,6 +390,65 @@ the register ring each instance is one node, told apart by its ``hop`` count.
 Each instance has 12 scan chains, so the chip carries 24.
 
 
+Register changes in release 1.1
+===============================
+
+Release 1.1 changes the event counters and nothing else in the register map.
+Addresses, widths and reset values stay as they are. In release 1.0 every
+counter wraps at 16 bits. In release 1.1 every counter stops at 0xFFFF and
+stays there until it is written or the main reset asserts, and the counters
+that were read-only are cleared by a write of any value. A write wins over an
+event in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 28 26 26
+
+   * - Target
+     - Addr
+     - Register
+     - Release 1.0
+     - Release 1.1
+   * - Top (15)
+     - 2 to 4
+     - ``FRAMES_STARTED``, ``DROPPED_AT_SOF``, ``DROPPED_ADMISSION``
+     - RW, a write loads the value, wraps at 16 bits
+     - RW, a write loads the value, stops at 0xFFFF
+   * - Egress (8)
+     - 1, 2
+     - ``COMMITTED``, ``ABORTED``
+     - RO, writes ignored, wraps at 16 bits
+     - Write clears, stops at 0xFFFF
+   * - Slice (0 to 7)
+     - 2, 3
+     - ``ADMITTED``, ``NONCONFORMING``
+     - RO, writes ignored, wraps at 16 bits
+     - Write clears, stops at 0xFFFF
+   * - Slice (0 to 7)
+     - 5 to 8
+     - ``READS_R0H0``, ``READS_R0H1``, ``READS_R1H0``, ``READS_R1H1``
+     - RO, writes ignored, wraps at 16 bits. 5 and 6 always equal, and
+       so are 7 and 8.
+     - Write clears each register alone, stops at 0xFFFF. 5 and 6 (and 7
+       and 8) differ once one of them is written.
+
+Check your register software for the following before you move to release
+1.1:
+
+* A counter that reads 0xFFFF tells you only that its count reached 0xFFFF
+  since it was last written or reset. To count further, read a counter and
+  then clear it (or load top registers 2 to 4) before it can reach 0xFFFF,
+  and add the readings in software. Events that come between the read and
+  the write are lost, and so is an event in the cycle of the write.
+* A write to an egress or slice counter now clears it. Software that wrote
+  these addresses and relied on the write being ignored loses the count.
+* Differences of two readings taken modulo 2^16 are wrong once a counter has
+  reached 0xFFFF.
+
+The register ring, its packets and the other registers, the status bits and
+the high-water registers among them, are unchanged.
+
+
 What is not checked
 ===================
 

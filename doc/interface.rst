@@ -438,12 +438,18 @@ Registers
 =========
 
 All registers are 16 bits wide. An address without a register reads 0, and a
-write to it or to a read-only register is ignored. Counters count events since
-the main reset and wrap at 16 bits. In a register whose access is W1C, writing
-1 to a bit clears it, and an event in the same cycle wins over the clear. A
-register marked "write clears" is cleared by a write of any value, and the clear
-wins over an update in the same cycle. Every register returns to its reset
-value on ``rst_main_n`` and keeps its value through the other resets.
+write to it or to a read-only register is ignored. In a register whose access
+is W1C, writing 1 to a bit clears it, and an event in the same cycle wins over
+the clear. A register marked "write clears" is cleared by a write of any value,
+and the clear wins over an update in the same cycle. Every register returns to
+its reset value on ``rst_main_n`` and keeps its value through the other resets.
+
+The event counters (top registers 2 to 4, egress registers 1 and 2, slice
+registers 2, 3 and 5 to 8) add one for each event up to 0xFFFF and then stay
+there, whatever events follow, until they are written or the main reset
+asserts. In release 1.0 the counters wrap at 16 bits, and the egress and slice
+counters are read-only and ignore writes. The Lautoka-VSA integration document
+lists the changes.
 
 Top registers (target 15)
 -------------------------
@@ -513,12 +519,12 @@ Egress registers (target 8)
        ``rst_sink_n`` is released. Must be at least 1.
    * - 1
      - ``COMMITTED``
-     - RO
+     - write clears
      - 0
      - Commit markers written into the egress FIFO
    * - 2
      - ``ABORTED``
-     - RO
+     - write clears
      - 0
      - Abort markers written into the egress FIFO by the merge. Reset aborts
        are not counted.
@@ -558,12 +564,12 @@ Target ``s`` addresses the partition with ``slice_id`` ``s``.
      - Bit 0: a nonconforming chunk has been admitted
    * - 2
      - ``ADMITTED``
-     - RO
+     - write clears
      - 0
      - Chunks admitted
    * - 3
      - ``NONCONFORMING``
-     - RO
+     - write clears
      - 0
      - Admitted chunks found nonconforming, whatever ``enforce`` is
    * - 4
@@ -573,22 +579,22 @@ Target ``s`` addresses the partition with ``slice_id`` ``s``.
      - Highest number of descriptors held at once (0 to ``DESC_DEPTH``)
    * - 5
      - ``READS_R0H0``
-     - RO
+     - write clears
      - 0
      - Reads of macro ``u_ram_r0_h0``
    * - 6
      - ``READS_R0H1``
-     - RO
+     - write clears
      - 0
      - Reads of macro ``u_ram_r0_h1``
    * - 7
      - ``READS_R1H0``
-     - RO
+     - write clears
      - 0
      - Reads of macro ``u_ram_r1_h0``
    * - 8
      - ``READS_R1H1``
-     - RO
+     - write clears
      - 0
      - Reads of macro ``u_ram_r1_h1``
    * - 9
@@ -604,8 +610,10 @@ Target ``s`` addresses the partition with ``slice_id`` ``s``.
        and not yet returned. It reads 256 whenever the partition is idle.
 
 Reads served from the partial-word register are not counted in registers 5 to
-8. Because a read always reads both halves of a row, registers 5 and 6 stay
-equal, and so do 7 and 8.
+8. A read always reads both halves of a row, so registers 5 and 6 count the
+same reads, and so do 7 and 8. Each register is cleared on its own, and the
+two of a pair are equal only while neither has been written since the main
+reset, or both have been written with no read of their row in between.
 
 
 Partition ports
@@ -969,8 +977,8 @@ Where requests meet
        settled after that cycle sees the new ``enforce``. A write to
        ``CREDIT_INIT`` takes effect at the next sink reset release.
    * - A register event and a write in one cycle
-     - Top counters take the written value. A W1C bit stays set. A "write
-       clears" register is cleared.
+     - Top counters 2 to 4 take the written value. A W1C bit stays set. A
+       "write clears" register is cleared, and the event is not counted.
    * - A purge meeting a grant
      - The merge sends no purge while a grant is outstanding. The partition
        finishes any grant it has accepted, and pops purged descriptors only

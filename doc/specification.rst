@@ -330,6 +330,43 @@ For example, with ``chunk_size`` 64, ``drain_bits`` 500 (``slice_width`` 50 at
 line and the ninth line of a slice row is the first bad one.
 
 
+Event counters
+==============
+
+Software watches the block through event counters, 16-bit registers that it
+reads over the ring. Each counter sits in the unit whose events it counts.
+
+.. table:: Event counters
+
+   ================================================  ========================  =================================  ======
+   Register                                          Unit                      Event                              Write
+   ================================================  ========================  =================================  ======
+   Top 2, ``FRAMES_STARTED``                         ``u_top_regs``            A frame gets a drop-table entry    loads
+   Top 3, ``DROPPED_AT_SOF``                         ``u_top_regs``            A frame is dropped at ``in_sof``   loads
+   Top 4, ``DROPPED_ADMISSION``                      ``u_top_regs``            A chunk decision drops a frame     loads
+   Egress 1, ``COMMITTED``                           ``u_egress_merge``        A commit marker enters the FIFO    clears
+   Egress 2, ``ABORTED``                             ``u_egress_merge``        The merge writes an abort marker   clears
+   Slice 2, ``ADMITTED``                             ``u_regs`` (partition)    A chunk is admitted                clears
+   Slice 3, ``NONCONFORMING``                        ``u_regs`` (partition)    An admitted chunk is found bad     clears
+   Slice 5 to 8, ``READS_R0H0`` to ``READS_R1H1``    ``u_buffer`` (partition)  A read of the counter's macro      clears
+   ================================================  ========================  =================================  ======
+
+Each counter holds at 0xFFFF, so that software never reads a small count
+after many events, and a write loads or clears it, as the interface document's
+Registers section gives. The counter's increment is gated by a compare with
+0xFFFF, and the write takes priority over the increment, so an event in the
+cycle of a write is lost. The partition's registers turn a write to slice
+registers 5 to 8 into a clear strobe for that one counter in the chunk buffer,
+in the cycle in which the write reaches the registers. The chunk buffer counts
+a macro read one cycle after the access, from a registered copy of the row's
+read strobe, so the clear wins over a read whose count falls in its cycle and
+a read in the cycle of the clear is counted after it. The two counters of a
+row count the same reads but are cleared apart.
+
+Release 1.0 has the same counters and events. There the counters wrap at 16
+bits, and the egress and slice counters are read-only and ignore writes.
+
+
 Supported parameters
 ====================
 
@@ -1007,6 +1044,41 @@ chunk_sizes, cases 1, 3 and 4 of late_result (with a nonconforming chunk in
 each of the 64 descriptor entries of slice 0), and cases 2, 5, 7 and 8 of
 buffer_edge. Each phase prints when it has reached its case, and the run
 fails if it never does.
+
+The event counters are checked outside these twelve runs, which already take
+about the 40 s that sign-off aims at. In the whole block the egress counters
+need 65,535 frames to reach 0xFFFF, at least 5.5 ms of link time, and the
+slice counters 0.8 ms or more, so these counters reach the top in the
+testbench of their partition or unit instead.
+
+.. table:: Counter testbenches
+
+   =========================  ===================================  ==================================================
+   Testbench                  Run by                               Stimulus and checks
+   =========================  ===================================  ==================================================
+   counters (top-level        Extra bench of both release 1.1      Frames that commit, abort, are cut and are dropped
+   testbench)                 sign-off configurations              at ``in_sof``, with every counter of every slice
+                                                                   compared with the reference model. Each slice
+                                                                   counter of every partition cleared alone, its row
+                                                                   partner kept, then counting again. Top registers 2
+                                                                   and 4 loaded near 0xFFFF and carried there by cut
+                                                                   frames, top register 3 carried from 0 to 0xFFFF by
+                                                                   one-word frames, and all three held there.
+   ``vsa_slice_counters_tb``  Extra bench of the partition's       One partition driven on its chains as the
+                              release 1.1 sign-off configuration   bookkeeping and the merge would. Slice registers 2
+                                                                   and 3 carried past 0xFFFF by admitted chunks and 5
+                                                                   to 8 by reads, each cleared alone, and each clear
+                                                                   moved across one event, where the counter must read
+                                                                   0 or 1 and never its old count.
+   Unit testbenches           ``make counters-units``              ``vsa_top_regs``, ``vsa_egress_registers``,
+                                                                   ``vsa_slice_regs`` and ``vsa_chunk_buffer`` alone.
+                                                                   Every counter carried to 0xFFFF by its own events
+                                                                   and held there, and a write with an event in
+                                                                   exactly the same cycle.
+   =========================  ===================================  ==================================================
+
+``make counters-units-fault`` runs the unit testbenches on a copy of the
+release 1.1 RTL whose counters wrap, where every one of them must fail.
 
 Sign-off's mutant check draws 30 mutants over all logic and 20 over control
 logic at each level. These survive the bench in the recorded runs (partition
