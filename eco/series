@@ -1,0 +1,1 @@
+counters-model.patch
