@@ -1,1 +1,2 @@
 counters-model.patch
+counters-bench.patch
