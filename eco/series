@@ -1,2 +1,3 @@
 counters-model.patch
 counters-bench.patch
+counters-rtl.patch
