@@ -17,9 +17,9 @@ four-state:
 four-state-fault-rtl:
 	rm -rf $(FOUR_STATE_FAULT)
 	mkdir -p $(FOUR_STATE_FAULT)
-	cp -r rtl $(FOUR_STATE_FAULT)/rtl
+	cp -r $(FOUR_STATE_ROOT)/rtl $(FOUR_STATE_FAULT)/rtl
 	sed -i '0,/abort_pending <= 1.b1;/{//d}' $(FOUR_STATE_FAULT)/rtl/top/vsa_credit_link.sv
-	! cmp -s rtl/top/vsa_credit_link.sv $(FOUR_STATE_FAULT)/rtl/top/vsa_credit_link.sv
+	! cmp -s $(FOUR_STATE_ROOT)/rtl/top/vsa_credit_link.sv $(FOUR_STATE_FAULT)/rtl/top/vsa_credit_link.sv
 
 # Run the check on that copy, where it must fail with unknown outputs
 four-state-fault: four-state-fault-rtl

@@ -6,19 +6,22 @@ SIGNOFF_LOGS := build/signoff_logs
 SIGNOFF_RUN_FLAGS ?=
 
 .PHONY: signoff signoff-summary signoff-summary-fault signoff-build signoff-tree signoff-slice signoff-top-route signoff-top \
-  signoff-top-check signoff-scripts
+  signoff-base signoff-eco-synth signoff-slice-eco signoff-top-eco signoff-top-check signoff-scripts
 
-# Build both levels, run the sign-off command on each and the own scripts,
-# and list every step's result.  Every step runs even after one fails, and
-# the target fails unless each step passed.
+# Build release 1.0's databases at both levels, apply the counter ECO of
+# release 1.1 to them, run the sign-off command on each patched level and
+# the own scripts, and list every step's result.  Every step runs even after
+# one fails, and the target fails unless each step passed.
 #
 # The steps run side by side where their inputs allow: once the partition's
 # clock tree views exist, the top is built through detailed route while the
-# partition is routed, finished and signed off; the top's sign-off and the
-# own scripts then run side by side on the finished top.  The sub-makes of
-# the two levels never share a stage: the top's are called without the
-# partition's views as prerequisites, which the steps ahead of them built.
-SIGNOFF_STEPS = slice-tree-views slice-build slice-signoff top-route top-build top-signoff $(SIGNOFF_SCRIPTS)
+# partition is routed, finished, patched and signed off.  The top's patch
+# follows on the patched partition's views, and the top's sign-off and the
+# own scripts then run side by side.  The sub-makes of the two levels never
+# share a stage: the top's are called without the partition's views as
+# prerequisites, which the steps ahead of them built.
+SIGNOFF_STEPS = slice-tree-views slice-build top-route top-build base-check eco-synth slice-eco slice-signoff \
+  top-eco top-signoff $(SIGNOFF_SCRIPTS)
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -66,10 +69,21 @@ define signoff_verdict
 	@echo "signoff: $(1) ended $$(date -u +%H:%M:%S): $$(cat $(SIGNOFF_LOGS)/$(1).result)"
 endef
 
-SIGNOFF_SCRIPTS = check-die check-m7 check-slvt check-views flat-timing clock-report scan-shift-slice scan-shift-top four-state
+# The own scripts read the patched databases, the patched partition's views
+# and the patched RTL
+SIGNOFF_SCRIPTS = check-die check-m7 check-slvt check-views check-lef flat-timing clock-report scan-shift-slice \
+  scan-shift-top four-state counters-units
+SIGNOFF_ECO_DATABASES = TOP_RESULTS=$(TOP_ECO11) SLICE_FINAL_ODB=$(SLICE_ECO11)/6_final.odb
+SIGNOFF_ECO_TIMING = TIMING_TOP=$(TOP_ECO11) TIMING_SLICE=$(SLICE_ECO11) TIMING_WORK=$(CURDIR)/build/timing_counters
+SIGNOFF_ECO_SCAN = SCAN_SLICE_RESULTS=$(SLICE_ECO11) SCAN_TOP_RESULTS=$(TOP_ECO11) \
+  SCAN_SLICE_PLACEMENT=$(SLICE_RESULTS)/3_3_place_gp.odb SCAN_TOP_PLACEMENT=$(TOP_RESULTS)/3_3_place_gp.odb \
+  SCAN_WORK=$(CURDIR)/build/scan_shift_counters
 
-# The top's sub-makes leave out the partition's views as prerequisites
+# The top's sub-makes leave out the partition's views as prerequisites, and
+# the patch steps leave out the release databases, which the steps ahead of
+# them built
 SIGNOFF_TOP_MAKE = $(MAKE) --no-print-directory TOP_TREE_DEP= TOP_FINAL_DEP=
+SIGNOFF_ECO_MAKE = $(SIGNOFF_TOP_MAKE) ECO_SLICE_BASE_DEP= ECO_TOP_BASE_DEP= ECO_TOP_VIEWS_DEP= ECO_BASE_DEP=
 
 signoff-build: signoff-top-check signoff-scripts
 
@@ -78,7 +92,6 @@ signoff-tree:
 
 signoff-slice: signoff-tree
 	$(call signoff_step,slice-build,$(MAKE) --no-print-directory slice-final slice-views)
-	$(call signoff_verdict,slice-signoff,signoff/vsa_slice.toml)
 
 signoff-top-route: signoff-tree
 	$(call signoff_step,top-route,$(SIGNOFF_TOP_MAKE) top-route)
@@ -86,16 +99,31 @@ signoff-top-route: signoff-tree
 signoff-top: signoff-slice signoff-top-route
 	$(call signoff_step,top-build,$(SIGNOFF_TOP_MAKE) top-final)
 
-signoff-top-check: signoff-top
-	$(call signoff_verdict,top-signoff,signoff/lautoka_vsa.toml)
+signoff-base: signoff-top
+	$(call signoff_step,base-check,$(SIGNOFF_ECO_MAKE) base-check)
 
-signoff-scripts: signoff-top
-	$(call signoff_step,check-die,$(MAKE) --no-print-directory top-check-die)
-	$(call signoff_step,check-m7,$(MAKE) --no-print-directory top-check-m7)
-	$(call signoff_step,check-slvt,$(MAKE) --no-print-directory top-check-slvt)
-	$(call signoff_step,check-views,$(MAKE) --no-print-directory check-slice-views)
-	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing)
-	$(call signoff_step,clock-report,$(MAKE) --no-print-directory clock-report)
-	$(call signoff_step,scan-shift-slice,$(MAKE) --no-print-directory scan-shift-slice)
-	$(call signoff_step,scan-shift-top,$(MAKE) --no-print-directory scan-shift-top)
-	$(call signoff_step,four-state,$(MAKE) --no-print-directory four-state)
+signoff-eco-synth: signoff-tree
+	$(call signoff_step,eco-synth,$(SIGNOFF_TOP_MAKE) eco-synth)
+
+signoff-slice-eco: signoff-slice signoff-eco-synth
+	$(call signoff_step,slice-eco,$(SIGNOFF_ECO_MAKE) slice-counters slice-counters-views)
+	$(call signoff_verdict,slice-signoff,signoff/vsa_slice_eco.toml --record)
+
+signoff-top-eco: signoff-top signoff-slice-eco
+	$(call signoff_step,top-eco,$(SIGNOFF_ECO_MAKE) top-counters)
+
+signoff-top-check: signoff-top-eco signoff-base
+	$(call signoff_verdict,top-signoff,signoff/lautoka_vsa_eco.toml --record)
+
+signoff-scripts: signoff-top-eco
+	$(call signoff_step,check-die,$(MAKE) --no-print-directory top-check-die $(SIGNOFF_ECO_DATABASES))
+	$(call signoff_step,check-m7,$(MAKE) --no-print-directory top-check-m7 $(SIGNOFF_ECO_DATABASES))
+	$(call signoff_step,check-slvt,$(MAKE) --no-print-directory top-check-slvt $(SIGNOFF_ECO_DATABASES))
+	$(call signoff_step,check-views,$(MAKE) --no-print-directory check-slice-views SLICE_VIEWS=$(SLICE_ECO11_VIEWS))
+	$(call signoff_step,check-lef,$(MAKE) --no-print-directory eco-lef-check)
+	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing $(SIGNOFF_ECO_TIMING))
+	$(call signoff_step,clock-report,$(MAKE) --no-print-directory clock-report $(SIGNOFF_ECO_TIMING))
+	$(call signoff_step,scan-shift-slice,$(MAKE) --no-print-directory scan-shift-slice $(SIGNOFF_ECO_SCAN))
+	$(call signoff_step,scan-shift-top,$(MAKE) --no-print-directory scan-shift-top $(SIGNOFF_ECO_SCAN))
+	$(call signoff_step,four-state,$(MAKE) --no-print-directory four-state FOUR_STATE_ROOT=$(ECO_SRC) FOUR_STATE_DIR=build/four_state_counters)
+	$(call signoff_step,counters-units,$(MAKE) --no-print-directory counters-units)
