@@ -179,6 +179,7 @@ check-slice-views: $(SLICE_VIEWS)/vsa_slice.lef
 
 # Other levels
 -include flow/top.mk
+-include mk/counters.mk
 -include mk/model.mk
 -include mk/ci.mk
 -include mk/signoff.mk
@@ -187,4 +188,3 @@ check-slice-views: $(SLICE_VIEWS)/vsa_slice.lef
 -include mk/four_state.mk
 -include mk/eco.mk
 -include mk/handoff.mk
--include mk/counters.mk
