@@ -32,11 +32,16 @@ puts "ECO: physical stage of $patched against $release_odb"
 # Run each step in a session of its own
 # Extraction must not share a session with the router, and this OpenROAD
 # times one sign-off mode a session.  Each step has its own log, and its
-# lines that begin with ECO, and its errors, are shown here as well.
+# lines that begin with ECO, and its errors, are shown here as well.  The
+# step's settings (ECO_STEP_*) are those that it is given, none left from
+# an earlier step.
 proc run_step {step script args} {
   set log $::env(LOG_DIR)/6_0_physical_$step.log
   puts "ECO: step $step, log [file tail $log]"
   set ::env(ECO_STEP) $step
+  foreach name [array names ::env ECO_STEP_*] {
+    unset ::env($name)
+  }
   foreach {name value} $args {
     set ::env($name) $value
   }
@@ -82,7 +87,10 @@ proc read_facts {} {
 
 # Note the routed state of the release
 run_step release physical_state.tcl ECO_STEP_ODB $release_odb ECO_STEP_STATE $work/routed.state \
-  ECO_STEP_SPEF ""
+  ECO_STEP_SPEF "" ECO_STEP_CHECK $work/release_check.rpt
+set ::env(ECO_RELEASE_CHECK) $work/release_check.rpt
+set ::env(ECO_ROUTED_STATE) $work/route_out.state
+set ::env(ECO_CLEANUP_OUT) $work/cleanup.nets
 
 # Place the new cells
 set placed $::env(RESULTS_DIR)/6_0_1_place.odb
@@ -101,9 +109,9 @@ timing_step shift_before shift none before $placed ""
 # Repair, route and check
 # A round repairs functional mode (slew, capacitance, setup and hold), then
 # hold in shift mode, routes the changed nets, extracts the result and times
-# both modes on it.  Another round follows while a slack is under its margin
-# or a slew or capacitance limit is broken, up to ECO_ROUNDS rounds, and ends
-# the stage early where its repair changes nothing.
+# both modes on it.  Another round follows while a slack is below its margin
+# or a slew or capacitance limit is broken, up to ECO_ROUNDS rounds, and
+# ends the stage early where its repair changes nothing.
 set current $placed
 set output $::env(RESULTS_DIR)/6_1_fill.odb
 for {set round 1} {$round <= $rounds} {incr round} {
@@ -128,8 +136,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 
   # Route the changed nets
+  # Where the router's check finds markers that the release did not have,
+  # their nets are routed again, with the rest held, up to
+  # ECO_CLEANUP_PASSES more times.
   run_step route_$round physical_route.tcl ECO_STEP_ODB $shift_repaired \
-    ECO_STEP_STATE $work/routed.state ECO_STEP_OUTPUT $output
+    ECO_STEP_STATE $work/routed.state ECO_STEP_OUTPUT $output ECO_CLEANUP_NETS ""
+  set passes [expr {[info exists ::env(ECO_CLEANUP_PASSES)] ? $::env(ECO_CLEANUP_PASSES) : 2}]
+  for {set pass 1} {$pass <= $passes && [file size $work/cleanup.nets] > 1} {incr pass} {
+    file copy -force $work/cleanup.nets $work/cleanup_$round.$pass.nets
+    run_step route_${round}_cleanup$pass physical_route.tcl ECO_STEP_ODB $output \
+      ECO_STEP_STATE $work/route_out.state ECO_STEP_OUTPUT $output ECO_CLEANUP_NETS $work/cleanup_$round.$pass.nets
+  }
 
   # Extract the routed result
   set spef $::env(RESULTS_DIR)/6_0_${number}_route.spef
@@ -162,7 +179,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {$clean} {
     break
   }
-  puts "ECO: round $round leaves a violation"
+  puts "ECO: round $round leaves a slack below its margin or a limit broken"
 }
 file copy -force $release_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
@@ -189,6 +206,12 @@ foreach fact $facts {
     }
     rerouted_more {
       puts $summary "Net routed again after DRT-1231 in [lindex $fact 0]: [lindex $fact 2]"
+    }
+    rerouted_near {
+      puts $summary "Nets near changed cells routed again in [lindex $fact 0]: [lindex $fact 2]"
+    }
+    markers_left {
+      puts $summary "Router markers left after pass [lindex $fact 2]: [lindex $fact 3]"
     }
     markers {
       lassign $fact step kind pass markers seconds

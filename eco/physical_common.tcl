@@ -87,8 +87,9 @@ proc read_state {file} {
 
 # Find the nets that differ from a state
 # A net differs where it is new, its pins changed, or one of its cells is
-# new, moved or has another master.
-proc changed_nets {state} {
+# new, moved or has another master.  With moved_only set, a cell that only
+# has another master keeps its nets, whose wires still fit for extraction.
+proc changed_nets {state {moved_only 0}} {
   set nets [dict create]
   set old_nets [dict get $state net]
   set old_insts [dict get $state inst]
@@ -103,8 +104,12 @@ proc changed_nets {state} {
   }
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {[dict exists $old_insts $name] && [dict get $old_insts $name] eq [inst_record $inst]} {
-      continue
+    if {[dict exists $old_insts $name]} {
+      set old [dict get $old_insts $name]
+      set new [inst_record $inst]
+      if {$old eq $new || ($moved_only && [lrange $old 1 end] eq [lrange $new 1 end])} {
+        continue
+      }
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]

@@ -6,8 +6,9 @@
 # was; its route guides are removed, since the router reads guides of
 # special nets as unconnected.  A net with a shape on M1 or M2, where the
 # cells' pins are reached, within the margin of one of the given cells is
-# not held but unrouted and added to the open set, unless it has a
-# non-default rule or wiring above the top layer.
+# not held but unrouted and added to the open set, unless it is a clock net
+# or has a non-default rule, wiring above the top layer, a port or a macro
+# pin.
 proc hold_routed_nets {touched_name cells margin_um top_layer} {
   upvar 1 $touched_name touched
   set margin [expr {round($margin_um * [$::block getDbUnitsPerMicron])}]
@@ -84,7 +85,16 @@ proc hold_routed_nets {touched_name cells margin_um top_layer} {
     }
 
     # Route a net near a changed cell again
-    if {$near && !$high && [$net getNonDefaultRule] eq "NULL"} {
+    # Clock nets stay held, and so do nets that reach a port or a macro pin,
+    # since the global router plans their pins' access above the ECO's top
+    # layer.
+    set boundary [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+        set boundary 1
+      }
+    }
+    if {$near && !$high && !$boundary && [$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL"} {
       odb::dbWire_destroy $wire
       dict set touched [$net getName] $net
       continue

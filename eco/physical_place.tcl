@@ -20,6 +20,25 @@ if {![llength $new_cells]} {
   error "ECO: the patched database has no unplaced cell"
 }
 
+# Refuse a new net named as an instance
+# Extraction writes one name map for nets and instances, and the timer then
+# reads the coupling capacitance of such a net as a pin that does not exist
+# and leaves the net without parasitics.  A stand-in patch that named each
+# tie cell and its net alike failed sign-off's parasitics check so.
+set clashes {}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$block findInst [$net getName]] ne "NULL"} {
+      lappend clashes [$net getName]
+    }
+  }
+}
+set clashes [lsort -unique $clashes]
+if {[llength $clashes]} {
+  error "ECO: [llength $clashes] nets of the new cells are named as instances: [lrange $clashes 0 9]"
+}
+
 # Park the new cells
 # The global router refuses a design with unplaced cells, so they wait at
 # the core's corner until its incremental mode has started.  Their move

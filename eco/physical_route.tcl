@@ -5,12 +5,21 @@ read_eco_database $::env(ECO_STEP_ODB)
 remove_fillers
 
 # Unroute the nets that changed since the last routing
-# Their guides come from the global router of the sessions that changed
-# them, and a net that only lost pins keeps the guides of its old route.
 # A net left with one pin loses its wire and its guides, since the router
 # stops on a guide that misses its pin.
 set touched [changed_nets [read_state $::env(ECO_STEP_STATE)]]
-set unguided {}
+
+# Add the nets of the markers that the last pass left
+if {[info exists ::env(ECO_CLEANUP_NETS)] && $::env(ECO_CLEANUP_NETS) ne ""} {
+  set in [open $::env(ECO_CLEANUP_NETS)]
+  foreach name [split [string trim [read $in]] \n] {
+    set net [$::block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
+  }
+  close $in
+}
 set dangling 0
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
@@ -22,12 +31,7 @@ dict for {name net} $touched {
     }
     dict unset touched $name
     incr dangling
-  } elseif {![llength [$net getGuides]]} {
-    lappend unguided $name
   }
-}
-if {[llength $unguided]} {
-  error "ECO: [llength $unguided] changed nets have no route guide: [lrange $unguided 0 19]"
 }
 puts "ECO: [dict size $touched] nets to route again, $dangling nets with one pin left unrouted"
 set open_nets [dict size $touched]
@@ -60,8 +64,17 @@ record rerouted_near $released
 release_router_halo
 
 # Plan and route the open nets with the flow's router settings
+# Their old guides go, since they can lie on layers above the ECO's top
+# layer.  The clock layers are limited too: with only the signal layers set,
+# the global router still planned a long net of the top on M7.
 set started [clock seconds]
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ECO_TOP_LAYER)
+set clock_bottom [expr {[info exists ::env(MIN_CLK_ROUTING_LAYER)] ? $::env(MIN_CLK_ROUTING_LAYER) : $::env(MIN_ROUTING_LAYER)}]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ECO_TOP_LAYER) -clock $clock_bottom-$::env(ECO_TOP_LAYER)
+dict for {net_name net} $touched {
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+}
 global_route -allow_congestion
 step_time "global route" [expr {[clock seconds] - $started}]
 set route_threads [expr {[info exists ::env(ECO_ROUTE_THREADS)] ? $::env(ECO_ROUTE_THREADS) : $::env(NUM_CORES)}]
@@ -96,6 +109,54 @@ dict for {net_name pair} $held {
 }
 eco_step "detailed route done, $left markers left, [dict size $held] held nets put back"
 
+# Find the markers that this pass made
+# The router's check, with the same relief of the halo, runs over the
+# level and its markers are compared with the release's.  The nets of each
+# new marker, held or not, are written for another pass, except those
+# that a pass never routes.
+set check $::env(REPORTS_DIR)/6_0_physical_${name}_check.rpt
+release_router_halo
+drt::check_drc -output_file $check
+restore_router_halo
+proc read_markers {file} {
+  set markers [dict create]
+  set in [open $file]
+  set kind ""
+  set nets {}
+  while {[gets $in line] >= 0} {
+    if {[regexp {violation type: (.*)$} $line -> kind]} {
+      set nets {}
+    } elseif {[regexp {srcs:(.*)$} $line -> sources]} {
+      set nets [lmap source $sources {regsub {^net:} $source {}}]
+    } elseif {[regexp {bbox = (.*) on Layer (\S+)} $line -> box layer]} {
+      dict set markers [list $kind $layer $box] $nets
+    }
+  }
+  close $in
+  return $markers
+}
+set before [read_markers $::env(ECO_RELEASE_CHECK)]
+set new_nets [dict create]
+set new_markers 0
+dict for {key nets} [read_markers $check] {
+  if {[dict exists $before $key]} {
+    continue
+  }
+  incr new_markers
+  foreach net_name $nets {
+    set net [$::block findNet $net_name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL"
+        && ![llength [$net getBTerms]]} {
+      dict set new_nets $net_name 1
+    }
+  }
+}
+set out [open $::env(ECO_CLEANUP_OUT) w]
+puts $out [join [dict keys $new_nets] \n]
+close $out
+puts "ECO: router check after $name: $new_markers markers that the release did not have, on [dict size $new_nets] nets to route again"
+record check_markers $name $new_markers [dict size $new_nets]
+
 # Check antennas on the new wires
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_physical_antennas.log
 if {![design_is_routed]} {
@@ -110,4 +171,5 @@ check_placement
 step_time "fill" [expr {[clock seconds] - $started}]
 
 write_db $::env(ECO_STEP_OUTPUT)
+write_state $::env(ECO_ROUTED_STATE)
 eco_step "written [file tail $::env(ECO_STEP_OUTPUT)]"

@@ -9,8 +9,10 @@ read_eco_database $::env(ECO_STEP_ODB) 1
 # Read the extracted parasitics
 # Every net first gets an estimate from its placement, which also sets up
 # the estimator that repair uses.  The extracted parasitics then replace the
-# estimates, except on the nets that changed since extraction or have no
-# wires, which are estimated again.
+# estimates, except on the nets that changed or moved since extraction or
+# have no wires, which are estimated again.  A resized cell's nets keep
+# their extracted wires: on an estimate, a setup repair of the partition
+# that read +37.1 ps came out at +30.0 ps once routed and extracted.
 if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
   source $::env(LAYER_PARASITICS_FILE)
 } else {
@@ -20,7 +22,7 @@ estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_STEP_SPEF)
 }
-set estimated [changed_nets [read_state $::env(ECO_STEP_STATE)]]
+set estimated [changed_nets [read_state $::env(ECO_STEP_STATE)] 1]
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL"} {
     dict set estimated [$net getName] $net
@@ -69,6 +71,18 @@ if {$repair eq "none"} {
   exit
 }
 
+# Repair in the first round only
+# On the routed and extracted database of a later round, this OpenROAD's
+# repair stops with EST-0104 (inconsistent parasitics), so such a round
+# writes its database unchanged and the stage keeps the first round's
+# result.
+if {[regexp {^round([2-9]|[1-9][0-9]+)$} $label]} {
+  puts "ECO: no repair in $label, the database is written unchanged"
+  record repair $label $mode 0 0 0 {}
+  write_db $::env(ECO_STEP_OUTPUT)
+  exit
+}
+
 # Note every cell
 remove_fillers
 set cells_before [dict create]
@@ -87,6 +101,17 @@ set ::env(SLEW_MARGIN) [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_
 set ::env(CAP_MARGIN) [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 0}]
 puts "ECO: margins setup $::env(SETUP_SLACK_MARGIN) ps, hold $::env(HOLD_SLACK_MARGIN) ps,\
   slew $::env(SLEW_MARGIN) %, capacitance $::env(CAP_MARGIN) %"
+
+# Keep the estimator in use
+# Repair stops with EST-0104 where every net has extracted parasitics, as in
+# a round after routing.  The net at the worst setup endpoint is estimated
+# then, as repair would estimate it once it changes it.
+if {!$count} {
+  set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+  set net [get_nets -of_objects [get_pins [get_full_name [$path_end pin]]]]
+  est::estimate_parasitic_net [sta::find_net [get_full_name $net]]
+  puts "ECO: net [get_full_name $net] at the worst endpoint is estimated"
+}
 
 # Repair the mode
 # The global router follows every change and saves guides for the new and

@@ -143,10 +143,12 @@ ECO_PHYSICAL = $(CURDIR)/eco/physical.tcl
 
 # Repair margins
 # The partition keeps 8 ps of hold in hand, because hold inside the block
-# reads up to 6 ps worse in flat timing than alone.  At the top a hold
+# reads up to 6 ps worse in flat timing than alone, and 20 ps of setup,
+# because sign-off read the patched partition's setup 2 ps under the ECO's
+# own figure (run 19).  At the top a hold
 # margin above release 1.0's +4.2 ps would send the repair to paths that the
 # change does not touch.
-ECO_SLICE_MARGINS = ECO_SETUP_MARGIN_PS=10 ECO_HOLD_MARGIN_PS=8
+ECO_SLICE_MARGINS = ECO_SETUP_MARGIN_PS=20 ECO_HOLD_MARGIN_PS=8
 ECO_TOP_MARGINS   = ECO_SETUP_MARGIN_PS=10 ECO_HOLD_MARGIN_PS=3
 
 # Routing of the changed nets
@@ -197,7 +199,7 @@ eco-lef-check:
 ECO_LEF_FAULT := build/eco/lef_fault
 eco-lef-check-fault:
 	@mkdir -p $(ECO_LEF_FAULT)
-	awk '!done && /RECT/ { sub(/RECT +[0-9.]+/, "RECT 0.001"); done = 1 } { print }' \
+	awk '!done && /^ *RECT / { sub(/RECT +[0-9.]+/, "RECT 0.001"); done = 1 } { print }' \
 	  $(SLICE_ECO11_VIEWS)/vsa_slice.lef > $(ECO_LEF_FAULT)/vsa_slice.lef
 	@if $(PYTHON) eco/compare_lef.py $(SLICE_VIEWS)/vsa_slice.lef $(ECO_LEF_FAULT)/vsa_slice.lef; then \
 	  echo "eco-lef-check-fault: the damaged copy passed"; exit 1; fi
