@@ -15,7 +15,7 @@ gds = "build/lautoka_vsa/results/asap7/lautoka_vsa/counters/6_final.gds"
 # Release 1.0's routed top
 # The chip's reserved M7 tracks and the supply straps lie on M7 to M9.
 [frozen]
-start = "build/lautoka_vsa/results/asap7/lautoka_vsa/counters/6_final.odb"
+start = "build/lautoka_vsa/results/asap7/lautoka_vsa/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
 
