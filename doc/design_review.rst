@@ -361,3 +361,35 @@ Each is held to the same rule: the row stays open until its run has passed.
        (1.11).
      - Run 18, the top's ECO stage and sign-off
      - closed: run 18's ECO stage read +65.1 ps of setup and +3.8 ps of hold in the functional mode, split no clock net and copied the routed database, and the top's sign-off passes (hold +4.2 ps, clock slew 47.9 ps at TT)
+   * - P14
+     - Read back from its database, a routed level shows router markers
+       that it did not have when it was written (about 360 on the top, run
+       15), and a detailed route after a small change works on every routed
+       net of the level. On run 18's partition the router took 18 to 37
+       minutes for the counter ECO's 583 nets and left 45 markers, and on
+       the top it stopped twice with DRT-1231 after 26 and 61 minutes.
+     - serious
+     - The ECO routes only its own nets. Every other routed net is held as
+       fixed special wiring and put back unchanged afterwards, held nets
+       with M1 or M2 shapes over a changed cell are routed again with the
+       ECO's nets, the clock tree's non-default spacing on layers above the
+       ECO's top layer (4 um on Pad, wider than the router's window) takes
+       the layer's own spacing while the router runs, and the stored access
+       points are cleared, since the router crashed writing new ones for
+       pins on held nets.
+     - Run 19, the ECO stage of both levels
+     - open: run 19 routed the partition's 692 nets in 105 s and the top's 683 in 509 s to no router marker, but sign-off's routing check finds corner-spacing markers between the new wires and held ones (39 on the partition, 57 on the top), which the router does not apply to special wiring
+   * - P15
+     - The top is synthesized flat, so the counter change renumbers and
+       reshares the top's gates: a structural comparison of the two
+       syntheses finds 1,302 top registers (191 in the partition) whose
+       next-state logic is built differently, most of them functionally
+       unchanged, and a patch of all of them would rebuild much of the top.
+     - minor
+     - The patch carries the cones of the registers that the change request
+       names (80 at the top, 96 in the partition), reuses every net whose
+       logic the old synthesis also has, and leaves the other registers'
+       logic as it is. Sign-off's equivalence check judges the patched
+       layout against the new synthesis register by register.
+     - Sign-off's equiv check on each patched level
+     - closed: on the patched, unplaced databases of run 19 equiv passed at both levels, and it failed on the unpatched partition (108 registers differ)

@@ -26,10 +26,13 @@ ROWS = [
 parser = argparse.ArgumentParser()
 parser.add_argument("before", help="report.json of release 1.0's sign-off run")
 parser.add_argument("after", help="report.json of the patched level's sign-off run")
+parser.add_argument("--frozen", help="report.json of a run of the frozen check alone, whose figures take precedence")
 args = parser.parse_args()
 
 before = json.load(open(args.before))["figures"]
 after = json.load(open(args.after))["figures"]
+if args.frozen:
+    after.update(json.load(open(args.frozen))["figures"])
 
 
 def cell(figures, key, scale, form):

@@ -75,6 +75,47 @@ proc timing_step {step mode repair label odb output} {
     ECO_STEP_SPEF $::spef ECO_STEP_STATE $::work/extracted.state ECO_STEP_OUTPUT $output
 }
 
+# Write the nets of the router's markers that the release did not have
+# The router's check runs in a session of its own, since in the router's
+# session it misses the corner spacing between new wires and wires that
+# were held.  A marker is new where its rule, layer and box are not in the
+# release's check.
+proc read_markers {file} {
+  set markers [dict create]
+  set in [open $file]
+  set kind ""
+  set nets {}
+  while {[gets $in line] >= 0} {
+    if {[regexp {violation type: (.*)$} $line -> kind]} {
+      set nets {}
+    } elseif {[regexp {srcs:(.*)$} $line -> sources]} {
+      set nets [lmap source $sources {regsub {^net:} $source {}}]
+    } elseif {[regexp {bbox = (.*) on Layer (\S+)} $line -> box layer]} {
+      dict set markers [list $kind $layer $box] $nets
+    }
+  }
+  close $in
+  return $markers
+}
+
+proc new_marker_nets {release check out} {
+  set before [read_markers $release]
+  set nets [dict create]
+  set count 0
+  dict for {key names} [read_markers $check] {
+    if {![dict exists $before $key]} {
+      incr count
+      foreach name $names {
+        dict set nets $name 1
+      }
+    }
+  }
+  set channel [open $out w]
+  puts $channel [join [dict keys $nets] \n]
+  close $channel
+  return $count
+}
+
 proc read_facts {} {
   set facts {}
   set in [open $::env(ECO_FACTS)]
@@ -88,9 +129,7 @@ proc read_facts {} {
 # Note the routed state of the release
 run_step release physical_state.tcl ECO_STEP_ODB $release_odb ECO_STEP_STATE $work/routed.state \
   ECO_STEP_SPEF "" ECO_STEP_CHECK $work/release_check.rpt
-set ::env(ECO_RELEASE_CHECK) $work/release_check.rpt
 set ::env(ECO_ROUTED_STATE) $work/route_out.state
-set ::env(ECO_CLEANUP_OUT) $work/cleanup.nets
 
 # Place the new cells
 set placed $::env(RESULTS_DIR)/6_0_1_place.odb
@@ -138,14 +177,25 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # Route the changed nets
   # Where the router's check finds markers that the release did not have,
   # their nets are routed again, with the rest held, up to
-  # ECO_CLEANUP_PASSES more times.
+  # ECO_CLEANUP_PASSES more times, and the check repeated.
   run_step route_$round physical_route.tcl ECO_STEP_ODB $shift_repaired \
     ECO_STEP_STATE $work/routed.state ECO_STEP_OUTPUT $output ECO_CLEANUP_NETS ""
   set passes [expr {[info exists ::env(ECO_CLEANUP_PASSES)] ? $::env(ECO_CLEANUP_PASSES) : 2}]
-  for {set pass 1} {$pass <= $passes && [file size $work/cleanup.nets] > 1} {incr pass} {
-    file copy -force $work/cleanup.nets $work/cleanup_$round.$pass.nets
+  for {set pass 1} {1} {incr pass} {
+    set check $::env(REPORTS_DIR)/6_0_physical_check_${round}_$pass.rpt
+    run_step check_${round}_$pass physical_state.tcl ECO_STEP_ODB $output ECO_STEP_STATE $work/check.state \
+      ECO_STEP_SPEF "" ECO_STEP_CHECK $check
+    set cleanup $work/cleanup_${round}_$pass.nets
+    set count [new_marker_nets $work/release_check.rpt $check $cleanup]
+    puts "ECO: router check after pass $pass of round $round: $count markers that the release did not have"
+    set facts [open $::env(ECO_FACTS) a]
+    puts $facts [list check_$round check_markers $pass $count]
+    close $facts
+    if {!$count || $pass > $passes} {
+      break
+    }
     run_step route_${round}_cleanup$pass physical_route.tcl ECO_STEP_ODB $output \
-      ECO_STEP_STATE $work/route_out.state ECO_STEP_OUTPUT $output ECO_CLEANUP_NETS $work/cleanup_$round.$pass.nets
+      ECO_STEP_STATE $work/route_out.state ECO_STEP_OUTPUT $output ECO_CLEANUP_NETS $cleanup
   }
 
   # Extract the routed result
@@ -209,6 +259,9 @@ foreach fact $facts {
     }
     rerouted_near {
       puts $summary "Nets near changed cells routed again in [lindex $fact 0]: [lindex $fact 2]"
+    }
+    check_markers {
+      puts $summary "Router check after pass [lindex $fact 2] of [lindex $fact 0]: [lindex $fact 3] markers that the release did not have"
     }
     markers_left {
       puts $summary "Router markers left after pass [lindex $fact 2]: [lindex $fact 3]"

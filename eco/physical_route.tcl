@@ -10,13 +10,17 @@ remove_fillers
 set touched [changed_nets [read_state $::env(ECO_STEP_STATE)]]
 
 # Add the nets of the markers that the last pass left
+# Clock nets, nets with a non-default rule and nets at ports keep their
+# wires.
 if {[info exists ::env(ECO_CLEANUP_NETS)] && $::env(ECO_CLEANUP_NETS) ne ""} {
   set in [open $::env(ECO_CLEANUP_NETS)]
   foreach name [split [string trim [read $in]] \n] {
     set net [$::block findNet $name]
-    if {$net ne "NULL"} {
-      dict set touched $name $net
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"
+        || [$net getNonDefaultRule] ne "NULL" || [llength [$net getBTerms]]} {
+      continue
     }
+    dict set touched $name $net
   }
   close $in
 }
@@ -108,54 +112,6 @@ dict for {net_name pair} $held {
   release_net $held $net_name
 }
 eco_step "detailed route done, $left markers left, [dict size $held] held nets put back"
-
-# Find the markers that this pass made
-# The router's check, with the same relief of the halo, runs over the
-# level and its markers are compared with the release's.  The nets of each
-# new marker, held or not, are written for another pass, except those
-# that a pass never routes.
-set check $::env(REPORTS_DIR)/6_0_physical_${name}_check.rpt
-release_router_halo
-drt::check_drc -output_file $check
-restore_router_halo
-proc read_markers {file} {
-  set markers [dict create]
-  set in [open $file]
-  set kind ""
-  set nets {}
-  while {[gets $in line] >= 0} {
-    if {[regexp {violation type: (.*)$} $line -> kind]} {
-      set nets {}
-    } elseif {[regexp {srcs:(.*)$} $line -> sources]} {
-      set nets [lmap source $sources {regsub {^net:} $source {}}]
-    } elseif {[regexp {bbox = (.*) on Layer (\S+)} $line -> box layer]} {
-      dict set markers [list $kind $layer $box] $nets
-    }
-  }
-  close $in
-  return $markers
-}
-set before [read_markers $::env(ECO_RELEASE_CHECK)]
-set new_nets [dict create]
-set new_markers 0
-dict for {key nets} [read_markers $check] {
-  if {[dict exists $before $key]} {
-    continue
-  }
-  incr new_markers
-  foreach net_name $nets {
-    set net [$::block findNet $net_name]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL"
-        && ![llength [$net getBTerms]]} {
-      dict set new_nets $net_name 1
-    }
-  }
-}
-set out [open $::env(ECO_CLEANUP_OUT) w]
-puts $out [join [dict keys $new_nets] \n]
-close $out
-puts "ECO: router check after $name: $new_markers markers that the release did not have, on [dict size $new_nets] nets to route again"
-record check_markers $name $new_markers [dict size $new_nets]
 
 # Check antennas on the new wires
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_physical_antennas.log

@@ -6,6 +6,15 @@ set repair $::env(ECO_STEP_REPAIR)
 set label $::env(ECO_STEP_LABEL)
 read_eco_database $::env(ECO_STEP_ODB) 1
 
+# Remove the fill ahead of the estimator
+# Removing fill cells disconnects their supply pins, and the estimator,
+# once set up, keeps those nets as changed: repair then stops with EST-0104
+# (inconsistent parasitics state), as it did on the routed database of a
+# second round.
+if {$repair ne "none"} {
+  remove_fillers
+}
+
 # Read the extracted parasitics
 # Every net first gets an estimate from its placement, which also sets up
 # the estimator that repair uses.  The extracted parasitics then replace the
@@ -71,20 +80,7 @@ if {$repair eq "none"} {
   exit
 }
 
-# Repair in the first round only
-# On the routed and extracted database of a later round, this OpenROAD's
-# repair stops with EST-0104 (inconsistent parasitics), so such a round
-# writes its database unchanged and the stage keeps the first round's
-# result.
-if {[regexp {^round([2-9]|[1-9][0-9]+)$} $label]} {
-  puts "ECO: no repair in $label, the database is written unchanged"
-  record repair $label $mode 0 0 0 {}
-  write_db $::env(ECO_STEP_OUTPUT)
-  exit
-}
-
 # Note every cell
-remove_fillers
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [[$inst getMaster] getName]
@@ -102,16 +98,10 @@ set ::env(CAP_MARGIN) [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CA
 puts "ECO: margins setup $::env(SETUP_SLACK_MARGIN) ps, hold $::env(HOLD_SLACK_MARGIN) ps,\
   slew $::env(SLEW_MARGIN) %, capacitance $::env(CAP_MARGIN) %"
 
-# Keep the estimator in use
-# Repair stops with EST-0104 where every net has extracted parasitics, as in
-# a round after routing.  The net at the worst setup endpoint is estimated
-# then, as repair would estimate it once it changes it.
-if {!$count} {
-  set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
-  set net [get_nets -of_objects [get_pins [get_full_name [$path_end pin]]]]
-  est::estimate_parasitic_net [sta::find_net [get_full_name $net]]
-  puts "ECO: net [get_full_name $net] at the worst endpoint is estimated"
-}
+# Keep every buffer
+# On a routed database the resizer crashed (signal 11) estimating the slews
+# after a buffer removal, and a removal only adds nets to route again.
+set ::env(SKIP_BUFFER_REMOVAL) 1
 
 # Repair the mode
 # The global router follows every change and saves guides for the new and

@@ -4,23 +4,17 @@
 puts "picture: reading $::env(ODB)"
 read_db $::env(ODB)
 
-# Show cells and signal wiring dimmed, without the supply grid
-# The ECO's cells are highlighted in the first group and its new nets in the
-# second, so that they stand out over the rest of the layout.
+# Show the cells as outlines, without wiring or the supply grid
+# The ECO's cells are highlighted in the first group and its new nets, with
+# their wires, in the second, so that they stand out over the rest.
 set view {
   gui::set_display_controls {*} visible false
   gui::set_display_controls {Layers/*} visible true
-  gui::set_display_controls {Layers/M8} visible false
-  gui::set_display_controls {Layers/M9} visible false
   gui::set_display_controls {Instances/*} visible true
   gui::set_display_controls {Instances/Physical/*} visible false
-  gui::set_display_controls {Shape Types/*} visible true
-  gui::set_display_controls {Nets/*} visible true
-  gui::set_display_controls {Nets/Power} visible false
-  gui::set_display_controls {Nets/Ground} visible false
   gui::set_display_controls {Misc/Detailed view} visible true
-  select -type Inst -name {eco_.*} -highlight 0
-  select -type Net -name {eco_net.*} -highlight 1
+  puts "picture: [select -type Inst -name eco_* -highlight 0] ECO cells highlighted"
+  puts "picture: [select -type Net -name eco_net* -highlight 1] ECO nets highlighted"
   gui::fit
 }
 

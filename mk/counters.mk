@@ -290,6 +290,6 @@ counters-fault-unit-%: counters-units-fault-src
 .PHONY: counters-pictures
 counters-pictures:
 	ODB=$(SLICE_ECO11)/6_final.odb PNG=$(SLICE_WORK)/vsa_slice_counters.png QT_QPA_PLATFORM=offscreen \
-	  openroad -gui -no_splash -exit eco/picture.tcl
+	  openroad -no_splash -exit eco/picture.tcl
 	ODB=$(TOP_ECO11)/6_final.odb PNG=$(TOP_WORK)/lautoka_vsa_counters.png QT_QPA_PLATFORM=offscreen \
-	  openroad -gui -no_splash -exit eco/picture.tcl
+	  openroad -no_splash -exit eco/picture.tcl

@@ -13,7 +13,8 @@ from the clock tree step. Run 15's slack is from its sign-off run before the
 ECO stage, whose own detailed route had not ended at this record. Run 16's
 top was stopped in placement. Run 17's top figures are from its ECO stage's
 extraction of the routed database, before the ECO's repairs. Run 18's
-figures are from its recorded sign-off runs.
+figures are from its recorded sign-off runs. Run 19's are from sign-off runs
+of the patched levels, its DRC column from sign-off's routing check.
 Sign-off's own figures for each level are in ``signoff.csv``, which
 ``signoff run --record`` writes.
 
@@ -41,7 +42,11 @@ Sign-off's own figures for each level are in ``signoff.csv``, which
    17   vsa_slice  ``make signoff``, clean clone        GDS, sign-off   +27.3     0     +15.4  0         0       52.9% routed           lautoka_vsa_5_clean_build
    17   top        Idle ECO aims, port buffers          ECO stage       +65.1     0     -3.5   0         0       partitions 52.9%       lautoka_vsa_5_clean_build
    18   vsa_slice  ``make signoff``, release 1.0        GDS, sign-off   +27.3     0     +15.4  0         0       52.9% routed           lautoka_vsa_6_release
+   lautoka_vsa_7_counters_eco
    18   top        ECO on the sign-off mode, 1.0        GDS, sign-off   +65.1     0     +4.2   0         0       partitions 52.9%       lautoka_vsa_6_release
+   lautoka_vsa_7_counters_eco
+   19   vsa_slice  Counter ECO on run 18, held route    GDS, sign-off   +15.2     0     +15.4  0         39      52.9% routed           lautoka_vsa_7_counters_eco
+   19   top        Counter ECO on run 18, held route    GDS, sign-off   +65.0     0     +5.0   0         57      partitions 52.9%       lautoka_vsa_7_counters_eco
    ===  =========  ===================================  ==============  ========  ====  =====  ========  ======  =====================  ===========================
 
 .. toctree::
@@ -59,4 +64,5 @@ Sign-off's own figures for each level are in ``signoff.csv``, which
    lautoka_vsa_4_frozen_outline
    lautoka_vsa_5_clean_build
    lautoka_vsa_6_release
+   lautoka_vsa_7_counters_eco
    own_checks

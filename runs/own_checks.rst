@@ -45,6 +45,22 @@ message.
      - ``four-state-fault``
      - reset of the credit link's abort flag removed
      - ``eg_kind is xx``, 45,019 unknown samples, FOUR-STATE FAIL
+   * - Release 1.0 base (``make base-check``)
+     - ``base-check-fault``
+     - one instance of the partition's DEF placed elsewhere
+     - ``vsa_slice/results/asap7/vsa_slice/base/6_final.def: FAILED``
+   * - Partition abstract against release 1.0 (``make eco-lef-check``)
+     - ``eco-lef-check-fault``
+     - the first pin shape of the patched partition's LEF moved
+     - ``difference: pin clk_main: direction, use or shapes differ``, LEF FAIL
+   * - Frozen exceptions against the functional patch (``eco/frozen_except.py --check``)
+     - run by hand on a copy
+     - one removed cell left out of the committed list
+     - does not list the cells that this patch removed
+   * - Counter unit testbenches (``make counters-units``)
+     - ``counters-units-fault``
+     - the hold at 0xFFFF taken out of every counter
+     - BENCH FAIL in each of the four units
    * - Die, channels, utilization, M7, SLVT
      - ``[[fault]]`` entries in ``signoff/lautoka_vsa.toml``
      - wide channel, full partition, M7 wire on a band, SLVT cells

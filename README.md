@@ -31,10 +31,40 @@ the sign-off command's whole verdict line as a pass. Commit 436dc82 fixes
 the list, which on run 18's results then exits 0 (`make signoff-summary`);
 other commits after c3d5c16 change only documents and run records.
 
+## Release 1.1, in progress
+
+Release 1.1 makes the event counters stop at 0xFFFF and lets a write clear
+the egress and partition counters, as the chip's register software asked
+(integration notes, "Register changes in release 1.1"). It is made as an ECO
+on release 1.0's routed databases at both levels, not as a new layout: the
+RTL and bench changes are patches in `eco/` that make applies to a copy of
+`rtl/` and `tb/`, and `rtl/`, `tb/` and the flow scripts stay release 1.0's,
+so that `make` still builds release 1.0 (and `git checkout v1.0` gives its
+own commit). `make signoff` builds release 1.0's databases, checks them
+against release 1.0's record (`make base-check`), patches them and signs off
+the patched levels with the configurations `signoff/vsa_slice_eco.toml` and
+`signoff/lautoka_vsa_eco.toml`, whose `[frozen]` tables start from release
+1.0's routed databases.
+
+Release 1.1 is **not signed off**. No `make signoff` has run on the ECO
+yet. Run 19 patched copies of run 18's databases in a working build, with
+the scripts of commit 1f5b3b8 (`runs/lautoka_vsa_7_counters_eco.rst`, which
+lists where it differed). Its sign-off runs of the patched levels:
+
+| Level | Verdict | Failed checks | Setup SS / hold FF (func) | Cells added / removed, nets routed again |
+|---|---|---|---|---|
+| `vsa_slice-eco` | SIGNOFF FAIL, 27 passed | routing and drc (corner spacing at new wires), record (no row yet) | +15.2 / +15.4 ps | 417 / 283, 975 |
+| `lautoka_vsa-eco` | SIGNOFF FAIL, 27 passed | routing and drc (corner spacing at new wires), levels (the partition failed), frozen (a wrong start, passed in a run of its own), record | +65.0 / +5.0 ps | 404 / 322, 997 |
+
+The `frozen` check passed at both levels (ports, pins, pin order, outline,
+placement, clock tree, and at the top M7 to M9 with their vias), as did
+`equiv` and `rtl` against the release 1.1 synthesis and RTL. The patched
+partition's LEF equals release 1.0's (`make eco-lef-check`).
+
 ## Targets and results
 
-Every figure is from run 18 (commit c3d5c16) unless the row names another
-run. SRAM timing rests on a typical-only view and is an estimate.
+These are release 1.0's figures. Every figure is from run 18 (commit
+c3d5c16) unless the row names another run. SRAM timing rests on a typical-only view and is an estimate.
 
 | Target (specification) | Limit | Measured | Where |
 |---|---|---|---|
@@ -68,27 +98,40 @@ change to `rtl/` needs a reason from a flow report, a review row or a failing
 test. The outline was frozen with it: the partition is 92.8 x 99.9 um and the
 die 461.184 x 221.8 um (specification, Partition outline).
 
-Closed: the specification, interface, integration notes and review table
-(`doc/`, every review row closed), the Murphi models, the RTL at
-`DESC_DEPTH` 64, the self-checking bench, coverage in CI, both levels
-signed off from one `make signoff` on a clean clone (run 18), its ECO stage
-at both levels (176 hold buffers in the partition, nothing to repair at the
-top), the own scripts, the hand-off views and their check, release 1.0, and
-CI in 16.3 minutes on a clean clone of c3d5c16 and 16.1 minutes on
-436dc82, each with the machine loaded by run 18.
+Closed for release 1.0: the specification, interface, integration notes
+and review table, the Murphi models, the RTL at `DESC_DEPTH` 64, the
+self-checking bench, coverage in CI, both levels signed off from one `make
+signoff` on a clean clone (run 18), its ECO stage at both levels, the own
+scripts, the hand-off views and their check, and release 1.0.
 
-Open, and left as they are:
-- No full `make signoff` has run on commit 436dc82, which changes only the
-  result list of `make signoff` (above).
-- The bench's twelve runs take 38 to 48 s together depending on the
-  machine's load, against the 40 s that sign-off asks for; sign-off does
-  not time them.
-- The top's ECO stage can only repair at the cost of a detailed route of
-  the whole top, about 30 minutes a pass, because a routed database read
-  back shows some 360 router markers of its own (`drt::check_drc` on run
-  15). In release 1.0 it had nothing to repair.
-- The shift mode is not timed in the top's ECO stage, only by the stages
-  ahead of it and by sign-off.
+Closed for release 1.1 (figures from run 19 unless named): the change in
+the interface, specification and integration notes; the reference model,
+bench and RTL patches in `eco/`, with the counters run and the partition
+bench as extra benches and four unit benches (`make counters-units`), CI on
+release 1.1 (24.1 minutes on a clean clone of 7cf49f4 with the machine
+loaded by run 19's ECO runs), every mutant on the changed lines caught and
+coverage at 99.42% / 97.94% (top) and 99.01% / 98.33% (partition); the
+1.1 synthesis of both levels; the functional patch, which sign-off's
+`equiv` and `rtl` checks accept at both levels; the check of the rebuilt
+base against run 18 (`make base-check`, DEF hashes and the record check);
+the `[frozen]` tables, which pass at both levels; the partition's LEF equal
+to release 1.0's; timing of both modes at SS and FF in the ECO stage; the
+cause of the routed top's read-back markers (review row P14) and an
+incremental route of the ECO's nets only.
+
+Open:
+- Release 1.1 is not signed off. The incremental route leaves corner
+  spacing markers between new wires and held ones at both levels (sign-off's
+  routing check, and the DRC deck), review row P14.
+- No `make signoff` from a clean checkout has run on the ECO (the base
+  alone takes about four hours), so runs/signoff.csv has no row for the
+  release 1.1 configurations, and `make handoff`, `make check-handoff` and
+  `signoff run --release` have not run on the patched databases.
+- A repair round after routing stops with EST-0104 in this OpenROAD, so
+  the ECO stage repairs in its first round only.
+- The bench's twelve runs take 38 to 49 s together depending on the
+  machine's load, against the 40 s that sign-off asks for; the new counter
+  tests are kept out of them.
 - The SRAM has a typical view only, so every figure through a macro is an
   estimate, and the 32 macros in the GDS are empty cells.
 
@@ -101,8 +144,12 @@ sign-off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with
 
 | Command | What it does |
 |---|---|
-| `make test` | The continuous-integration test: sign-off's lock, design, bench and coverage checks at both levels and its mutant check over the whole RTL at the top, the four-state run and its damaged copy, the slice flow through placement with the floorplan, scan and withdrawn-macro checks, and the early sign-off of the placed slice and the synthesized top |
-| `make signoff` | Both levels from synthesis to GDS, the sign-off command on each, and the project's own scripts, with one result line for each; the top is routed while the partition is finished and signed off, and `SIGNOFF_RUN_FLAGS=--record` records the run. `make signoff-summary` lists the last run's results again |
+| `make test` | The continuous-integration test: sign-off's lock, design, bench and coverage checks of release 1.1 at both levels (the counter patches applied to a copy of the RTL and bench) and its mutant check over the whole RTL at the top, the four-state run of release 1.1 and its damaged copy, the slice flow through placement with the floorplan, scan and withdrawn-macro checks, and the early sign-off of the placed slice and the synthesized top |
+| `make signoff` | Release 1.0's databases at both levels from synthesis to GDS, their check against release 1.0's record, the counter ECO on them, the sign-off command on each patched level with `--record`, and the project's own scripts on the patched databases, with one result line for each. `make signoff-summary` lists the last run's results again |
+| `make eco-source`, `make eco-synth` | Release 1.1's RTL and bench in `build/eco/src` (the patches of `eco/series` on a copy of `rtl/` and `tb/`), and its synthesis at both levels |
+| `make base-check` | Release 1.0's rebuilt databases against run 18: the DEF hashes in `eco/base.sha256` and sign-off's record check |
+| `make slice-counters`, `make slice-counters-views`, `make top-counters` | The counter ECO on a routed level (functional patch, then placement, timing in both modes, repair and the incremental route), its final report and GDS, and the patched partition's views |
+| `make eco-lef-check`, `make counters-units`, `make counters-pictures` | The patched partition's LEF against release 1.0's; the unit testbenches of the counters; the layout pictures with the ECO's cells and nets marked |
 | `make slice-final`, `make slice-views` | The slice partition to GDS, through the routed-database ECO in place of the fill step, and its LEF and one Liberty view per corner (slow, fast, typical) |
 | `make slice-tree-views` | Views from the partition's clock tree database, for starting the top before the partition is routed |
 | `make top-final` | The top level to GDS: through detailed route on the partition's tree views, finished through the ECO stage on the routed partition's views |
@@ -118,7 +165,8 @@ sign-off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with
 
 Each own check has a target that plants a fault and must see the check fail:
 `scan-shift-fault`, `scan-shift-fault-top`, `flat-timing-fault`,
-`four-state-fault`, `check-handoff-fault`, `signoff-summary-fault`, and the `[[fault]]` entries of the sign-off
+`four-state-fault`, `check-handoff-fault`, `signoff-summary-fault`, `base-check-fault`,
+`eco-lef-check-fault`, `counters-units-fault`, and the `[[fault]]` entries of the sign-off
 configurations for the layout checks.
 
 The specification, interface, integration notes and review table are in
