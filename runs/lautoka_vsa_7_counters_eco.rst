@@ -166,8 +166,10 @@ Open
   wiring, so the held nets hide it. A check in a session of its own sees
   them (44 new markers on the partition), and a further pass over their nets
   only brought them to 39, since the nets that it routes again meet other
-  held wires. Holding the rest by another means, or releasing every net
-  near a marker, is the next step.
+  held wires. A trial pass that also routed again every net within a
+  micron of a new marker (1,480 nets) made it worse: 458 new markers. Holding
+  the rest by a means to which the router applies corner spacing is the
+  next step.
 - A repair round after routing stops with EST-0104 (inconsistent
   parasitics) in this OpenROAD, so the stage repairs in its first round
   only; the partition's setup is +15.2 ps at sign-off against its 20 ps
