@@ -108,8 +108,8 @@ Closed for release 1.1 (figures from run 19 unless named): the change in
 the interface, specification and integration notes; the reference model,
 bench and RTL patches in `eco/`, with the counters run and the partition
 bench as extra benches and four unit benches (`make counters-units`), CI on
-release 1.1 (24.1 minutes on a clean clone of 7cf49f4 with the machine
-loaded by run 19's ECO runs), every mutant on the changed lines caught and
+release 1.1 (13.1 minutes on a clean clone of 2c46de8, 24.1 minutes on
+7cf49f4 with the machine loaded by run 19's ECO runs), every mutant on the changed lines caught and
 coverage at 99.42% / 97.94% (top) and 99.01% / 98.33% (partition); the
 1.1 synthesis of both levels; the functional patch, which sign-off's
 `equiv` and `rtl` checks accept at both levels; the check of the rebuilt
