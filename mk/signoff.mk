@@ -6,7 +6,7 @@ SIGNOFF_LOGS := build/signoff_logs
 SIGNOFF_RUN_FLAGS ?=
 
 .PHONY: signoff signoff-summary signoff-summary-fault signoff-build signoff-tree signoff-slice signoff-top-route signoff-top \
-  signoff-base signoff-eco-synth signoff-slice-eco signoff-top-eco signoff-top-check signoff-scripts
+  signoff-base signoff-eco-synth signoff-slice-eco signoff-slice-check signoff-top-eco signoff-top-check signoff-scripts
 
 # Build release 1.0's databases at both levels, apply the counter ECO of
 # release 1.1 to them, run the sign-off command on each patched level and
@@ -15,9 +15,11 @@ SIGNOFF_RUN_FLAGS ?=
 #
 # The steps run side by side where their inputs allow: once the partition's
 # clock tree views exist, the top is built through detailed route while the
-# partition is routed, finished, patched and signed off.  The top's patch
-# follows on the patched partition's views, and the top's sign-off and the
-# own scripts then run side by side.  The sub-makes of the two levels never
+# partition is routed and finished and release 1.1 is synthesized.  Once
+# both levels of the base have passed their check, the partition is patched;
+# the top's patch follows on the patched partition's views, beside the
+# partition's sign-off, and the top's sign-off and the own scripts then run
+# side by side.  The sub-makes of the two levels never
 # share a stage: the top's are called without the partition's views as
 # prerequisites, which the steps ahead of them built.
 SIGNOFF_STEPS = slice-tree-views slice-build top-route top-build base-check eco-synth slice-eco slice-signoff \
@@ -85,7 +87,7 @@ SIGNOFF_ECO_SCAN = SCAN_SLICE_RESULTS=$(SLICE_ECO11) SCAN_TOP_RESULTS=$(TOP_ECO1
 SIGNOFF_TOP_MAKE = $(MAKE) --no-print-directory TOP_TREE_DEP= TOP_FINAL_DEP=
 SIGNOFF_ECO_MAKE = $(SIGNOFF_TOP_MAKE) ECO_SLICE_BASE_DEP= ECO_TOP_BASE_DEP= ECO_TOP_VIEWS_DEP= ECO_BASE_DEP=
 
-signoff-build: signoff-top-check signoff-scripts
+signoff-build: signoff-top-check signoff-slice-check signoff-scripts
 
 signoff-tree:
 	$(call signoff_step,slice-tree-views,$(MAKE) --no-print-directory slice-tree-views)
@@ -105,8 +107,13 @@ signoff-base: signoff-top
 signoff-eco-synth: signoff-tree
 	$(call signoff_step,eco-synth,$(SIGNOFF_TOP_MAKE) eco-synth)
 
-signoff-slice-eco: signoff-slice signoff-eco-synth
+# The patch starts only on a base that has passed its check against
+# release 1.0's figures.  The top's patch needs the patched partition's
+# views, not its verdict, so the partition's sign-off runs beside it.
+signoff-slice-eco: signoff-base signoff-eco-synth
 	$(call signoff_step,slice-eco,$(SIGNOFF_ECO_MAKE) slice-counters slice-counters-views)
+
+signoff-slice-check: signoff-slice-eco
 	$(call signoff_verdict,slice-signoff,signoff/vsa_slice_eco.toml --record)
 
 signoff-top-eco: signoff-top signoff-slice-eco
