@@ -68,6 +68,38 @@ proc run_step {step script args} {
   close $facts
 }
 
+# Run a route step, again where the router stops at a pin without access
+# Each DRT-1231 adds its pin to the step's list, whose nets the next
+# attempt routes again, up to ECO_ACCESS_ATTEMPTS attempts.  The failed
+# attempt's log is kept beside the step's.
+proc route_step {step args} {
+  set pins $::work/${step}_access.pins
+  close [open $pins w]
+  set attempts [expr {[info exists ::env(ECO_ACCESS_ATTEMPTS)] ? $::env(ECO_ACCESS_ATTEMPTS) : 6}]
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {run_step $step physical_route.tcl {*}$args ECO_ACCESS_PINS $pins} message]} {
+      return
+    }
+    set log $::env(LOG_DIR)/6_0_physical_$step.log
+    file copy -force $log $::env(LOG_DIR)/6_0_physical_${step}_attempt$attempt.log
+    set in [open $log]
+    set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $in]]
+    close $in
+    if {![llength $found] || $attempt >= $attempts} {
+      error $message
+    }
+    set out [open $pins a]
+    foreach {match pin} $found {
+      puts $out $pin
+      puts "ECO: $step attempt $attempt stopped with DRT-1231 at $pin"
+      set facts [open $::env(ECO_FACTS) a]
+      puts $facts [list $step access_retry $attempt $pin]
+      close $facts
+    }
+    close $out
+  }
+}
+
 proc timing_step {step mode repair label odb output} {
   set sdc [expr {$mode eq "func" ? $::env(ECO_FUNC_SDC) : $::env(ECO_SHIFT_SDC)}]
   run_step $step physical_timing.tcl ECO_STEP_MODE $mode ECO_STEP_SDC $sdc \
@@ -76,10 +108,9 @@ proc timing_step {step mode repair label odb output} {
 }
 
 # Write the nets of the router's markers that the release did not have
-# The router's check runs in a session of its own, since in the router's
-# session it misses the corner spacing between new wires and wires that
-# were held.  A marker is new where its rule, layer and box are not in the
-# release's check.
+# The router's check runs in a session of its own, on the database as
+# written, so that it judges the routing as sign-off reads it.  A marker is
+# new where its rule, layer and box are not in the release's check.
 proc read_markers {file} {
   set markers [dict create]
   set in [open $file]
@@ -176,9 +207,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   # Route the changed nets
   # Where the router's check finds markers that the release did not have,
-  # their nets are routed again, with the rest held, up to
-  # ECO_CLEANUP_PASSES more times, and the check repeated.
-  run_step route_$round physical_route.tcl ECO_STEP_ODB $shift_repaired \
+  # their nets are routed again, up to ECO_CLEANUP_PASSES more times, and
+  # the check repeated.
+  route_step route_$round ECO_STEP_ODB $shift_repaired \
     ECO_STEP_STATE $work/routed.state ECO_STEP_OUTPUT $output ECO_CLEANUP_NETS ""
   set passes [expr {[info exists ::env(ECO_CLEANUP_PASSES)] ? $::env(ECO_CLEANUP_PASSES) : 2}]
   for {set pass 1} {1} {incr pass} {
@@ -194,7 +225,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {!$count || $pass > $passes} {
       break
     }
-    run_step route_${round}_cleanup$pass physical_route.tcl ECO_STEP_ODB $output \
+    route_step route_${round}_cleanup$pass ECO_STEP_ODB $output \
       ECO_STEP_STATE $work/route_out.state ECO_STEP_OUTPUT $output ECO_CLEANUP_NETS $cleanup
   }
 
@@ -254,8 +285,14 @@ foreach fact $facts {
       lassign $fact step kind count dangling
       puts $summary "Nets routed again in $step: $count, and $dangling nets left with one pin unrouted"
     }
-    rerouted_more {
-      puts $summary "Net routed again after DRT-1231 in [lindex $fact 0]: [lindex $fact 2]"
+    access_retry {
+      puts $summary "Route step [lindex $fact 0], attempt [lindex $fact 2], stopped with DRT-1231 at pin [lindex $fact 3]; its net is routed again"
+    }
+    rerouted_by_repair {
+      puts $summary "Routed nets outside the open set that the router's repair routed again in [lindex $fact 0]: [lindex $fact 3]"
+    }
+    held_through_route {
+      puts $summary "Nets held as special wiring through detailed route in [lindex $fact 0] (wiring or guides above the top layer): [lindex $fact 3]"
     }
     rerouted_near {
       puts $summary "Nets near changed cells routed again in [lindex $fact 0]: [lindex $fact 2]"

@@ -1,14 +1,15 @@
 # Held nets for the ECO router
 
 # Hold the routed nets outside a set as special wiring
-# The router then routes only the open nets and takes the held wires as
-# fixed shapes.  Each held net keeps its wire detached, to be put back as it
-# was; its route guides are removed, since the router reads guides of
-# special nets as unconnected.  A net with a shape on M1 or M2, where the
-# cells' pins are reached, within the margin of one of the given cells is
-# not held but unrouted and added to the open set, unless it is a clock net
-# or has a non-default rule, wiring above the top layer, a port or a macro
-# pin.
+# The global router then plans only the open nets and takes the held wires
+# as fixed shapes.  Each held net keeps its wire detached, to be put back as
+# it was, and keeps its route guides.  A net with a shape on M1 or M2, where
+# the cells' pins are reached, within the margin of one of the given cells
+# is not held but unrouted and added to the open set, unless it is a clock
+# net or has a non-default rule, wiring above the top layer, a port or a
+# macro pin.  The nets with wiring above the top layer are noted in
+# ::held_high.  The guides go once the global router has run
+# (drop_held_guides), for the nets that stay held through detailed route.
 proc hold_routed_nets {touched_name cells margin_um top_layer} {
   upvar 1 $touched_name touched
   set margin [expr {round($margin_um * [$::block getDbUnitsPerMicron])}]
@@ -31,6 +32,7 @@ proc hold_routed_nets {touched_name cells margin_um top_layer} {
   }
 
   set held [dict create]
+  set ::held_high [dict create]
   set shapes 0
   foreach net [$::block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} {
@@ -100,6 +102,9 @@ proc hold_routed_nets {touched_name cells margin_um top_layer} {
       continue
     }
 
+    if {$high} {
+      dict set ::held_high [$net getName] 1
+    }
     set swire [odb::dbSWire_create $net ROUTED]
     foreach record $records {
       if {[lindex $record 0] eq "via"} {
@@ -112,9 +117,6 @@ proc hold_routed_nets {touched_name cells margin_um top_layer} {
       incr shapes
     }
     $wire detach
-    foreach guide [$net getGuides] {
-      odb::dbGuide_destroy $guide
-    }
     $net setSpecial
     dict set held [$net getName] [list $net $wire]
   }
@@ -150,6 +152,69 @@ proc release_net {held name} {
   $net clearSpecial
   $wire attach $net
   return $net
+}
+
+# Remove the guides of the nets that stay held through detailed route,
+# since the router reads guides of special nets as unconnected
+proc drop_held_guides {held} {
+  dict for {name pair} $held {
+    foreach guide [[lindex $pair 0] getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+  }
+}
+
+# Give the held nets back as routed nets, except those with wiring or
+# guides above the top layer
+# The nets that stay held lose their guides.  A signature of each
+# given-back net's wire is kept, to count afterwards the nets that the
+# router changed.  Returns the nets that stay held.
+proc release_held_nets {held} {
+  set limit [[[[ord::get_db] getTech] findLayer $::env(ECO_TOP_LAYER)] getRoutingLevel]
+  set still [dict create]
+  set ::released_wires [dict create]
+  dict for {name pair} $held {
+    set high [dict exists $::held_high $name]
+    foreach guide [[lindex $pair 0] getGuides] {
+      if {[[$guide getLayer] getRoutingLevel] > $limit} {
+        set high 1
+        break
+      }
+    }
+    if {$high} {
+      dict set still $name $pair
+    } else {
+      set net [release_net $held $name]
+      dict set ::released_wires $name [wire_signature $net]
+    }
+  }
+  drop_held_guides $still
+  return $still
+}
+
+proc wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set signature {}
+  set length [$wire length]
+  for {set index 0} {$index < $length} {incr index} {
+    lappend signature [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $signature
+}
+
+# Count the given-back nets whose wire the router changed
+proc changed_released_nets {} {
+  set count 0
+  dict for {name signature} $::released_wires {
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [wire_signature $net] ne $signature} {
+      incr count
+    }
+  }
+  return $count
 }
 
 # Router halo

@@ -24,6 +24,28 @@ if {[info exists ::env(ECO_CLEANUP_NETS)] && $::env(ECO_CLEANUP_NETS) ne ""} {
   }
   close $in
 }
+# Add the nets of pins that the router found without an access point
+# The router stops with DRT-1231 at a pin of a routed net whose wire ends
+# where the access that it computes now has no point.  The stage then runs
+# the step again with such pins listed in ECO_ACCESS_PINS, and their nets
+# are routed again from their pins.
+if {[info exists ::env(ECO_ACCESS_PINS)] && $::env(ECO_ACCESS_PINS) ne ""} {
+  set in [open $::env(ECO_ACCESS_PINS)]
+  foreach pin [split [string trim [read $in]] \n] {
+    set cut [string last / $pin]
+    set inst [$::block findInst [string range $pin 0 [expr {$cut - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$cut + 1}] end]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "ECO: pin $pin from the router's DRT-1231 is not in the database"
+    }
+    set net [$iterm getNet]
+    if {![$net isSpecial]} {
+      dict set touched [$net getName] $net
+      puts "ECO: net [$net getName] of pin $pin is routed again"
+    }
+  }
+  close $in
+}
 set dangling 0
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
@@ -41,26 +63,23 @@ puts "ECO: [dict size $touched] nets to route again, $dangling nets with one pin
 set open_nets [dict size $touched]
 record rerouted [dict size $touched] $dangling
 
-# Hold the rest of the routing
-# The router's first iteration covers the whole level however few nets are
-# open, and on a database read back it reports markers of its own and works
-# on every routed net.  Every routed net outside the changed set is held as
-# fixed special wiring instead, so that the router routes the changed nets
-# only, and the held wires are put back unchanged afterwards.  Held nets
-# with shapes within ECO_HELD_MARGIN_UM of a new, moved or resized cell are
-# routed again with the changed nets, which gives the router room at the
-# cells' pins.  The stored access points are cleared first, since the
-# router crashes writing new ones for pins on nets held as special.
+set name $::env(ECO_STEP)
+
+# Hold the rest of the routing while the open nets are planned
+# Every routed net outside the changed set is held as fixed special wiring
+# while the global router runs, so that it plans the open nets around the
+# release's wires and leaves the routed nets alone.  Held nets with shapes
+# within ECO_HELD_MARGIN_UM of a new, moved or resized cell are routed again
+# with the changed nets, which gives the router room at the cells' pins.
 source [file dirname [info script]]/physical_held.tcl
 set old_insts [dict get [read_state $::env(ECO_STEP_STATE)] inst]
 set changed_cells {}
 foreach inst [$::block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $old_insts $name] || [dict get $old_insts $name] ne [inst_record $inst]} {
+  set inst_name [$inst getName]
+  if {![dict exists $old_insts $inst_name] || [dict get $old_insts $inst_name] ne [inst_record $inst]} {
     lappend changed_cells $inst
   }
 }
-clear_access_points
 set held [hold_routed_nets touched $changed_cells $::env(ECO_HELD_MARGIN_UM) $::env(ECO_TOP_LAYER)]
 set released [expr {[dict size $touched] - $open_nets}]
 puts "ECO: [dict size $touched] nets to route: $open_nets changed and $released held nets near changed cells"
@@ -81,13 +100,47 @@ dict for {net_name net} $touched {
 }
 global_route -allow_congestion
 step_time "global route" [expr {[clock seconds] - $started}]
+
+# Hold through detailed route
+# The detailed router applies corner spacing only between routed shapes,
+# not against special wiring.  With every held net kept as special wiring
+# through detailed route (mode special, run 19's), the router worked on the
+# open nets alone but left corner-spacing markers between new wires and
+# held ones: 39 on the partition and 57 on the top in run 19.  In mode
+# routed, the default, the held nets are given back as routed nets once the
+# global router has planned the open nets.  The router's incremental mode
+# then keeps every net that has a wire through its first three iterations
+# and routes only the open nets; its repair iterations after them route
+# again only the nets at a marker, and the step counts those nets.  The
+# nets with wiring or guides above the top layer stay held, without their
+# guides, so that the top's M7 to M9 keep the release's shapes and the
+# router does not stop at a guide outside its layers (DRT-0155, seen on a
+# clock net of the top).
+#
+# Mode routed keeps the stored access points: with them cleared, a trial
+# stopped with DRT-1231 at a pin of an unchanged net.  Mode special clears
+# them, since the router crashed writing new ones for pins on held nets.
+# A trial that gave back only the held nets near the markers of a first
+# pass in mode special (a band a micron wide, 3,681 nets on the partition)
+# did not converge: 107 markers stayed through 16 iterations and the check
+# then found 354 new ones.
+set hold_mode [expr {[info exists ::env(ECO_STEP_HOLD)] ? $::env(ECO_STEP_HOLD) : "routed"}]
+if {$hold_mode eq "routed"} {
+  set held [release_held_nets $held]
+  puts "ECO: held nets given back as routed nets, [dict size $held] with wiring or guides above $::env(ECO_TOP_LAYER) stay held"
+  record held_through_route $name [dict size $held]
+} elseif {$hold_mode eq "special"} {
+  drop_held_guides $held
+  clear_access_points
+} else {
+  error "ECO: unknown hold mode $hold_mode"
+}
 set route_threads [expr {[info exists ::env(ECO_ROUTE_THREADS)] ? $::env(ECO_ROUTE_THREADS) : $::env(NUM_CORES)}]
 set_thread_count $route_threads
 set options [list -verbose 1 -droute_end_iter $::env(ECO_HELD_ITERATIONS)]
 append_env_var options dbProcessNode -db_process_node 1
 append_env_var options OR_SEED -or_seed 1
 append_env_var options OR_K -or_k 1
-set name $::env(ECO_STEP)
 set started [clock seconds]
 utl::teeStringBegin
 set failed [catch {
@@ -106,10 +159,15 @@ if {$failed} {
 set left [drt::detailed_route_num_drvs]
 record markers_left $name $left
 
-# Put the held wiring back
+# Put the held wiring back and count the nets that the repair routed again
 restore_router_halo
 dict for {net_name pair} $held {
   release_net $held $net_name
+}
+if {$hold_mode eq "routed"} {
+  set moved [changed_released_nets]
+  puts "ECO: the router's repair routed again $moved of the given-back nets"
+  record rerouted_by_repair $name $moved
 }
 eco_step "detailed route done, $left markers left, [dict size $held] held nets put back"
 

@@ -154,8 +154,9 @@ ECO_TOP_MARGINS   = ECO_SETUP_MARGIN_PS=10 ECO_HOLD_MARGIN_PS=3
 # Routing of the changed nets
 # Both levels route the ECO's nets on M2 to M6, so that the top's M7 to M9
 # keep the release's shapes.  Held nets with M1 or M2 shapes over a changed
-# cell are routed again with them.
-ECO_ROUTE_SETTINGS = ECO_TOP_LAYER=M6 ECO_HELD_MARGIN_UM=0 ECO_HELD_ITERATIONS=20 ECO_ROUTE_THREADS=$(ECO11_THREADS)
+# cell are routed again with them.  The router runs on eight threads.
+ECO_ROUTE_SETTINGS = ECO_TOP_LAYER=M6 ECO_HELD_MARGIN_UM=0 ECO_HELD_ITERATIONS=20 ECO_CLEANUP_PASSES=3 \
+  ECO_ROUTE_THREADS=8
 ECO_PHYSICAL_FILES = $(wildcard eco/physical*.tcl)
 
 # Partition

@@ -42,9 +42,7 @@ Sign-off's own figures for each level are in ``signoff.csv``, which
    17   vsa_slice  ``make signoff``, clean clone        GDS, sign-off   +27.3     0     +15.4  0         0       52.9% routed           lautoka_vsa_5_clean_build
    17   top        Idle ECO aims, port buffers          ECO stage       +65.1     0     -3.5   0         0       partitions 52.9%       lautoka_vsa_5_clean_build
    18   vsa_slice  ``make signoff``, release 1.0        GDS, sign-off   +27.3     0     +15.4  0         0       52.9% routed           lautoka_vsa_6_release
-   lautoka_vsa_7_counters_eco
    18   top        ECO on the sign-off mode, 1.0        GDS, sign-off   +65.1     0     +4.2   0         0       partitions 52.9%       lautoka_vsa_6_release
-   lautoka_vsa_7_counters_eco
    19   vsa_slice  Counter ECO on run 18, held route    GDS, sign-off   +15.2     0     +15.4  0         39      52.9% routed           lautoka_vsa_7_counters_eco
    19   top        Counter ECO on run 18, held route    GDS, sign-off   +65.0     0     +5.0   0         57      partitions 52.9%       lautoka_vsa_7_counters_eco
    ===  =========  ===================================  ==============  ========  ====  =====  ========  ======  =====================  ===========================
