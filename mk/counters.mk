@@ -154,9 +154,14 @@ ECO_TOP_MARGINS   = ECO_SETUP_MARGIN_PS=10 ECO_HOLD_MARGIN_PS=3
 # Routing of the changed nets
 # Both levels route the ECO's nets on M2 to M6, so that the top's M7 to M9
 # keep the release's shapes.  Held nets with M1 or M2 shapes over a changed
-# cell are routed again with them.  The router runs on eight threads.
-ECO_ROUTE_SETTINGS = ECO_TOP_LAYER=M6 ECO_HELD_MARGIN_UM=0 ECO_HELD_ITERATIONS=20 ECO_CLEANUP_PASSES=3 \
-  ECO_ROUTE_THREADS=8
+# cell are routed again with them.  The router runs on eight threads on
+# the partition and on twelve at the top, whose first iteration covers the
+# whole level with every routed net in it (15 minutes on four threads in
+# run 20), and the top's step may start again up to eight times where the
+# router stops with DRT-1231 (two in run 20's trial).
+ECO_ROUTE_COMMON = ECO_TOP_LAYER=M6 ECO_HELD_MARGIN_UM=0 ECO_HELD_ITERATIONS=20 ECO_CLEANUP_PASSES=3
+ECO_ROUTE_SETTINGS = $(ECO_ROUTE_COMMON) ECO_ROUTE_THREADS=8
+ECO_TOP_ROUTE_SETTINGS = $(ECO_ROUTE_COMMON) ECO_ROUTE_THREADS=12 ECO_ACCESS_ATTEMPTS=8
 ECO_PHYSICAL_FILES = $(wildcard eco/physical*.tcl)
 
 # Partition
@@ -217,7 +222,7 @@ $(TOP_ECO11)/6_0_patched.odb: $(ECO_TOP_BASE_DEP) $(ECO_TOP_SYNTH_ODB) eco/funct
 	$(call eco_functional,lautoka_vsa,$(TOP_RESULTS),$(ECO_TOP_SYNTH_ODB),$(ECO_TOP_REGISTERS),$(TOP_ECO11))
 
 $(TOP_ECO11)/6_1_fill.odb: $(TOP_ECO11)/6_0_patched.odb $(ECO_TOP_VIEWS_DEP) $(ECO_PHYSICAL_FILES)
-	$(TOP_ECO11_FLOW) NUM_CORES=$(ECO11_THREADS) $(ECO_TOP_MARGINS) $(ECO_ROUTE_SETTINGS) ECO_FUNC_SDC=$(TOP_FLOW_DIR_ABS)/lautoka_vsa_func.sdc \
+	$(TOP_ECO11_FLOW) NUM_CORES=$(ECO11_THREADS) $(ECO_TOP_MARGINS) $(ECO_TOP_ROUTE_SETTINGS) ECO_FUNC_SDC=$(TOP_FLOW_DIR_ABS)/lautoka_vsa_func.sdc \
 	  ECO_SHIFT_SDC=$(TOP_FLOW_DIR_ABS)/lautoka_vsa_shift.sdc \
 	  RUN_SCRIPT=$(ECO_PHYSICAL) RUN_LOG_NAME_STEM=6_0_physical run
 
