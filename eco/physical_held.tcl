@@ -166,7 +166,11 @@ proc drop_held_guides {held} {
 
 # Give the held nets back as routed nets, except those with wiring or
 # guides above the top layer
-# The nets that stay held lose their guides.  A signature of each
+# The nets that stay held lose their guides and their pins' stored access
+# points: the router computes no access for pins of special nets, and when
+# it writes the new access points back it stops with DRT-0300 (preferred
+# access point not found) at a pin that keeps one of the release's (seen on
+# the top, after its route had ended with no marker).  A signature of each
 # given-back net's wire is kept, to count afterwards the nets that the
 # router changed.  Returns the nets that stay held.
 proc release_held_nets {held} {
@@ -189,6 +193,11 @@ proc release_held_nets {held} {
     }
   }
   drop_held_guides $still
+  dict for {name pair} $still {
+    foreach iterm [[lindex $pair 0] getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
   return $still
 }
 
