@@ -369,16 +369,22 @@ Each is held to the same rule: the row stays open until its run has passed.
        minutes for the counter ECO's 583 nets and left 45 markers, and on
        the top it stopped twice with DRT-1231 after 26 and 61 minutes.
      - serious
-     - The ECO routes only its own nets. Every other routed net is held as
-       fixed special wiring and put back unchanged afterwards, held nets
-       with M1 or M2 shapes over a changed cell are routed again with the
-       ECO's nets, the clock tree's non-default spacing on layers above the
-       ECO's top layer (4 um on Pad, wider than the router's window) takes
-       the layer's own spacing while the router runs, and the stored access
-       points are cleared, since the router crashed writing new ones for
-       pins on held nets.
-     - Run 19, the ECO stage of both levels
-     - open: run 19 routed the partition's 692 nets in 105 s and the top's 683 in 509 s to no router marker, but sign-off's routing check finds corner-spacing markers between the new wires and held ones (39 on the partition, 57 on the top), which the router does not apply to special wiring
+     - The ECO routes only its own nets again. The rest of the level is held
+       as fixed special wiring while the global router plans the ECO's
+       nets, and is given back to the detailed router as routed nets, whose
+       incremental mode keeps their wires and routes the open nets; its
+       repair iterations route again only nets at a marker. Held nets with
+       M1 or M2 shapes over a changed cell are routed again with the ECO's
+       nets, nets with wiring or guides above M6 stay held, the clock
+       tree's non-default spacing on layers above the ECO's top layer (4 um
+       on Pad, wider than the router's window) takes the layer's own
+       spacing while the router runs, a DRT-1231 at an unchanged net's pin
+       opens that net and runs the step again, and the router's check in a
+       session of its own is compared with the release's, with the nets of
+       any new marker routed again.
+     - Runs 19 and 20, the ECO stage of both levels, and make signoff's run
+       (run 21)
+     - open: run 19 held the rest of the level as special wiring through detailed route too, which hid corner spacing from the router and left 39 and 57 markers; the routed mode left none on the partition in runs 20 and 21 (sign-off's routing and drc passed), but at the top (run 21) its repair routed again 652 nets and the check then found 27 new markers, whose nets a further pass was routing again
    * - P15
      - The top is synthesized flat, so the counter change renumbers and
        reshares the top's gates: a structural comparison of the two

@@ -2,6 +2,8 @@
 
 import argparse
 import json
+import re
+import sys
 
 ROWS = [
     ("cells_added", "Cells added (frozen)", 1, "{:.0f}"),
@@ -16,6 +18,7 @@ ROWS = [
     ("setup_slack_shift_SS_ns", "Setup at SS, shift (ps)", 1000, "{:+.1f}"),
     ("hold_slack_func_FF_ns", "Hold at FF, func (ps)", 1000, "{:+.1f}"),
     ("hold_slack_shift_FF_ns", "Hold at FF, shift (ps)", 1000, "{:+.1f}"),
+    ("signal_slew_SS_ns", "Worst signal slew at SS (ps)", 1000, "{:.1f}"),
     ("clock_slew_ps", "Clock slew at TT (ps)", 1, "{:.1f}"),
     ("ir_drop_pct", "Static IR drop (%)", 1, "{:.2f}"),
     ("power_mw", "Power on the workload (mW)", 1, "{:.2f}"),
@@ -29,8 +32,31 @@ parser.add_argument("after", help="report.json of the patched level's sign-off r
 parser.add_argument("--frozen", help="report.json of a run of the frozen check alone, whose figures take precedence")
 args = parser.parse_args()
 
-before = json.load(open(args.before))["figures"]
-after = json.load(open(args.after))["figures"]
+def signal_slew(report, path):
+    """Worst signal slew at SS over both modes, in ns, from the electrical check's items"""
+    items = report.get("checks", {}).get("electrical", {}).get("items", [])
+    worst = None
+    for item in items:
+        if item["name"] in ("slew/func/SS", "slew/shift/SS"):
+            match = re.search(r"worst \S+ ([0-9.]+) ns", item["text"])
+            if not match:
+                sys.exit(f"change_table: unparsed slew item in {path}: {item['text']}")
+            value = float(match.group(1))
+            worst = value if worst is None else max(worst, value)
+    if worst is None:
+        sys.exit(f"change_table: no slew items at SS in the electrical check of {path}")
+    return worst
+
+
+def load(path):
+    report = json.load(open(path))
+    figures = dict(report["figures"])
+    figures["signal_slew_SS_ns"] = signal_slew(report, path)
+    return figures
+
+
+before = load(args.before)
+after = load(args.after)
 if args.frozen:
     after.update(json.load(open(args.frozen))["figures"])
 

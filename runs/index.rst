@@ -14,7 +14,10 @@ ECO stage, whose own detailed route had not ended at this record. Run 16's
 top was stopped in placement. Run 17's top figures are from its ECO stage's
 extraction of the routed database, before the ECO's repairs. Run 18's
 figures are from its recorded sign-off runs. Run 19's are from sign-off runs
-of the patched levels, its DRC column from sign-off's routing check.
+of the patched levels, its DRC column from sign-off's routing check, and so
+are runs 20 and 21's. Run 20's top trial did not reach sign-off, and run
+21's top DRC column is the router's check after the first route pass of
+its ECO step, whose later passes had not ended at this record.
 Sign-off's own figures for each level are in ``signoff.csv``, which
 ``signoff run --record`` writes.
 
@@ -45,6 +48,9 @@ Sign-off's own figures for each level are in ``signoff.csv``, which
    18   top        ECO on the sign-off mode, 1.0        GDS, sign-off   +65.1     0     +4.2   0         0       partitions 52.9%       lautoka_vsa_6_release
    19   vsa_slice  Counter ECO on run 18, held route    GDS, sign-off   +15.2     0     +15.4  0         39      52.9% routed           lautoka_vsa_7_counters_eco
    19   top        Counter ECO on run 18, held route    GDS, sign-off   +65.0     0     +5.0   0         57      partitions 52.9%       lautoka_vsa_7_counters_eco
+   20   vsa_slice  Counter ECO, routed mode (trial)     GDS, sign-off   +8.5      0     +15.5  0         0       52.9% routed           lautoka_vsa_7_counters_eco
+   21   vsa_slice  ``make signoff``, counter ECO        GDS, sign-off   +8.5      0     +15.5  0         0       52.9% routed           lautoka_vsa_7_counters_eco
+   21   top        ``make signoff``, counter ECO        ECO stage       --        --    --     0         27      partitions 52.9%       lautoka_vsa_7_counters_eco
    ===  =========  ===================================  ==============  ========  ====  =====  ========  ======  =====================  ===========================
 
 .. toctree::

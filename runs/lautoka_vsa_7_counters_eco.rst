@@ -1,5 +1,5 @@
-Counter ECO on release 1.0 (run 19)
-===================================
+Counter ECO on release 1.0 (runs 19 and 20)
+===========================================
 
 Release 1.1 changes the event counters for the chip's register software:
 every counter stops at 0xFFFF, and the egress and partition counters are
@@ -59,17 +59,18 @@ is wider than the window and the router reports line ends and gaps at its
 edge that are not there. And a detailed route on a routed database covers
 the whole level however few nets are open.
 
-The ECO therefore routes only its own nets. Every other routed net is held
-as fixed special wiring, its wire put back unchanged afterwards; held nets
+In run 19 the ECO therefore routed only its own nets. Every other routed
+net was held as fixed special wiring, its wire put back unchanged afterwards; held nets
 with M1 or M2 shapes over a changed cell (clock nets, nets with a
-non-default rule and nets at ports or macro pins aside) are routed again with
-the changed nets; the non-default spacing on layers above the ECO's top
-layer takes the layer's own spacing while the router runs; and the stored
-pin access points are cleared first, since the router crashed writing new
-ones for pins on held nets. The router's check is then compared with the
+non-default rule and nets at ports or macro pins aside) were routed again
+with the changed nets; the non-default spacing on layers above the ECO's top
+layer took the layer's own spacing while the router ran; and the stored pin
+access points were cleared first, since the router crashed writing new ones
+for pins on held nets. The router's check is then compared with the
 release's, and the nets of any marker that the release did not have are
 routed again in another pass. Both levels route the ECO on M2 to M6, so the
-top's M7 to M9 keep their shapes.
+top's M7 to M9 keep their shapes. Run 20 (below) replaced the hold through
+detailed route, which hid corner spacing from the router.
 
 .. table:: Incremental route and ECO stage (run 19)
 
@@ -155,30 +156,183 @@ Layout
 The picture is run 19's patched top; the ECO's cells are highlighted in the
 first colour and its new nets in the second.
 
+Corner spacing against held wiring (run 20)
+-------------------------------------------
+
+Run 20 is a set of trials of the route step on run 19's databases, in the
+same working build folder, with the route step run alone on the placed and
+repaired partition (``6_0_2_shift.odb``) or the whole physical stage run
+again. The detailed router applies corner spacing only between routed
+shapes, not against special wiring, so run 19's held nets hid the rule from
+it. The trials, in order:
+
+.. table:: Route step trials on run 19's databases (run 20, four threads)
+
+   ==================================  =========  ===================================  ==========================================
+   Trial                               Level      Router markers after each iteration  Result
+   ==================================  =========  ===================================  ==========================================
+   Held nets given back as routed      vsa_slice  882, 61                              DRT-1231 at a scan enable pin of an
+   nets after global route, stored                                                     unchanged net in the third iteration
+   access points cleared
+   The same, access points kept        vsa_slice  873, 40, 25, 2, 2, 0 (345 s)         1 new marker in the router's check (run
+                                                                                       19's first pass: 44)
+   The same, at the top                top        --                                   DRT-0155: a clock net's guide on M7
+   Nets with guides above M6 held      top        1,844 (15 minutes), 604              DRT-1231 twice at pins of unchanged nets
+                                                                                       (attempts 1 and 2), stopped in the third
+                                                                                       iteration of attempt 3 for time
+   Special first pass, then the held   vsa_slice  527, 120, 121, 107 (x13), 280, 253   5,864 given-back nets in the first form;
+   nets within a micron of the new                                                     3,681 with large nets kept held, 354 new
+   markers given back                                                                  markers in the check afterwards
+   ==================================  =========  ===================================  ==========================================
+
+The second trial's mode, named ``routed`` in ``eco/physical_route.tcl``, is
+the one kept. The held nets stay special wiring while the global router
+plans the ECO's nets and are given back as routed nets, with their wires and
+guides, before detailed route. The detailed router's incremental mode keeps
+every net that has a wire through its first three iterations and routes only
+the open nets; its repair iterations after them route again only the nets at
+a marker, and the step counts those nets. Nets with wiring or guides above
+M6 stay held. A DRT-1231 at a pin of an unchanged net (the router meets a
+routed net's pin whose access points all lie outside its window) makes the
+step run again with that net open.
+
+With that mode the whole physical stage of the partition ran again on run
+19's inputs: the first route pass left one new marker, which a second pass
+of that one net cleared (8, 7, 7, 0); the second repair round resized 13
+cells, and its route (94, 16, 15, 0 markers) left no new marker and routed
+again 7 given-back nets. Its sign-off run passed every check but the record
+(no row yet), routing and drc included:
+
+.. table:: Run 20's partition against run 19's
+
+   ==========================  ==============  ==============
+   Figure                      Run 19          Run 20
+   ==========================  ==============  ==============
+   Routing check               FAIL, 39        PASS
+   DRC deck                    FAIL, 14        PASS
+   Cells added / removed       417 / 283       417 / 283
+   Cells resized / moved       1 / 0           13 / 0
+   Nets routed again (frozen)  975             1,025
+   Wire length (um)            181,213         181,185
+   Setup at SS, func (ps)      +15.2           +8.5
+   Hold at FF, func (ps)       +15.4           +15.5
+   ==========================  ==============  ==============
+
+A repair round after routing ran this time (13 resizes), where run 19's
+second round had stopped with EST-0104; the held special wiring is the
+likely cause of that error, since it left nets without the routing that the
+estimator reads. The ECO's own figure after its second round was +10.4 ps
+of setup, under the partition's 20 ps margin, and the stage ends after two
+rounds.
+
+``make signoff`` on a clean clone (run 21)
+------------------------------------------
+
+Run 21 is ``make signoff`` from a clean clone of commit 41b892d with an
+empty build folder (``env -i`` with an empty home), on this machine. Two
+things set it apart from one run of one commit: after the top's build had
+ended (21:31) its ``make`` was paused until 21:50, ahead of the base check,
+while the routed mode of run 20 was finished, and the clone was
+fast-forwarded to be65aff (the routed mode) at that point and to e72955c
+(the top's route on twelve threads, eight starts of its route step) during
+the partition's ECO step, ahead of the top's. Those commits change only
+``eco/physical*.tcl``, ``mk/counters.mk`` and run records, none of which
+the base steps read; the base check passed on the rebuilt databases
+(``eco/base.sha256``, sign-off's record check against run 18), and the
+partition's ECO step ran on be65aff's files, the top's on e72955c's.
+
+.. table:: Steps of run 21 (UTC)
+
+   ================  ========  ========  =================================
+   Step              Started   Ended     Result
+   ================  ========  ========  =================================
+   slice-tree-views  18:45:46  18:57:50  pass
+   slice-build       18:57:50  19:19:21  pass
+   top-route         18:57:50  21:25:15  pass
+   eco-synth         18:57:50  18:59:24  pass
+   top-build         21:25:15  21:31:00  pass (then paused until 21:50)
+   base-check        21:50:01  21:57:12  pass
+   slice-eco         21:57:12  22:21:19  pass (physical stage 1,291 s)
+   slice-signoff     22:21:19  22:29:20  SIGNOFF PASS, 29 checks
+   top-eco           22:21:19  23:07:47  fail: DRT-0300 after the route
+   top-signoff       23:07:47  23:16:46  SIGNOFF FAIL (no patched top)
+   ================  ========  ========  =================================
+
+The partition's ECO stage, on eight router threads, repeated run 20's
+partition exactly: markers 873, 40, 25, 2, 2, 0 in the first pass (274 s),
+one new marker in the router's check, cleared by a pass over its net (8, 7,
+7, 0; 190 s), a second repair round of 13 resizes, and its route (94, 16,
+15, 0; 194 s) with no new marker. The router's repair iterations routed
+again 15, 10 and 7 of the given-back nets in the three passes.
+
+.. image:: vsa_slice_run21_counters.png
+   :width: 480
+   :alt: routed partition after the counter ECO of run 21, its cells and nets highlighted
+
+The picture is run 21's patched partition (``make counters-pictures``'s
+script on its database); the ECO's 417 cells and their nets are
+highlighted.
+
+.. table:: vsa_slice, run 18 against run 21
+
+   ============================  ===========  ===========
+   Figure                        Release 1.0  Release 1.1
+   ============================  ===========  ===========
+   Cells added (frozen)          --           417        
+   Cells removed (frozen)        --           283        
+   Cells resized (frozen)        --           13         
+   Cells moved (frozen)          --           0          
+   Nets routed again (frozen)    --           1025       
+   Placed cells                  21123        21257      
+   Cell area (um2)               3198.8       3209.5     
+   Wire length (um)              179143       181185     
+   Setup at SS, func (ps)        +27.3        +8.5       
+   Setup at SS, shift (ps)       +6590.9      +6590.8    
+   Hold at FF, func (ps)         +15.4        +15.5      
+   Hold at FF, shift (ps)        +15.4        +15.5      
+   Worst signal slew at SS (ps)  268.2        268.3      
+   Clock slew at TT (ps)         33.4         33.4       
+   Static IR drop (%)            0.66         0.66       
+   Power on the workload (mW)    34.56        34.56      
+   Router check markers          0            0          
+   DRC markers judged            0            0          
+   ============================  ===========  ===========
+
+The top's ECO step stopped after its route had ended with no marker: the
+router, writing its new access points back, found no preferred access point
+for a pin of a net held through detailed route (DRT-0300). The router
+computes no access for pins of special nets, and the held nets' pins kept
+the release's stored access points. ``make signoff`` therefore ended with
+exit status 2: the top's sign-off and the own scripts that read the patched
+top failed for want of it (check-die, check-m7, check-slvt, flat-timing,
+clock-report, scan-shift-top), while check-views, check-lef,
+scan-shift-slice, four-state and counters-units passed. Commit 999296e
+clears the stored access points of the held nets' pins, and the clone was
+fast-forwarded to it; the top's ECO step, its sign-off with ``--record`` and
+the failed own scripts were then run again by hand in the same clone and
+build folder, with the commands that ``make signoff`` uses, from a script
+outside the repository.
+
+The top's route in the routed mode, on twelve threads, stopped twice with
+DRT-1231 at pins of unchanged nets (a data net of the egress rows, then a
+scan enable net), each time after part of its first iteration; the third
+start routed the open nets and those two nets with markers 1,844, 604, 584,
+30, 3, 3, 0 (1,339 s), and its repair iterations routed again 652 of the
+given-back nets. The router's check then found 27 markers that the release
+did not have (corner spacing on M2 to M4, end-of-line keep-out on M3 and
+M4, two minimum widths), ten of them at clock nets, and a pass over their
+nets started at 00:02.
+
+The pass over the 27 markers' nets had not ended when this record was
+written, so run 21 gives no sign-off of the patched top.
+
 Open
 ----
 
-- Both levels fail sign-off's routing check, on corner spacing and a few
-  end-of-line rules (39 markers on the partition, 57 on the top), and the
-  partition fails the DRC deck on the same kind (M2.S.6 and M3.S.6, 14 in
-  the 36 windows drawn). Each marker lies between a wire that the ECO routed
-  and a held wire: the router does not apply corner spacing to special
-  wiring, so the held nets hide it. A check in a session of its own sees
-  them (44 new markers on the partition), and a further pass over their nets
-  only brought them to 39, since the nets that it routes again meet other
-  held wires. A trial pass that also routed again every net within a
-  micron of a new marker (1,480 nets) made it worse: 458 new markers. Holding
-  the rest by a means to which the router applies corner spacing is the
-  next step.
-- A repair round after routing stops with EST-0104 (inconsistent
-  parasitics) in this OpenROAD, so the stage repairs in its first round
-  only; the partition's setup is +15.2 ps at sign-off against its 20 ps
-  margin.
-- Run 19's own deviations from the committed flow: the partition ran with
-  one round, and its route pass took the router's check in the route's own
-  session, against the placed database's check rather than the release's;
-  the top was timed on the views of an earlier pass of the partition, and
-  its final report and sign-off read the patched partition's final views.
-- No ``make signoff`` has run on the ECO, so no figure here is release
-  1.1's, and ``make handoff``, ``make check-handoff`` and the release run
-  were not run on the patched databases.
+- The patched top is not signed off (run 21, above). In the routed mode the
+  top's first iteration covers every routed net of the level and its
+  repair iterations routed again 652 given-back nets, and the check in a
+  session of its own still found 27 new markers.
+- The ECO's repair margins are not met after its two rounds on the
+  partition (+10.4 ps of setup by its own timing, +8.5 ps at sign-off,
+  against 20 ps); sign-off's limit (0 ps) is met.

@@ -31,7 +31,7 @@ the sign-off command's whole verdict line as a pass. Commit 436dc82 fixes
 the list, which on run 18's results then exits 0 (`make signoff-summary`);
 other commits after c3d5c16 change only documents and run records.
 
-## Release 1.1, in progress
+## Release 1.1
 
 Release 1.1 makes the event counters stop at 0xFFFF and lets a write clear
 the egress and partition counters, as the chip's register software asked
@@ -46,20 +46,32 @@ the patched levels with the configurations `signoff/vsa_slice_eco.toml` and
 `signoff/lautoka_vsa_eco.toml`, whose `[frozen]` tables start from release
 1.0's routed databases.
 
-Release 1.1 is **not signed off**. No `make signoff` has run on the ECO
-yet. Run 19 patched copies of run 18's databases in a working build, with
-the scripts of commit 1f5b3b8 (`runs/lautoka_vsa_7_counters_eco.rst`, which
-lists where it differed). Its sign-off runs of the patched levels:
+Release 1.1 is **not signed off** at the top. Run 21, `make signoff`
+from a clean clone, rebuilt release 1.0's databases, passed the base check,
+and signed off the patched partition; its top ECO step stopped with
+DRT-0300 after the route, and was run again by hand on commit 999296e in
+the same clone, where the router's check after the first route pass found
+27 markers that the release did not have
+(`runs/lautoka_vsa_7_counters_eco.rst`). Run 21's verdicts:
 
-| Level | Verdict | Failed checks | Setup SS / hold FF (func) | Cells added / removed, nets routed again |
-|---|---|---|---|---|
-| `vsa_slice-eco` | SIGNOFF FAIL, 27 passed | routing and drc (corner spacing at new wires), record (no row yet) | +15.2 / +15.4 ps | 417 / 283, 975 |
-| `lautoka_vsa-eco` | SIGNOFF FAIL, 27 passed | routing and drc (corner spacing at new wires), levels (the partition failed), frozen (a wrong start, passed in a run of its own), record | +65.0 / +5.0 ps | 404 / 322, 997 |
+| Level | Verdict | Setup SS / hold FF (func) | Cells added / removed / resized, nets routed again |
+|---|---|---|---|
+| `vsa_slice-eco` | SIGNOFF PASS, 29 checks (`make signoff`, recorded); 30 with `--release` | +8.5 / +15.5 ps | 417 / 283 / 13, 1,025 |
+| `lautoka_vsa-eco` | not signed off: the ECO step's first run stopped with DRT-0300, and its second had not ended at this record | -- | -- |
 
-The `frozen` check passed at both levels (ports, pins, pin order, outline,
-placement, clock tree, and at the top M7 to M9 with their vias), as did
-`equiv` and `rtl` against the release 1.1 synthesis and RTL. The patched
-partition's LEF equals release 1.0's (`make eco-lef-check`).
+Release 1.1's partition figures (run 21, commit be65aff for its ECO step)
+against release 1.0's (run 18): setup +8.5 ps (27.3), hold +15.5 ps (15.4),
+worst signal slew 268.3 ps (268.2), clock slew 33.4 ps, IR drop 0.66%,
+power 34.56 mW, wire length 181,185 um (179,143), placed cells 21,257
+(21,123), router and DRC markers 0; the outline, pins and LEF are release
+1.0's.
+
+The ECO's route gives the rest of the level back to the detailed router as
+routed nets once the global router has planned the ECO's nets (review row
+P14): run 19 had held it as special wiring through detailed route, which
+hid corner spacing from the router and left 39 and 57 markers at the two
+levels. The trials of run 20 and the partition's figures are in
+`runs/lautoka_vsa_7_counters_eco.rst`.
 
 ## Targets and results
 
@@ -104,31 +116,41 @@ self-checking bench, coverage in CI, both levels signed off from one `make
 signoff` on a clean clone (run 18), its ECO stage at both levels, the own
 scripts, the hand-off views and their check, and release 1.0.
 
-Closed for release 1.1 (figures from run 19 unless named): the change in
-the interface, specification and integration notes; the reference model,
+Closed for release 1.1 (figures from runs 19 to 21 as named): the change
+in the interface, specification and integration notes; the reference model,
 bench and RTL patches in `eco/`, with the counters run and the partition
 bench as extra benches and four unit benches (`make counters-units`), CI on
 release 1.1 (13.1 minutes on a clean clone of 2c46de8, 24.1 minutes on
-7cf49f4 with the machine loaded by run 19's ECO runs), every mutant on the changed lines caught and
-coverage at 99.42% / 97.94% (top) and 99.01% / 98.33% (partition); the
-1.1 synthesis of both levels; the functional patch, which sign-off's
-`equiv` and `rtl` checks accept at both levels; the check of the rebuilt
-base against run 18 (`make base-check`, DEF hashes and the record check);
-the `[frozen]` tables, which pass at both levels; the partition's LEF equal
-to release 1.0's; timing of both modes at SS and FF in the ECO stage; the
-cause of the routed top's read-back markers (review row P14) and an
-incremental route of the ECO's nets only.
+7cf49f4 with the machine loaded by run 19's ECO runs), every mutant on the
+changed lines caught and coverage at 99.42% / 97.94% (top) and 99.01% /
+98.33% (partition); the 1.1 synthesis of both levels; the functional patch,
+which sign-off's `equiv` and `rtl` checks accept at both levels; the check
+of the rebuilt base against run 18 (`make base-check`, passed in run 21 on
+a clean clone); the `[frozen]` tables; the partition's LEF equal to release
+1.0's; timing of both modes at SS and FF in the ECO stage, with a second
+repair round that now runs; the corner-spacing markers of the incremental
+route (review row P14), which the routed mode of run 20 removed; the
+partition of release 1.1, signed off in run 21 (`make signoff`'s step and
+`signoff run --release`, SIGNOFF PASS with 29 and 30 checks).
 
 Open:
-- Release 1.1 is not signed off. The incremental route leaves corner
-  spacing markers between new wires and held ones at both levels (sign-off's
-  routing check, and the DRC deck), review row P14.
-- No `make signoff` from a clean checkout has run on the ECO (the base
-  alone takes about four hours), so runs/signoff.csv has no row for the
-  release 1.1 configurations, and `make handoff`, `make check-handoff` and
-  `signoff run --release` have not run on the patched databases.
-- A repair round after routing stops with EST-0104 in this OpenROAD, so
-  the ECO stage repairs in its first round only.
+- Release 1.1's top is not signed off: run 21's top ECO step stopped with
+  DRT-0300 (fixed in 999296e), and its second run's router check found 27
+  new markers after the first route pass (corner spacing, end-of-line
+  keep-out, two minimum widths), whose nets a further pass was routing
+  again at this record. `make handoff`, `make check-handoff` and the top's
+  `signoff run --release` have not run on the patched top.
+- No single `make signoff` of one commit has yet built, patched and signed
+  off both levels: run 21 was paused before its ECO steps and its clone
+  fast-forwarded twice, and its top ECO step stopped with DRT-0300 and was
+  run again on commit 999296e by hand (`runs/lautoka_vsa_7_counters_eco.rst`).
+- The ECO's own repair margins are not met on the partition after its two
+  rounds (+10.4 ps of setup by its timing, +8.5 ps at sign-off, against a
+  20 ps margin); sign-off's limit of 0 is met.
+- The top's ECO route in the routed mode takes its first iteration over
+  every routed net of the level (about 10 minutes on twelve threads) and
+  starts again twice at DRT-1231, where the router meets a routed net's
+  pin whose access points all lie outside its window.
 - The bench's twelve runs take 38 to 49 s together depending on the
   machine's load, against the 40 s that sign-off asks for; the new counter
   tests are kept out of them.
