@@ -321,10 +321,17 @@ start routed the open nets and those two nets with markers 1,844, 604, 584,
 given-back nets. The router's check then found 27 markers that the release
 did not have (corner spacing on M2 to M4, end-of-line keep-out on M3 and
 M4, two minimum widths), ten of them at clock nets, and a pass over their
-nets started at 00:02.
+22 nets (clock nets, nets with a non-default rule and port nets keep their
+wires) started at 00:02. Its first iteration again covered the whole level
+and reported 853 markers; its iterations ran 853, 196, 154, 5, 4, 4, 3, 3
+by 00:29, when this record was written and the run was left.
 
 The pass over the 27 markers' nets had not ended when this record was
-written, so run 21 gives no sign-off of the patched top.
+written, so run 21 gives no sign-off of the patched top. In the routed
+mode the router's first iterations on the routed top report its read-back
+markers (1,844 against 780 with the level held) and its repair routes
+hundreds of unchanged nets again; removing those read-back markers (review
+row P14) is what the top's route now needs.
 
 Open
 ----

@@ -138,7 +138,10 @@ Open:
   DRT-0300 (fixed in 999296e), and its second run's router check found 27
   new markers after the first route pass (corner spacing, end-of-line
   keep-out, two minimum widths), whose nets a further pass was routing
-  again at this record. `make handoff`, `make check-handoff` and the top's
+  again at this record (its first iteration reported 853 markers over the
+  whole level, and 3 were left after eight). The routed top's read-back
+  markers (review row P14) now drive the top's route: its repair routed
+  again 652 unchanged nets. `make handoff`, `make check-handoff` and the top's
   `signoff run --release` have not run on the patched top.
 - No single `make signoff` of one commit has yet built, patched and signed
   off both levels: run 21 was paused before its ECO steps and its clone
