@@ -208,7 +208,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # Route the changed nets
   # Where the router's check finds markers that the release did not have,
   # their nets are routed again, up to ECO_CLEANUP_PASSES more times, and
-  # the check repeated.
+  # the check repeated.  The first pass routes on the ECO's layers with the
+  # nets that reach above them held.  The later passes give those nets back
+  # to the router too, up to the level's top routing layer, so that it sees
+  # their corners: held, they left corner-spacing markers on M3 in the
+  # trials of run 22.  Their wiring above the ECO's layers must come out as
+  # it went in.
   route_step route_$round ECO_STEP_ODB $shift_repaired \
     ECO_STEP_STATE $work/routed.state ECO_STEP_OUTPUT $output ECO_CLEANUP_NETS ""
   set passes [expr {[info exists ::env(ECO_CLEANUP_PASSES)] ? $::env(ECO_CLEANUP_PASSES) : 2}]
@@ -226,7 +231,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
       break
     }
     route_step route_${round}_cleanup$pass ECO_STEP_ODB $output \
-      ECO_STEP_STATE $work/route_out.state ECO_STEP_OUTPUT $output ECO_CLEANUP_NETS $cleanup
+      ECO_STEP_STATE $work/route_out.state ECO_STEP_OUTPUT $output ECO_CLEANUP_NETS $cleanup \
+      ECO_STEP_DETAIL_TOP $::env(MAX_ROUTING_LAYER)
   }
 
   # Extract the routed result
@@ -292,13 +298,19 @@ foreach fact $facts {
       puts $summary "Routed nets outside the open set that the router's repair routed again in [lindex $fact 0]: [lindex $fact 3]"
     }
     held_through_route {
-      puts $summary "Nets held as special wiring through detailed route in [lindex $fact 0] (wiring or guides above the top layer): [lindex $fact 3]"
+      puts $summary "Nets held as special wiring through detailed route in [lindex $fact 0] (clock nets with a non-default rule, and nets with wiring or guides above the router's top layer): [lindex $fact 3]"
     }
     rerouted_near {
       puts $summary "Nets near changed cells routed again in [lindex $fact 0]: [lindex $fact 2]"
     }
     check_markers {
       puts $summary "Router check after pass [lindex $fact 2] of [lindex $fact 0]: [lindex $fact 3] markers that the release did not have"
+    }
+    upper_changed {
+      puts $summary "Nets whose wiring above $::env(ECO_TOP_LAYER) the route step [lindex $fact 0] changed: [lindex $fact 3]"
+    }
+    clock_spacing {
+      puts $summary "Gaps under the clock rule's spacing on M1 and M2 after [lindex $fact 0]: [lindex $fact 3]"
     }
     markers_left {
       puts $summary "Router markers left after pass [lindex $fact 2]: [lindex $fact 3]"

@@ -1,23 +1,32 @@
 # Incremental routing of the changed nets
 
 source [file dirname [info script]]/physical_common.tcl
+source [file dirname [info script]]/physical_held.tcl
 read_eco_database $::env(ECO_STEP_ODB)
 remove_fillers
+note_clock_shapes
 
 # Unroute the nets that changed since the last routing
 # A net left with one pin loses its wire and its guides, since the router
 # stops on a guide that misses its pin.
 set touched [changed_nets [read_state $::env(ECO_STEP_STATE)]]
+set upper_release [upper_wiring $::env(ECO_TOP_LAYER)]
+set upper_before [dict remove $upper_release {*}[dict keys $touched]]
 
 # Add the nets of the markers that the last pass left
-# Clock nets, nets with a non-default rule and nets at ports keep their
-# wires.
+# Clock nets, nets with a non-default rule, nets at ports and nets with
+# wiring above the ECO's top layer keep their wires.
+set ::rule_nets_routed [dict create]
 if {[info exists ::env(ECO_CLEANUP_NETS)] && $::env(ECO_CLEANUP_NETS) ne ""} {
   set in [open $::env(ECO_CLEANUP_NETS)]
   foreach name [split [string trim [read $in]] \n] {
     set net [$::block findNet $name]
+    if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+      dict set ::rule_nets_routed $name 1
+    }
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"
-        || [$net getNonDefaultRule] ne "NULL" || [llength [$net getBTerms]]} {
+        || [$net getNonDefaultRule] ne "NULL" || [llength [$net getBTerms]]
+        || [dict exists $upper_release $name]} {
       continue
     }
     dict set touched $name $net
@@ -71,7 +80,6 @@ set name $::env(ECO_STEP)
 # release's wires and leaves the routed nets alone.  Held nets with shapes
 # within ECO_HELD_MARGIN_UM of a new, moved or resized cell are routed again
 # with the changed nets, which gives the router room at the cells' pins.
-source [file dirname [info script]]/physical_held.tcl
 set old_insts [dict get [read_state $::env(ECO_STEP_STATE)] inst]
 set changed_cells {}
 foreach inst [$::block getInsts] {
@@ -84,7 +92,8 @@ set held [hold_routed_nets touched $changed_cells $::env(ECO_HELD_MARGIN_UM) $::
 set released [expr {[dict size $touched] - $open_nets}]
 puts "ECO: [dict size $touched] nets to route: $open_nets changed and $released held nets near changed cells"
 record rerouted_near $released
-release_router_halo
+set detail_top [expr {[info exists ::env(ECO_STEP_DETAIL_TOP)] ? $::env(ECO_STEP_DETAIL_TOP) : $::env(ECO_TOP_LAYER)}]
+release_router_halo $detail_top
 
 # Plan and route the open nets with the flow's router settings
 # Their old guides go, since they can lie on layers above the ECO's top
@@ -112,10 +121,9 @@ step_time "global route" [expr {[clock seconds] - $started}]
 # then keeps every net that has a wire through its first three iterations
 # and routes only the open nets; its repair iterations after them route
 # again only the nets at a marker, and the step counts those nets.  The
-# nets with wiring or guides above the top layer stay held, without their
-# guides, so that the top's M7 to M9 keep the release's shapes and the
-# router does not stop at a guide outside its layers (DRT-0155, seen on a
-# clock net of the top).
+# clock nets with a non-default rule and the nets with wiring or guides
+# above the router's top layer (ECO_STEP_DETAIL_TOP, the ECO's top layer
+# unless the step is given another) stay held, without their guides.
 #
 # Mode routed keeps the stored access points: with them cleared, a trial
 # stopped with DRT-1231 at a pin of an unchanged net.  Mode special clears
@@ -126,9 +134,10 @@ step_time "global route" [expr {[clock seconds] - $started}]
 # then found 354 new ones.
 set hold_mode [expr {[info exists ::env(ECO_STEP_HOLD)] ? $::env(ECO_STEP_HOLD) : "routed"}]
 if {$hold_mode eq "routed"} {
-  set held [release_held_nets $held]
-  puts "ECO: held nets given back as routed nets, [dict size $held] with wiring or guides above $::env(ECO_TOP_LAYER) stay held"
+  set held [release_held_nets $held $detail_top]
+  puts "ECO: held nets given back as routed nets, [dict size $held] clock nets with a non-default rule or nets above $detail_top stay held"
   record held_through_route $name [dict size $held]
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$detail_top -clock $clock_bottom-$detail_top
 } elseif {$hold_mode eq "special"} {
   drop_held_guides $held
   clear_access_points
@@ -164,12 +173,41 @@ restore_router_halo
 dict for {net_name pair} $held {
   release_net $held $net_name
 }
+set changed $touched
 if {$hold_mode eq "routed"} {
   set moved [changed_released_nets]
-  puts "ECO: the router's repair routed again $moved of the given-back nets"
-  record rerouted_by_repair $name $moved
+  puts "ECO: the router's repair routed again [llength $moved] of the given-back nets"
+  record rerouted_by_repair $name [llength $moved]
+  foreach net_name $moved {
+    dict set changed $net_name 1
+  }
 }
 eco_step "detailed route done, $left markers left, [dict size $held] held nets put back"
+
+# Check that the wiring above the ECO's top layer is the release's
+if {$hold_mode eq "routed"} {
+  set upper_after [upper_wiring $::env(ECO_TOP_LAYER)]
+  set upper_changed 0
+  foreach net_name [lsort -unique [concat [dict keys $upper_before] [dict keys $upper_after]]] {
+    if {![dict exists $upper_before $net_name] || ![dict exists $upper_after $net_name]
+        || [dict get $upper_before $net_name] ne [dict get $upper_after $net_name]} {
+      puts "ECO: wiring of $net_name above $::env(ECO_TOP_LAYER) changed"
+      incr upper_changed
+    }
+  }
+  puts "ECO: [dict size $upper_before] nets with wiring above $::env(ECO_TOP_LAYER), $upper_changed changed"
+  record upper_changed $name $upper_changed
+  if {$upper_changed} {
+    error "ECO: the route changed wiring above $::env(ECO_TOP_LAYER) on $upper_changed nets"
+  }
+}
+
+# Count the gaps under the clock rule's spacing on M1 and M2
+# The clock nets with the rule stay held through detailed route, and the
+# router gives new wires beside them the layer's own spacing.
+set faults [check_clock_spacing $changed]
+record clock_spacing $name $faults
+
 
 # Check antennas on the new wires
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_physical_antennas.log

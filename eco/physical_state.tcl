@@ -12,7 +12,7 @@ eco_step "state of [file tail $::env(ECO_STEP_ODB)] written"
 # route step finds the markers that it made.
 if {[info exists ::env(ECO_STEP_CHECK)] && $::env(ECO_STEP_CHECK) ne ""} {
   source [file dirname [info script]]/physical_held.tcl
-  release_router_halo
+  release_router_halo $::env(ECO_TOP_LAYER)
   drt::check_drc -output_file $::env(ECO_STEP_CHECK)
   restore_router_halo
   eco_step "router check written to [file tail $::env(ECO_STEP_CHECK)]"

@@ -153,8 +153,10 @@ ECO_TOP_MARGINS   = ECO_SETUP_MARGIN_PS=10 ECO_HOLD_MARGIN_PS=3
 
 # Routing of the changed nets
 # Both levels route the ECO's nets on M2 to M6, so that the top's M7 to M9
-# keep the release's shapes.  Held nets with M1 or M2 shapes over a changed
-# cell are routed again with them.  The router runs on eight threads on
+# keep the release's shapes, and the top's cleanup passes give the nets that
+# reach M7 back to the router with their wiring there checked unchanged.
+# Held nets with M1 or M2 shapes over a changed cell are routed again with
+# them.  The router runs on eight threads on
 # the partition and on twelve at the top, whose first iteration covers the
 # whole level with every routed net in it (15 minutes on four threads in
 # run 20), and the top's step may start again up to eight times where the
@@ -191,6 +193,13 @@ $(SLICE_ECO11_VIEWS)/vsa_slice.lef: $(SLICE_ECO11)/6_final.gds $(SLICE_STAMPS)/v
 	    RUN_SCRIPT=$(CURDIR)/$(SLICE_FLOW)/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	done
 	$(PYTHON) $(SLICE_FLOW)/abstract_outline.py $@
+
+# Check the ECO route's clock spacing check on the routed top, where it
+# must pass, and with a wire planted beside a clock wire, where it must fail
+.PHONY: eco-clock-spacing-fault
+eco-clock-spacing-fault:
+	MIN_ROUTING_LAYER=M2 ECO_FAULT_ODB=$(abspath $(TOP_RESULTS))/6_final.odb \
+	  openroad -no_init -no_splash -exit -threads 1 eco/clock_spacing_fault.tcl
 
 # The partition's abstract must equal release 1.0's, so that the top's
 # floorplan and routing stand

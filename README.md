@@ -191,7 +191,7 @@ sign-off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with
 Each own check has a target that plants a fault and must see the check fail:
 `scan-shift-fault`, `scan-shift-fault-top`, `flat-timing-fault`,
 `four-state-fault`, `check-handoff-fault`, `signoff-summary-fault`, `base-check-fault`,
-`eco-lef-check-fault`, `counters-units-fault`, and the `[[fault]]` entries of the sign-off
+`eco-lef-check-fault`, `eco-clock-spacing-fault`, `counters-units-fault`, and the `[[fault]]` entries of the sign-off
 configurations for the layout checks.
 
 The specification, interface, integration notes and review table are in
