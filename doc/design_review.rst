@@ -375,16 +375,20 @@ Each is held to the same rule: the row stays open until its run has passed.
        incremental mode keeps their wires and routes the open nets; its
        repair iterations route again only nets at a marker. Held nets with
        M1 or M2 shapes over a changed cell are routed again with the ECO's
-       nets, nets with wiring or guides above M6 stay held, the clock
-       tree's non-default spacing on layers above the ECO's top layer (4 um
-       on Pad, wider than the router's window) takes the layer's own
-       spacing while the router runs, a DRT-1231 at an unchanged net's pin
-       opens that net and runs the step again, and the router's check in a
-       session of its own is compared with the release's, with the nets of
-       any new marker routed again.
-     - Runs 19 and 20, the ECO stage of both levels, and make signoff's run
-       (run 21)
-     - open: run 19 held the rest of the level as special wiring through detailed route too, which hid corner spacing from the router and left 39 and 57 markers; the routed mode left none on the partition in runs 20 and 21 (sign-off's routing and drc passed), but at the top (run 21) its repair routed again 652 nets and the check then found 27 new markers, whose nets a further pass was routing again
+       nets. The clock nets with a non-default rule stay held, since the
+       router reads their tapered pin wires back with the rule's spacing,
+       and so do the nets that reach above M6 in the first pass. The clock
+       tree's non-default spacing above the router's top layer (4 um on
+       Pad, wider than the router's window) takes the layer's own spacing
+       while the router runs, and a DRT-1231 at an unchanged net's pin
+       opens that net and runs the step again. The router's check in a
+       session of its own is compared with the release's, and cleanup
+       passes route the nets of any new marker again, with the nets that
+       reach M7 and the clock nets at a marker given back and the wiring
+       above M6 checked unchanged.
+     - Runs 19 to 22, the ECO stage of both levels, and make signoff's runs
+       (runs 21 and 23)
+     - closed: run 23's make signoff routed the counter ECO at both levels to no marker in sign-off's routing check and DRC deck, with the top's M7 to M9 unchanged (SIGNOFF PASS at both levels); before it, run 19 held the rest of the level as special wiring through detailed route too, which hid corner spacing from the router and left 39 and 57 markers; the routed mode left none on the partition in runs 20 and 21 (sign-off's routing and drc passed), but at the top (run 21) its repair routed again 652 nets and the check then found 27 new markers, whose nets a further pass was routing again
    * - P15
      - The top is synthesized flat, so the counter change renumbers and
        reshares the top's gates: a structural comparison of the two

@@ -17,7 +17,9 @@ figures are from its recorded sign-off runs. Run 19's are from sign-off runs
 of the patched levels, its DRC column from sign-off's routing check, and so
 are runs 20 and 21's. Run 20's top trial did not reach sign-off, and run
 21's top DRC column is the router's check after the first route pass of
-its ECO step, whose later passes had not ended at this record.
+its ECO step, whose later passes had not ended at this record. Run 22's is
+the router's check after its last trial pass, against the release's, on run
+21's databases.
 Sign-off's own figures for each level are in ``signoff.csv``, which
 ``signoff run --record`` writes.
 
@@ -51,6 +53,9 @@ Sign-off's own figures for each level are in ``signoff.csv``, which
    20   vsa_slice  Counter ECO, routed mode (trial)     GDS, sign-off   +8.5      0     +15.5  0         0       52.9% routed           lautoka_vsa_7_counters_eco
    21   vsa_slice  ``make signoff``, counter ECO        GDS, sign-off   +8.5      0     +15.5  0         0       52.9% routed           lautoka_vsa_7_counters_eco
    21   top        ``make signoff``, counter ECO        ECO stage       --        --    --     0         27      partitions 52.9%       lautoka_vsa_7_counters_eco
+   22   top        Route trials, clock nets held        ECO stage       --        --    --     0         0       partitions 52.9%       lautoka_vsa_7_counters_eco
+   23   vsa_slice  ``make signoff``, counter ECO        GDS, sign-off   +6.2      0     +15.4  0         0       52.9% routed           lautoka_vsa_7_counters_eco
+   23   top        ``make signoff``, counter ECO        GDS, sign-off   +65.1     0     +4.2   0         0       partitions 52.9%       lautoka_vsa_7_counters_eco
    ===  =========  ===================================  ==============  ========  ====  =====  ========  ======  =====================  ===========================
 
 .. toctree::

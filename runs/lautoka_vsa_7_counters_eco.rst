@@ -1,5 +1,5 @@
-Counter ECO on release 1.0 (runs 19 and 20)
-===========================================
+Counter ECO on release 1.0 (runs 19 to 23)
+==========================================
 
 Release 1.1 changes the event counters for the chip's register software:
 every counter stops at 0xFFFF, and the egress and partition counters are
@@ -333,13 +333,165 @@ markers (1,844 against 780 with the level held) and its repair routes
 hundreds of unchanged nets again; removing those read-back markers (review
 row P14) is what the top's route now needs.
 
+Clock nets and nets above M6 in the route (run 22)
+--------------------------------------------------
+
+Run 22 is a set of trials of the route step on run 21's top and partition
+databases (the placed and repaired ``6_0_2_shift.odb`` of each level, with
+run 21's two DRT-1231 pins opened from the start), on four or eight
+threads while run 23 built its base beside them, so their times are long.
+Each routed result was checked in a session of its own against the
+release's check. Two causes of run 21's top markers came out of them.
+
+- The router reads the release's clock wires back without the taper that
+  brought them to the default rule at their pins: with the clock nets given
+  back, its first iterations reported some 300 spacing markers between
+  clock wires and rails or pins on M1 and M2 (298 on M2 in one trial), and
+  its repair routed clock nets again.
+- The 454 nets that reach M7 stayed held as special wiring, and the router
+  misses corner spacing against them: the same eight corner-spacing markers
+  on M2 and M3 came back, at the same places, in run 21's check and in the
+  trial that held them.
+
+.. table:: Route step trials on run 21's databases (run 22)
+
+   ================================  =========  ====================================  ==================================================
+   Trial                             Level      Router markers after each iteration   Result
+   ================================  =========  ====================================  ==================================================
+   Clock rules relaxed on M1, M2     top        1,566, 326, 306, 8, 3, 3, 0           497 given-back nets changed, 43 gaps under the
+                                                                                      clock rule's spacing, not kept
+   Clock nets with a rule held       top        1,467, 299, 274, 7, 3, 3, 0 (1,755 s  334 changed, 10 gaps under the clock rule; check:
+                                                on 4 threads)                         18 new markers, 8 of them corner spacing beside
+                                                                                      held nets, 10 at the check's window edges
+   Everything given back, router up  top        1,652, 432, 397, 11, 0                393 changed; wiring above M6 changed on 14 nets
+   to M7                                                                              (an ECO net routed on M7), not kept
+   Cleanup pass on the second        top        499, 22, 5, 0 (864 s on 8 threads)    check: 1 new marker, corner spacing between a held
+   trial, nets above M6 given back,                                                   clock net and an ECO net; 3 marker nets reaching M7
+   router up to M7                                                                    were routed again, changing their M7 wiring
+   Next cleanup pass, that clock     top        7, 8, 7, 1 (x7), 0 (954 s)            check: no new marker; wiring above M6 unchanged; no
+   net given back                                                                     gap under the clock rule
+   Clock nets with a rule held       vsa_slice  884, 44, 36, 2, 2, 0 (508 s on 3       2 given-back nets changed; check: 2 new markers, both
+                                                threads)                              at the check's window edges
+   ================================  =========  ====================================  ==================================================
+
+The route step now holds the clock nets with a non-default rule through
+detailed route and gives back a clock net only where it sits at a marker of
+the last pass, and the cleanup passes route up to the level's top routing
+layer (M7 at the top, M6 in the partition) with the nets that reach M7
+given back. The wiring above M6 is compared before and after every pass,
+and a change stops the step; marker nets that reach M7 keep their wires.
+The step counts the gaps under the clock rule's spacing on M1 and M2 where
+either side was routed again (``make eco-clock-spacing-fault`` plants one
+beside a clock wire of the routed top, which has none).
+
+``make signoff`` on a clean clone (run 23)
+------------------------------------------
+
+Run 23 is ``make signoff`` from a clean clone of commit 7ab7239 with an
+empty build folder (``env -i`` with an empty home), started at 00:49 UTC.
+At 03:52, during the top's detailed route, the clone was fast-forwarded to
+d479617, the route step of run 22. That commit changes only
+``eco/physical*.tcl``, ``eco/clock_spacing_fault.tcl``, ``mk/counters.mk``,
+``.gitignore`` and the README, none of which the base steps read, so every
+step from the base check on ran on d479617's files; nothing was paused or
+run by hand. The machine also carried run 22's trials until 03:50.
+
+.. table:: Steps of run 23 (UTC)
+
+   ================  ========  ========  ==========================================
+   Step              Started   Ended     Result
+   ================  ========  ========  ==========================================
+   slice-tree-views  00:49:13  01:05:20  pass
+   slice-build       01:05:20  01:33:59  pass
+   top-route         01:05:20  04:49:06  pass, its detailed route beside run 22's
+                                         trials
+   eco-synth         01:05:20  01:07:07  pass
+   top-build         04:49:06  04:54:54  pass
+   base-check        04:54:54  05:02:48  pass
+   slice-eco         05:02:48  05:29:42  pass
+   slice-signoff     05:29:42  05:40:38  SIGNOFF PASS, 29 checks
+   top-eco           05:29:42  06:47:34  pass (physical stage 4,407 s)
+   top-signoff       06:47:34  07:35:21  SIGNOFF PASS, 31 checks
+   own scripts       06:47:34  07:35:21  all 11 pass
+   ================  ========  ========  ==========================================
+
+The rebuilt base passed its check against release 1.0 (DEF hashes of run
+18 and sign-off's record check). The partition's ECO stage routed its first
+pass with markers 884, 44, 36, 2, 2, 0 (248 s on eight threads), the same
+as run 22's trial on three threads; the router's check found 2 markers that
+the release did not have, a cleanup pass of their nets (3, 0) left none,
+and the second repair round's route (164, 3, 1, 0) none either.
+
+The top's ECO stage took 4,407 s. Its repair before the route added seven
+buffers and resized one cell (setup at SS had read -515.4 ps on the placed
+patch with the changed nets estimated). Its first route pass stopped twice
+with DRT-1231, at the same two pins as in run 21, after 356 and 462 s; the
+third start routed with markers 1,467, 299, 274, 7, 3, 3, 0 (531 s on
+twelve threads), the same as run 22's trial on four, and its repair routed
+again 334 given-back nets. The passes after it:
+
+.. table:: Route passes of the top's ECO stage (run 23)
+
+   ==========  ===========  ========================================  ===========  ==========  ================  ===============
+   Pass        Nets opened  Router markers after each iteration       Given-back   Wiring      Gaps under the    New markers in
+                                                                      nets         above M6    clock rule        the check after
+                                                                      changed      changed
+   ==========  ===========  ========================================  ===========  ==========  ================  ===============
+   route_1     543          1,467, 299, 274, 7, 3, 3, 0 (531 s)       334          0           10                18
+   cleanup 1   14           166, 9, 8, 1 (x6), 0 (469 s)              86           0           0                 4
+   cleanup 2   1            25, 0 (491 s)                             0            0           0                 4
+   cleanup 3   1            25, 0 (486 s)                             0            0           0                 4
+   ==========  ===========  ========================================  ===========  ==========  ================  ===============
+
+The four markers that the check kept finding after the first cleanup pass
+are one place on M4 of net ``net2502`` (end-of-line spacing and keep-out,
+at 13.78, 109.73 um), 12 nm from the edge of a check window's halo; all
+of the release's own 153 markers lie within 40 nm of such an edge. Its net
+was routed again twice to the same wire. Extracted, the patched top read +65.1 ps of setup
+at SS and +3.8 ps of hold at FF in the functional mode (margins 10 and 3
+ps), with no slew or capacitance limit broken.
+
+The patched top's sign-off passed every check (31 recorded, 32 with
+``--release``): routing with no marker, the DRC deck on its windows with
+none judged, ``[frozen]`` with M7 to M9 and the clock tree unchanged, and
+equiv and rtl against the 1.1 synthesis. ``make handoff`` and ``make
+check-handoff`` passed on the patched databases.
+
+.. table:: Run 23's top against release 1.0's (run 18), sign-off's figures
+
+   ============================  ===========  ===========
+   Figure                        Release 1.0  Release 1.1
+   ============================  ===========  ===========
+   Cells added (frozen)          --           404
+   Cells removed (frozen)        --           322
+   Cells resized (frozen)        --           0
+   Cells moved (frozen)          --           0
+   Nets routed again (frozen)    --           1392
+   Placed cells                  35388        35470
+   Wire length (um)              349342       352248
+   Setup at SS, func (ps)        +65.1        +65.1
+   Hold at FF, func (ps)         +4.2         +4.2
+   Worst signal slew at SS (ps)  270.0        274.7
+   Clock slew at TT (ps)         47.9         49.1
+   Static IR drop (%)            1.95         1.95
+   Power on the workload (mW)    284.09       284.12
+   Router check markers          0            0
+   DRC markers judged            0            0
+   ============================  ===========  ===========
+
+The partition's sign-off figures of run 23: cells added, removed and
+resized 419, 283 and 13, 1,017 nets routed again, setup +6.2 ps, hold +15.4
+ps, wire length 181,225 um, router and DRC markers 0.
+
 Open
 ----
 
-- The patched top is not signed off (run 21, above). In the routed mode the
-  top's first iteration covers every routed net of the level and its
-  repair iterations routed again 652 given-back nets, and the check in a
-  session of its own still found 27 new markers.
 - The ECO's repair margins are not met after its two rounds on the
-  partition (+10.4 ps of setup by its own timing, +8.5 ps at sign-off,
-  against 20 ps); sign-off's limit (0 ps) is met.
+  partition (+8.2 ps of setup by its own timing in run 23, +6.2 ps at
+  sign-off, against 20 ps); sign-off's limit (0 ps) is met.
+- The router's check kept one place of four markers on the top after three
+  cleanup passes (``net2502`` on M4, at a check window's halo edge), which
+  sign-off's routing check does not find; the two cleanup passes after the
+  first cost 18 minutes and changed nothing.
+- The top's first route pass starts again twice at DRT-1231 (about 14
+  minutes).

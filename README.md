@@ -46,31 +46,42 @@ the patched levels with the configurations `signoff/vsa_slice_eco.toml` and
 `signoff/lautoka_vsa_eco.toml`, whose `[frozen]` tables start from release
 1.0's routed databases.
 
-Release 1.1 is **not signed off** at the top. Run 21, `make signoff`
-from a clean clone, rebuilt release 1.0's databases, passed the base check,
-and signed off the patched partition; its top ECO step stopped with
-DRT-0300 after the route, and was run again by hand on commit 999296e in
-the same clone, where the router's check after the first route pass found
-27 markers that the release did not have
-(`runs/lautoka_vsa_7_counters_eco.rst`). Run 21's verdicts:
+Release 1.1 is **signed off** at both levels; version 1.1 is commit d479617
+(tag `v1.1`). Its release run is run 23,
+one `make signoff` from a clean clone with an empty build folder, started
+on commit 7ab7239 and fast-forwarded during its top's detailed route to
+d479617, which changes only the ECO's route step and documents (no base
+step reads them; `runs/lautoka_vsa_7_counters_eco.rst`). It rebuilt release
+1.0's databases, passed the base check, patched both levels and signed them
+off, and every own script passed (`make signoff` exit 0). `make handoff`,
+`make check-handoff` (PASS) and `signoff run --release` on both levels ran
+beside its last steps in the same clone. Run 23's verdicts:
 
 | Level | Verdict | Setup SS / hold FF (func) | Cells added / removed / resized, nets routed again |
 |---|---|---|---|
-| `vsa_slice-eco` | SIGNOFF PASS, 29 checks (`make signoff`, recorded); 30 with `--release` | +8.5 / +15.5 ps | 417 / 283 / 13, 1,025 |
-| `lautoka_vsa-eco` | not signed off: the ECO step's first run stopped with DRT-0300, and its second had not ended at this record | -- | -- |
+| `vsa_slice-eco` | SIGNOFF PASS, 29 checks (`make signoff`, recorded); 30 with `--release` | +6.2 / +15.4 ps | 419 / 283 / 13, 1,017 |
+| `lautoka_vsa-eco` | SIGNOFF PASS, 31 checks (`make signoff`, recorded); 32 with `--release` | +65.1 / +4.2 ps | 404 / 322 / 0, 1,392 |
 
-Release 1.1's partition figures (run 21, commit be65aff for its ECO step)
-against release 1.0's (run 18): setup +8.5 ps (27.3), hold +15.5 ps (15.4),
-worst signal slew 268.3 ps (268.2), clock slew 33.4 ps, IR drop 0.66%,
-power 34.56 mW, wire length 181,185 um (179,143), placed cells 21,257
-(21,123), router and DRC markers 0; the outline, pins and LEF are release
-1.0's.
+Release 1.1's partition figures (run 23) against release 1.0's (run 18):
+setup +6.2 ps (27.3), hold +15.4 ps (15.4), worst signal slew 268.3 ps
+(268.2), clock slew 33.4 ps, IR drop 0.66%, power 34.56 mW, wire length
+181,225 um (179,143), placed cells 21,259 (21,123), router and DRC markers
+0; the outline, pins and LEF are release 1.0's.
 
-The ECO's route gives the rest of the level back to the detailed router as
-routed nets once the global router has planned the ECO's nets (review row
-P14): run 19 had held it as special wiring through detailed route, which
-hid corner spacing from the router and left 39 and 57 markers at the two
-levels. The trials of run 20 and the partition's figures are in
+The top's figures (run 23) against release 1.0's (run 18): setup +65.1 ps
+(65.1), hold +4.2 ps (4.2), worst signal slew 274.7 ps (270.0), clock slew
+49.1 ps (47.9), IR drop 1.95%, power 284.12 mW (284.09), wire length
+352,248 um (349,342), placed cells 35,470 (35,388), router and DRC markers
+0; M7 to M9 and the clock tree are release 1.0's (sign-off's `[frozen]`).
+
+The ECO's route holds the rest of the level as special wiring while the
+global router plans the ECO's nets and gives it back to the detailed router
+as routed nets (review row P14), except the clock nets with a non-default
+rule, whose tapered pin wires the router reads back with the rule's
+spacing, and, in the first pass, the nets that reach M7. The router's
+check in a session of its own is compared with the release's, and cleanup
+passes route the nets of any new marker again with the nets that reach M7
+given back and their wiring there checked unchanged. Runs 19 to 23 are in
 `runs/lautoka_vsa_7_counters_eco.rst`.
 
 ## Targets and results
@@ -116,7 +127,7 @@ self-checking bench, coverage in CI, both levels signed off from one `make
 signoff` on a clean clone (run 18), its ECO stage at both levels, the own
 scripts, the hand-off views and their check, and release 1.0.
 
-Closed for release 1.1 (figures from runs 19 to 21 as named): the change
+Closed for release 1.1 (figures from runs 19 to 23 as named): the change
 in the interface, specification and integration notes; the reference model,
 bench and RTL patches in `eco/`, with the counters run and the partition
 bench as extra benches and four unit benches (`make counters-units`), CI on
@@ -125,35 +136,29 @@ release 1.1 (13.1 minutes on a clean clone of 2c46de8, 24.1 minutes on
 changed lines caught and coverage at 99.42% / 97.94% (top) and 99.01% /
 98.33% (partition); the 1.1 synthesis of both levels; the functional patch,
 which sign-off's `equiv` and `rtl` checks accept at both levels; the check
-of the rebuilt base against run 18 (`make base-check`, passed in run 21 on
-a clean clone); the `[frozen]` tables; the partition's LEF equal to release
-1.0's; timing of both modes at SS and FF in the ECO stage, with a second
-repair round that now runs; the corner-spacing markers of the incremental
-route (review row P14), which the routed mode of run 20 removed; the
-partition of release 1.1, signed off in run 21 (`make signoff`'s step and
-`signoff run --release`, SIGNOFF PASS with 29 and 30 checks).
+of the rebuilt base against run 18 (`make base-check`, passed in runs 21
+and 23 on clean clones); the `[frozen]` tables; the partition's LEF equal to
+release 1.0's; timing of both modes at SS and FF in the ECO stage; the
+router markers of the incremental route at both levels (review row P14),
+whose top causes, the clock nets' tapered pin wires read back and the
+special wiring of the nets that reach M7, run 22 found; and release 1.1,
+signed off at both levels in run 23 (`make signoff` exit 0 with every own
+script passing, `signoff run --release` SIGNOFF PASS with 30 and 32
+checks, `make check-handoff` PASS).
 
 Open:
-- Release 1.1's top is not signed off: run 21's top ECO step stopped with
-  DRT-0300 (fixed in 999296e), and its second run's router check found 27
-  new markers after the first route pass (corner spacing, end-of-line
-  keep-out, two minimum widths), whose nets a further pass was routing
-  again at this record (its first iteration reported 853 markers over the
-  whole level, and 3 were left after eight). The routed top's read-back
-  markers (review row P14) now drive the top's route: its repair routed
-  again 652 unchanged nets. `make handoff`, `make check-handoff` and the top's
-  `signoff run --release` have not run on the patched top.
-- No single `make signoff` of one commit has yet built, patched and signed
-  off both levels: run 21 was paused before its ECO steps and its clone
-  fast-forwarded twice, and its top ECO step stopped with DRT-0300 and was
-  run again on commit 999296e by hand (`runs/lautoka_vsa_7_counters_eco.rst`).
+- Run 23's clone was fast-forwarded once, from 7ab7239 to d479617, during
+  its top's detailed route and ahead of every step that reads the changed
+  files; a `make signoff` that starts on the final commit has not run.
 - The ECO's own repair margins are not met on the partition after its two
-  rounds (+10.4 ps of setup by its timing, +8.5 ps at sign-off, against a
-  20 ps margin); sign-off's limit of 0 is met.
-- The top's ECO route in the routed mode takes its first iteration over
-  every routed net of the level (about 10 minutes on twelve threads) and
-  starts again twice at DRT-1231, where the router meets a routed net's
-  pin whose access points all lie outside its window.
+  rounds (+8.2 ps of setup by its timing, +6.2 ps at sign-off in run 23,
+  against a 20 ps margin); sign-off's limit of 0 is met.
+- The top's ECO stage takes 73 minutes: its first route pass starts again
+  twice at DRT-1231, and two of its three cleanup passes chased one place
+  of router-check markers at a check window's halo edge that sign-off's
+  routing check does not find.
+- The specification's surviving-mutant table and cell counts still give
+  release 1.0's runs.
 - The bench's twelve runs take 38 to 49 s together depending on the
   machine's load, against the 40 s that sign-off asks for; the new counter
   tests are kept out of them.
