@@ -13,15 +13,14 @@ test:
 	$(MAKE) --no-print-directory -j2 --output-sync=target test-function test-slice-placed test-early
 	@echo "test: every check passed"
 
-# Function checks of release 1.1 at both levels
-# Release 1.1's RTL and bench are release 1.0's with the counter patches.
-test-function: $(ECO_SRC).applied
-	@echo "test: function checks of vsa_slice, release 1.1"
-	signoff run signoff/vsa_slice_eco.toml --only lock,design,bench,coverage -j $(CI_JOBS) --out $(CI_OUT)/ci_vsa_slice_function
-	@echo "test: function checks of lautoka_vsa, release 1.1"
-	signoff run signoff/lautoka_vsa_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/ci_lautoka_vsa_function
+# Function checks at both levels
+test-function:
+	@echo "test: function checks of vsa_slice"
+	signoff run signoff/vsa_slice.toml --only lock,design,bench,coverage -j $(CI_JOBS) --out $(CI_OUT)/ci_vsa_slice_function
+	@echo "test: function checks of lautoka_vsa"
+	signoff run signoff/lautoka_vsa.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/ci_lautoka_vsa_function
 	@echo "test: four-state simulation of the top, and the same on a damaged copy"
-	$(MAKE) --no-print-directory four-state four-state-fault FOUR_STATE_ROOT=$(ECO_SRC)
+	$(MAKE) --no-print-directory four-state four-state-fault
 
 # Slice through placement, held to the floorplan and scan targets
 test-slice-placed: $(SLICE_RESULTS)/3_place.odb

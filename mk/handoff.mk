@@ -4,11 +4,11 @@
 HANDOFF_SAVED_GOAL := $(.DEFAULT_GOAL)
 
 HANDOFF_DIR         ?= $(CURDIR)/build/handoff
-# Release 1.1: the databases after the counter ECO
-HANDOFF_TOP_ODB     ?= $(CURDIR)/build/lautoka_vsa/results/asap7/lautoka_vsa/counters/6_final.odb
-HANDOFF_SLICE_ODB   ?= $(CURDIR)/build/vsa_slice/results/asap7/vsa_slice/counters/6_final.odb
+# The partition build and the top read back from the archive
+HANDOFF_TOP_ODB     ?= $(CURDIR)/build/lautoka_vsa/results/asap7/lautoka_vsa/archive/6_final.odb
+HANDOFF_SLICE_ODB   ?= $(CURDIR)/build/vsa_slice/results/asap7/vsa_slice/base/6_final.odb
 HANDOFF_TOP_GDS     ?= $(dir $(HANDOFF_TOP_ODB))6_final.gds
-HANDOFF_SLICE_VIEWS ?= $(CURDIR)/build/vsa_slice/views_counters
+HANDOFF_SLICE_VIEWS ?= $(CURDIR)/build/vsa_slice/views
 HANDOFF_THREADS     ?= 4
 HANDOFF_PYTHON      ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_OPENROAD     = openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS)

@@ -5,25 +5,18 @@ SIGNOFF_LOGS := build/signoff_logs
 # the run table keeps
 SIGNOFF_RUN_FLAGS ?=
 
-.PHONY: signoff signoff-summary signoff-summary-fault signoff-build signoff-tree signoff-slice signoff-top-route signoff-top \
-  signoff-base signoff-eco-synth signoff-slice-eco signoff-slice-check signoff-top-eco signoff-top-check signoff-scripts
+.PHONY: signoff signoff-summary signoff-summary-fault signoff-build signoff-slice signoff-top-synth signoff-lef \
+  signoff-top signoff-slice-check signoff-top-check signoff-scripts
 
-# Build release 1.0's databases at both levels, apply the counter ECO of
-# release 1.1 to them, run the sign-off command on each patched level and
-# the own scripts, and list every step's result.  Every step runs even after
-# one fails, and the target fails unless each step passed.
+# Build the partition from synthesis to GDS and its views, read release
+# 1.1's routed top back from the archive on them, run the sign-off command on
+# each level and the own scripts, and list every step's result.  Every step
+# runs even after one fails, and the target fails unless each step passed.
 #
-# The steps run side by side where their inputs allow: once the partition's
-# clock tree views exist, the top is built through detailed route while the
-# partition is routed and finished and release 1.1 is synthesized.  Once
-# both levels of the base have passed their check, the partition is patched;
-# the top's patch follows on the patched partition's views, beside the
-# partition's sign-off, and the top's sign-off and the own scripts then run
-# side by side.  The sub-makes of the two levels never
-# share a stage: the top's are called without the partition's views as
-# prerequisites, which the steps ahead of them built.
-SIGNOFF_STEPS = slice-tree-views slice-build top-route top-build base-check eco-synth slice-eco slice-signoff \
-  top-eco top-signoff $(SIGNOFF_SCRIPTS)
+# Once the partition's views exist, its sign-off runs beside the top's read
+# back, synthesis and own scripts.  The top's sign-off waits for the
+# partition's, whose verdict its levels check reads.
+SIGNOFF_STEPS = slice-build check-lef top-synth top-build slice-signoff top-signoff $(SIGNOFF_SCRIPTS)
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -71,66 +64,45 @@ define signoff_verdict
 	@echo "signoff: $(1) ended $$(date -u +%H:%M:%S): $$(cat $(SIGNOFF_LOGS)/$(1).result)"
 endef
 
-# The own scripts read the patched databases, the patched partition's views
-# and the patched RTL
-SIGNOFF_SCRIPTS = check-die check-m7 check-slvt check-views check-lef flat-timing clock-report scan-shift-slice \
+# The own scripts read the partition's build and the top read back
+SIGNOFF_SCRIPTS = check-die check-m7 check-slvt check-views flat-timing clock-report scan-shift-slice \
   scan-shift-top four-state counters-units
-SIGNOFF_ECO_DATABASES = TOP_RESULTS=$(TOP_ECO11) SLICE_FINAL_ODB=$(SLICE_ECO11)/6_final.odb
-SIGNOFF_ECO_TIMING = TIMING_TOP=$(TOP_ECO11) TIMING_SLICE=$(SLICE_ECO11) TIMING_WORK=$(CURDIR)/build/timing_counters
-SIGNOFF_ECO_SCAN = SCAN_SLICE_RESULTS=$(SLICE_ECO11) SCAN_TOP_RESULTS=$(TOP_ECO11) \
-  SCAN_SLICE_PLACEMENT=$(SLICE_RESULTS)/3_3_place_gp.odb SCAN_TOP_PLACEMENT=$(TOP_RESULTS)/3_3_place_gp.odb \
-  SCAN_WORK=$(CURDIR)/build/scan_shift_counters
+SIGNOFF_DATABASES = TOP_RESULTS=$(TOP_ARCHIVE)
+SIGNOFF_TIMING = TIMING_TOP=$(TOP_ARCHIVE) TIMING_WORK=$(CURDIR)/build/timing
+SIGNOFF_SCAN = SCAN_TOP_RESULTS=$(TOP_ARCHIVE) SCAN_TOP_PLACEMENT=$(ARCHIVE_PLACES) SCAN_WORK=$(CURDIR)/build/scan_shift
 
-# The top's sub-makes leave out the partition's views as prerequisites, and
-# the patch steps leave out the release databases, which the steps ahead of
-# them built
-SIGNOFF_TOP_MAKE = $(MAKE) --no-print-directory TOP_TREE_DEP= TOP_FINAL_DEP=
-SIGNOFF_ECO_MAKE = $(SIGNOFF_TOP_MAKE) ECO_SLICE_BASE_DEP= ECO_TOP_BASE_DEP= ECO_TOP_VIEWS_DEP= ECO_BASE_DEP=
+# The top's sub-makes leave out the partition's views as prerequisites,
+# which the steps ahead of them built
+SIGNOFF_TOP_MAKE = $(MAKE) --no-print-directory TOP_ARCHIVE_DEP=
 
 signoff-build: signoff-top-check signoff-slice-check signoff-scripts
 
-signoff-tree:
-	$(call signoff_step,slice-tree-views,$(MAKE) --no-print-directory slice-tree-views)
-
-signoff-slice: signoff-tree
+signoff-slice:
 	$(call signoff_step,slice-build,$(MAKE) --no-print-directory slice-final slice-views)
 
-signoff-top-route: signoff-tree
-	$(call signoff_step,top-route,$(SIGNOFF_TOP_MAKE) top-route)
+signoff-lef: signoff-slice
+	$(call signoff_step,check-lef,$(MAKE) --no-print-directory check-lef)
 
-signoff-top: signoff-slice signoff-top-route
-	$(call signoff_step,top-build,$(SIGNOFF_TOP_MAKE) top-final)
+signoff-top-synth: signoff-slice
+	$(call signoff_step,top-synth,$(SIGNOFF_TOP_MAKE) top-synth-check)
 
-signoff-base: signoff-top
-	$(call signoff_step,base-check,$(SIGNOFF_ECO_MAKE) base-check)
+signoff-top: signoff-lef
+	$(call signoff_step,top-build,$(SIGNOFF_TOP_MAKE) top-archive)
 
-signoff-eco-synth: signoff-tree
-	$(call signoff_step,eco-synth,$(SIGNOFF_TOP_MAKE) eco-synth)
+signoff-slice-check: signoff-slice
+	$(call signoff_verdict,slice-signoff,signoff/vsa_slice.toml --record)
 
-# The patch starts only on a base that has passed its check against
-# release 1.0's figures.  The top's patch needs the patched partition's
-# views, not its verdict, so the partition's sign-off runs beside it.
-signoff-slice-eco: signoff-base signoff-eco-synth
-	$(call signoff_step,slice-eco,$(SIGNOFF_ECO_MAKE) slice-counters slice-counters-views)
+signoff-top-check: signoff-top signoff-top-synth signoff-slice-check
+	$(call signoff_verdict,top-signoff,signoff/lautoka_vsa.toml --record)
 
-signoff-slice-check: signoff-slice-eco
-	$(call signoff_verdict,slice-signoff,signoff/vsa_slice_eco.toml --record)
-
-signoff-top-eco: signoff-top signoff-slice-eco
-	$(call signoff_step,top-eco,$(SIGNOFF_ECO_MAKE) top-counters)
-
-signoff-top-check: signoff-top-eco signoff-base
-	$(call signoff_verdict,top-signoff,signoff/lautoka_vsa_eco.toml --record)
-
-signoff-scripts: signoff-top-eco
-	$(call signoff_step,check-die,$(MAKE) --no-print-directory top-check-die $(SIGNOFF_ECO_DATABASES))
-	$(call signoff_step,check-m7,$(MAKE) --no-print-directory top-check-m7 $(SIGNOFF_ECO_DATABASES))
-	$(call signoff_step,check-slvt,$(MAKE) --no-print-directory top-check-slvt $(SIGNOFF_ECO_DATABASES))
-	$(call signoff_step,check-views,$(MAKE) --no-print-directory check-slice-views SLICE_VIEWS=$(SLICE_ECO11_VIEWS))
-	$(call signoff_step,check-lef,$(MAKE) --no-print-directory eco-lef-check)
-	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing $(SIGNOFF_ECO_TIMING))
-	$(call signoff_step,clock-report,$(MAKE) --no-print-directory clock-report $(SIGNOFF_ECO_TIMING))
-	$(call signoff_step,scan-shift-slice,$(MAKE) --no-print-directory scan-shift-slice $(SIGNOFF_ECO_SCAN))
-	$(call signoff_step,scan-shift-top,$(MAKE) --no-print-directory scan-shift-top $(SIGNOFF_ECO_SCAN))
-	$(call signoff_step,four-state,$(MAKE) --no-print-directory four-state FOUR_STATE_ROOT=$(ECO_SRC) FOUR_STATE_DIR=build/four_state_counters)
+signoff-scripts: signoff-top
+	$(call signoff_step,check-die,$(MAKE) --no-print-directory top-check-die $(SIGNOFF_DATABASES))
+	$(call signoff_step,check-m7,$(MAKE) --no-print-directory top-check-m7 $(SIGNOFF_DATABASES))
+	$(call signoff_step,check-slvt,$(MAKE) --no-print-directory top-check-slvt $(SIGNOFF_DATABASES))
+	$(call signoff_step,check-views,$(MAKE) --no-print-directory check-slice-views)
+	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing $(SIGNOFF_TIMING))
+	$(call signoff_step,clock-report,$(MAKE) --no-print-directory clock-report $(SIGNOFF_TIMING))
+	$(call signoff_step,scan-shift-slice,$(MAKE) --no-print-directory scan-shift-slice $(SIGNOFF_SCAN))
+	$(call signoff_step,scan-shift-top,$(MAKE) --no-print-directory scan-shift-top $(SIGNOFF_SCAN))
+	$(call signoff_step,four-state,$(MAKE) --no-print-directory four-state)
 	$(call signoff_step,counters-units,$(MAKE) --no-print-directory counters-units)

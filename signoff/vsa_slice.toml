@@ -1,4 +1,4 @@
-# vsa_slice sign-off configuration
+# vsa_slice: the slice partition, implemented from the release 1.2 RTL
 include = "signoff/vsa_slice.limits.toml"
 design = "designs/vsa_slice.json"
 
@@ -56,3 +56,40 @@ input_ns = [0.015, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
+
+# Power on the workload, the release 1.2 goal
+[[goal]]
+figure = "power_mw"
+max = 27.6
+
+# Counter tests, outside the bench's 40 s: the top-level
+# testbench's counter run, and the partition alone on its chains
+[[extra_bench]]
+top = "lautoka_vsa_tb"
+files = [
+  "rtl/common/vsa_sync.sv",
+  "rtl/common/vsa_reset_sync.sv",
+  "rtl/common/vsa_reset_pipe.sv",
+  "rtl/top/vsa_ingress_skid.sv",
+  "rtl/top/vsa_pps_parser.sv",
+  "rtl/top/vsa_chunk_splitter.sv",
+  "rtl/top/vsa_frame_bookkeeping.sv",
+  "rtl/top/vsa_ring_node.sv",
+  "rtl/top/vsa_ring_access.sv",
+  "rtl/top/vsa_top_regs.sv",
+  "rtl/top/vsa_pps_store.sv",
+  "rtl/top/vsa_egress_format.sv",
+  "rtl/top/vsa_egress_registers.sv",
+  "rtl/top/vsa_egress_merge.sv",
+  "rtl/top/vsa_egress_fifo.sv",
+  "rtl/top/vsa_credit_link.sv",
+  "rtl/top/lautoka_vsa.sv",
+  "tb/vsa_tb_pkg.sv",
+  "tb/lautoka_vsa_tb.sv",
+]
+plusargs = ["+test=counters"]
+
+[[extra_bench]]
+top = "vsa_slice_counters_tb"
+files = ["tb/vsa_tb_pkg.sv", "tb/vsa_slice_counters_tb.sv"]
+plusargs = ["+seed=1"]

@@ -20,6 +20,7 @@ module vsa_chunk_buffer (
   output logic [127:0] data,
 
   // Read counts per macro
+  input  logic [3:0]   reads_clear,
   output logic [15:0]  reads_r0h0,
   output logic [15:0]  reads_r0h1,
   output logic [15:0]  reads_r1h0,
@@ -164,10 +165,26 @@ module vsa_chunk_buffer (
     end else begin
       count_row0_q <= read_row0;
       count_row1_q <= read_row1;
-      reads_r0h0_q <= reads_r0h0_q + 16'(count_row0_q);
-      reads_r0h1_q <= reads_r0h1_q + 16'(count_row0_q);
-      reads_r1h0_q <= reads_r1h0_q + 16'(count_row1_q);
-      reads_r1h1_q <= reads_r1h1_q + 16'(count_row1_q);
+      if (reads_clear[0]) begin
+        reads_r0h0_q <= '0;
+      end else if (count_row0_q && (reads_r0h0_q != '1)) begin
+        reads_r0h0_q <= reads_r0h0_q + 16'd1;
+      end
+      if (reads_clear[1]) begin
+        reads_r0h1_q <= '0;
+      end else if (count_row0_q && (reads_r0h1_q != '1)) begin
+        reads_r0h1_q <= reads_r0h1_q + 16'd1;
+      end
+      if (reads_clear[2]) begin
+        reads_r1h0_q <= '0;
+      end else if (count_row1_q && (reads_r1h0_q != '1)) begin
+        reads_r1h0_q <= reads_r1h0_q + 16'd1;
+      end
+      if (reads_clear[3]) begin
+        reads_r1h1_q <= '0;
+      end else if (count_row1_q && (reads_r1h1_q != '1)) begin
+        reads_r1h1_q <= reads_r1h1_q + 16'd1;
+      end
     end
   end
 

@@ -67,6 +67,7 @@ module vsa_slice
   logic [15:0]        reads_r0h1;
   logic [15:0]        reads_r1h0;
   logic [15:0]        reads_r1h1;
+  logic [3:0]         reads_clear;
 
   logic               result_valid;
   logic [INDEX_W-1:0] result_index;
@@ -181,6 +182,7 @@ module vsa_slice
     .check_hit    (check_hit),
     .data_valid   (data_valid),
     .data         (data),
+    .reads_clear  (reads_clear),
     .reads_r0h0   (reads_r0h0),
     .reads_r0h1   (reads_r0h1),
     .reads_r1h0   (reads_r1h0),
@@ -287,6 +289,7 @@ module vsa_slice
     .chunk_words      (chunk_words),
     .enforce          (enforce),
     .high_water_clear (high_water_clear),
+    .reads_clear      (reads_clear),
     .answer_valid     (answer_valid),
     .answer_data      (answer_data)
   );

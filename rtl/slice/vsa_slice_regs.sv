@@ -27,6 +27,7 @@ module vsa_slice_regs
   // Controls and read answer
   output logic               enforce,
   output logic               high_water_clear,
+  output logic [3:0]         reads_clear,
   output logic               answer_valid,
   output logic [15:0]        answer_data
 );
@@ -66,6 +67,11 @@ module vsa_slice_regs
 
   assign high_water_clear = write_hit && (addr == ADDR_HIGH_WATER);
 
+  assign reads_clear = {write_hit && (addr == ADDR_READS_R1H1),
+                        write_hit && (addr == ADDR_READS_R1H0),
+                        write_hit && (addr == ADDR_READS_R0H1),
+                        write_hit && (addr == ADDR_READS_R0H0)};
+
   // Update control, status and counters
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -82,8 +88,16 @@ module vsa_slice_regs
       end else if (write_hit && (addr == ADDR_STATUS) && request.wdata[0]) begin
         seen_q <= 1'b0;
       end
-      admitted_q      <= admitted_q + 16'(admitted);
-      nonconforming_q <= nonconforming_q + 16'(nonconforming);
+      if (write_hit && (addr == ADDR_ADMITTED)) begin
+        admitted_q <= '0;
+      end else if (admitted && (admitted_q != '1)) begin
+        admitted_q <= admitted_q + 16'd1;
+      end
+      if (write_hit && (addr == ADDR_NONCONFORMING)) begin
+        nonconforming_q <= '0;
+      end else if (nonconforming && (nonconforming_q != '1)) begin
+        nonconforming_q <= nonconforming_q + 16'd1;
+      end
     end
   end
 

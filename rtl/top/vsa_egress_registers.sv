@@ -28,9 +28,13 @@ module vsa_egress_registers (
   logic [6:0]  lowest_free;
   logic        write_credit;
   logic        write_occupancy;
+  logic        write_committed;
+  logic        write_aborted;
 
   assign write_credit    = access_valid && access_write && access_addr == ADDR_CREDIT_INIT;
   assign write_occupancy = access_valid && access_write && access_addr == ADDR_OCCUPANCY;
+  assign write_committed = access_valid && access_write && access_addr == ADDR_COMMITTED;
+  assign write_aborted   = access_valid && access_write && access_addr == ADDR_ABORTED;
 
   // Initial credit count
   always_ff @(posedge clk_main) begin
@@ -41,16 +45,20 @@ module vsa_egress_registers (
     end
   end
 
-  // Count frame markers
+  // Count frame markers up to the top of the range
   always_ff @(posedge clk_main) begin
     if (!rst_n) begin
       committed_count <= 16'd0;
       aborted_count   <= 16'd0;
     end else begin
-      if (frame_committed) begin
+      if (write_committed) begin
+        committed_count <= 16'd0;
+      end else if (frame_committed && (committed_count != 16'hFFFF)) begin
         committed_count <= committed_count + 16'd1;
       end
-      if (frame_aborted) begin
+      if (write_aborted) begin
+        aborted_count <= 16'd0;
+      end else if (frame_aborted && (aborted_count != 16'hFFFF)) begin
         aborted_count <= aborted_count + 16'd1;
       end
     end

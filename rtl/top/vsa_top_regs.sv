@@ -54,7 +54,7 @@ module vsa_top_regs (
     end
   end
 
-  // Counters, loaded by a write
+  // Counters, loaded by a write and held at the top of their range
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frames_started    <= 16'd0;
@@ -63,17 +63,17 @@ module vsa_top_regs (
     end else begin
       if (write_started) begin
         frames_started <= access_wdata;
-      end else if (frame_started) begin
+      end else if (frame_started && (frames_started != 16'hFFFF)) begin
         frames_started <= frames_started + 16'd1;
       end
       if (write_at_sof) begin
         dropped_at_sof <= access_wdata;
-      end else if (frame_dropped_sof) begin
+      end else if (frame_dropped_sof && (dropped_at_sof != 16'hFFFF)) begin
         dropped_at_sof <= dropped_at_sof + 16'd1;
       end
       if (write_admission) begin
         dropped_admission <= access_wdata;
-      end else if (frame_dropped_admission) begin
+      end else if (frame_dropped_admission && (dropped_admission != 16'hFFFF)) begin
         dropped_admission <= dropped_admission + 16'd1;
       end
     end

@@ -956,7 +956,12 @@ def netlist_of(path, name, work, places=None):
 def places_of(path, netlist_path, work):
     """Scan flip-flop places of the placement database, from the netlist's run when it is the same"""
     places = work / "scan_places.txt"
-    if Path(path).resolve() != Path(netlist_path).resolve():
+    if Path(path).suffix == ".txt":
+        if not Path(path).is_file():
+            raise Failure(f"missing placement file {path}")
+        say(f"reading the scan flip-flop places from {path}")
+        places = Path(path)
+    elif Path(path).resolve() != Path(netlist_path).resolve():
         path = Path(path)
         if not path.is_file() or path.suffix != ".odb":
             raise Failure(f"missing placement database {path}")
@@ -1002,7 +1007,7 @@ def arguments(argv=None):
     parser.add_argument("--level", choices=("slice", "top"), required=True)
     parser.add_argument("--netlist", required=True, help="netlist (.v) or database (.odb) of the level")
     parser.add_argument("--slice-netlist", help="netlist or database of vsa_slice, for the top")
-    parser.add_argument("--placement", help="database of the level as the chains were stitched, after global placement")
+    parser.add_argument("--placement", help="database of the level as the chains were stitched, after global placement, or its scan flip-flop places")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs, for pin directions")
     parser.add_argument("--liberty-dir", required=True, help="folder of the ASAP7 NLDM Liberty files")
     parser.add_argument("--work", required=True)

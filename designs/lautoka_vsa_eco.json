@@ -1,113 +1,0 @@
-{
-  "top": "lautoka_vsa",
-  "files": [
-    "build/eco/src/rtl/common/vsa_pkg.sv",
-    "build/eco/src/rtl/common/vsa_sync.sv",
-    "build/eco/src/rtl/common/vsa_reset_sync.sv",
-    "build/eco/src/rtl/common/vsa_reset_pipe.sv",
-    "build/eco/src/rtl/common/vsa_clock_gate.sv",
-    "build/eco/src/rtl/common/vsa_sram_128x64.sv",
-    "build/eco/src/rtl/slice/vsa_chunk_aligner.sv",
-    "build/eco/src/rtl/slice/vsa_chunk_buffer.sv",
-    "build/eco/src/rtl/slice/vsa_desc_queue.sv",
-    "build/eco/src/rtl/slice/vsa_decoder_model.sv",
-    "build/eco/src/rtl/slice/vsa_chunk_reader.sv",
-    "build/eco/src/rtl/slice/vsa_slice_regs.sv",
-    "build/eco/src/rtl/slice/vsa_slice.sv",
-    "build/eco/src/rtl/top/vsa_ingress_skid.sv",
-    "build/eco/src/rtl/top/vsa_pps_parser.sv",
-    "build/eco/src/rtl/top/vsa_chunk_splitter.sv",
-    "build/eco/src/rtl/top/vsa_frame_bookkeeping.sv",
-    "build/eco/src/rtl/top/vsa_ring_node.sv",
-    "build/eco/src/rtl/top/vsa_ring_access.sv",
-    "build/eco/src/rtl/top/vsa_top_regs.sv",
-    "build/eco/src/rtl/top/vsa_pps_store.sv",
-    "build/eco/src/rtl/top/vsa_egress_format.sv",
-    "build/eco/src/rtl/top/vsa_egress_registers.sv",
-    "build/eco/src/rtl/top/vsa_egress_merge.sv",
-    "build/eco/src/rtl/top/vsa_egress_fifo.sv",
-    "build/eco/src/rtl/top/vsa_credit_link.sv",
-    "build/eco/src/rtl/top/lautoka_vsa.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk_main",
-      "period_ns": 0.943,
-      "target_ns": 0.943
-    },
-    {
-      "port": "clk_sink",
-      "period_ns": 4.0,
-      "target_ns": 4.0
-    },
-    {
-      "port": "clk_ring",
-      "period_ns": 20.0,
-      "target_ns": 20.0
-    }
-  ],
-  "reset": {
-    "port": "rst_main_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "rst_sink_n",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "rst_ring_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "lautoka_vsa_tb",
-    "files": [
-      "build/eco/src/tb/vsa_tb_pkg.sv",
-      "build/eco/src/tb/lautoka_vsa_tb.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload",
-      "+test=paced",
-      "+test=chunk_sizes",
-      "+test=late_result",
-      "+test=oversize",
-      "+test=buffer_edge",
-      "+test=reset_main",
-      "+test=reset_sink",
-      "+test=reset_ring",
-      "+test=reset_min",
-      "+test=ring_traffic",
-      "+test=reset_min +seed=2"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "build/eco/src/tb/vsa_tb_pkg.sv",
-  "macros": [
-    "fakeram7_128x64",
-    "vsa_slice"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/lautoka_vsa/config.mk",
-    "sdc": [
-      "flow/lautoka_vsa/lautoka_vsa_func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_ingress_accept_pct",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}

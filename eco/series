@@ -1,3 +1,0 @@
-counters-model.patch
-counters-bench.patch
-counters-rtl.patch

@@ -1,136 +1,0 @@
-# lautoka_vsa release 1.1: the counter ECO on release 1.0's routed top
-include = ["signoff/lautoka_vsa.limits.toml", "signoff/lautoka_vsa.power.toml", "signoff/lautoka_vsa_eco.removed.toml"]
-name = "lautoka_vsa-eco"
-design = "designs/lautoka_vsa_eco.json"
-
-# Partition views, which -D slice_views=FOLDER moves to the early views of CI
-[vars]
-slice_views = "build/vsa_slice/views_counters"
-
-[files]
-synth = "build/eco/lautoka_vsa/results/asap7/lautoka_vsa/base/1_2_yosys.v"
-odb = "build/lautoka_vsa/results/asap7/lautoka_vsa/counters/6_final.odb"
-gds = "build/lautoka_vsa/results/asap7/lautoka_vsa/counters/6_final.gds"
-
-# Release 1.0's routed top
-# The chip's reserved M7 tracks and the supply straps lie on M7 to M9.
-[frozen]
-start = "build/lautoka_vsa/results/asap7/lautoka_vsa/base/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["flow/lautoka_vsa/lautoka_vsa_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/lautoka_vsa/lautoka_vsa_shift.sdc"]
-
-# Hardened partition and the SRAM inside it
-[[macro]]
-name = "vsa_slice"
-lef = "$slice_views/vsa_slice.lef"
-gds = "build/vsa_slice/results/asap7/vsa_slice/counters/6_final.gds"
-lib = { slow = "$slice_views/vsa_slice_slow.lib", typical = "$slice_views/vsa_slice_typ.lib", fast = "$slice_views/vsa_slice_fast.lib" }
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["rtl/models/fakeram7_128x64.sv"]
-
-# Scan chains of the top's own registers
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_out*"]
-stage = "layout"
-reason = "the top's flip-flops are swapped for scan flip-flops right after synthesis and stitched into chains 8 to 11 after placement"
-
-# Clock domain crossings, as the specification's "Clocks and crossings" gives them
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_egress_fifo.publish_gray", "u_egress_fifo.publish_ptr[6]", "u_egress_fifo.read_gray", "u_egress_fifo.read_ptr[6]"]
-reason = "Gray pointers of the egress FIFO; synthesis merges each pointer's top Gray bit with the top bit of its binary count, so that bit leaves from the binary register"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_node.access_req", "u_ring_access.ring_ack"]
-reason = "request and acknowledge of the ring access's four-phase handshake"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_main_n", "rst_sink_n", "rst_ring_n"]
-reason = "reset ports, asserted at once and released through two stages of the domain's clock"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_rst_main_sync.stage[1]", "u_rst_sink_sync.stage[1]", "u_rst_egress_pipe.stage[1]"]
-reason = "one domain's reset state, passed to the other side of the egress FIFO or the ring access through a two-stage synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_egress_fifo.g_row[*].row_q"]
-reason = "FIFO words, read only once the synchronized write pointer covers them"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_node.access_wdata", "u_ring_node.access_addr", "u_ring_node.access_target", "u_ring_node.access_write"]
-reason = "access fields, held while the ring's request is high and taken after its synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_access.ring_rdata", "u_ring_access.ring_error"]
-reason = "answer, held while the acknowledge is high and taken after its synchronizer"
-
-[[crossing]]
-scheme = "static"
-from = ["u_egress_merge.u_registers.credit_init"]
-reason = "CREDIT_INIT is loaded by the sink side only when its reset is released, and software writes it while the sink is in reset"
-
-# Own checks, each against a damaged copy of its input
-[[fault]]
-name = "m7_wire_on_reserved_band"
-build = "ODB=build/lautoka_vsa/results/asap7/lautoka_vsa/counters/6_final.odb OUT=build/lautoka_vsa/results/asap7/lautoka_vsa/counters/6_final.odb openroad -exit -no_init -no_splash tests/cases/plant_m7_wire.tcl"
-command = "make top-check-m7 TOP_RESULTS=build/lautoka_vsa/results/asap7/lautoka_vsa/counters SLICE_FINAL_ODB=build/vsa_slice/results/asap7/vsa_slice/counters/6_final.odb"
-says = "shapes on reserved M7 tracks"
-
-[[fault]]
-name = "channel_over_12um"
-build = "ODB=build/lautoka_vsa/results/asap7/lautoka_vsa/counters/6_final.odb OUT=build/lautoka_vsa/results/asap7/lautoka_vsa/counters/6_final.odb openroad -exit -no_init -no_splash tests/cases/plant_channel.tcl"
-command = "make top-check-die TOP_RESULTS=build/lautoka_vsa/results/asap7/lautoka_vsa/counters SLICE_FINAL_ODB=build/vsa_slice/results/asap7/vsa_slice/counters/6_final.odb"
-needs = ["build/vsa_slice/results/asap7/vsa_slice/counters/6_final.odb"]
-says = "over 12 um"
-
-[[fault]]
-name = "partition_over_52pct"
-build = "ODB=build/vsa_slice/results/asap7/vsa_slice/counters/6_final.odb OUT=build/vsa_slice/results/asap7/vsa_slice/counters/6_final.odb openroad -exit -no_init -no_splash tests/cases/plant_utilization.tcl"
-command = "make top-check-die TOP_RESULTS=build/lautoka_vsa/results/asap7/lautoka_vsa/counters SLICE_FINAL_ODB=build/vsa_slice/results/asap7/vsa_slice/counters/6_final.odb"
-needs = ["build/vsa_slice/results/asap7/vsa_slice/counters/6_final.odb"]
-says = "is over 53.5%"
-
-[[fault]]
-name = "partition_under_52pct"
-build = "ODB=build/vsa_slice/results/asap7/vsa_slice/counters/6_final.odb OUT=build/vsa_slice/results/asap7/vsa_slice/counters/6_final.odb openroad -exit -no_init -no_splash tests/cases/plant_empty.tcl"
-command = "make top-check-die TOP_RESULTS=build/lautoka_vsa/results/asap7/lautoka_vsa/counters SLICE_FINAL_ODB=build/vsa_slice/results/asap7/vsa_slice/counters/6_final.odb"
-needs = ["build/vsa_slice/results/asap7/vsa_slice/counters/6_final.odb"]
-says = "is under 50.5%"
-
-[[fault]]
-name = "slvt_over_28pct"
-build = "ODB=build/lautoka_vsa/results/asap7/lautoka_vsa/counters/6_final.odb OUT=build/lautoka_vsa/results/asap7/lautoka_vsa/counters/6_final.odb openroad -exit -no_init -no_splash tests/cases/plant_slvt.tcl"
-command = "make top-check-slvt TOP_RESULTS=build/lautoka_vsa/results/asap7/lautoka_vsa/counters SLICE_FINAL_ODB=build/vsa_slice/results/asap7/vsa_slice/counters/6_final.odb"
-needs = ["build/vsa_slice/results/asap7/vsa_slice/counters/6_final.odb"]
-says = "SLVT cells, over 28%"
-
-[[fault]]
-name = "partition_pin_moved"
-build = "sed -i '0,/RECT  */s//RECT  0.001 /' build/vsa_slice/views_counters/vsa_slice.lef"
-command = "make eco-lef-check"
-needs = ["build/vsa_slice/views/vsa_slice.lef", "build/vsa_slice/views_counters/vsa_slice.lef"]
-says = "LEF FAIL"
-
-# Counter test of release 1.1, outside the bench's 40 s
-[[extra_bench]]
-top = "lautoka_vsa_tb"
-files = ["build/eco/src/tb/vsa_tb_pkg.sv", "build/eco/src/tb/lautoka_vsa_tb.sv"]
-plusargs = ["+test=counters"]
