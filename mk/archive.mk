@@ -74,7 +74,7 @@ $(TOP_ARCHIVE)/6_1_fill.odb: $(ARCHIVE_WORK)/unpacked $(TOP_ARCHIVE_DEP) flow/la
 	cp $(ARCHIVE_SDC) $(TOP_ARCHIVE)/6_1_fill.sdc
 
 # Final report, GDS, and the merge with the new partition's GDS
-$(TOP_ARCHIVE)/6_final.gds: $(TOP_ARCHIVE)/6_1_fill.odb $(SLICE_RESULTS)/6_final.gds
+$(TOP_ARCHIVE)/6_final.gds: $(TOP_ARCHIVE)/6_1_fill.odb $(SLICE_DATABASES)/6_final.gds
 	cp $(TOP_ARCHIVE)/6_1_fill.sdc $(TOP_ARCHIVE)/6_final.sdc
 	$(TOP_ARCHIVE_FLOW) do-6_report do-gds
 	$(call top_merge,$(TOP_ARCHIVE))

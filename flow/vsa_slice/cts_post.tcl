@@ -151,6 +151,11 @@ for {set chain 0} {$chain < 4} {incr chain} {
 }
 
 # Read the constraints against the built tree
+# The macro gates' lead before the tree gives way to the built tree.
+set macro_gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG* && full_name =~ *u_clock_gate*"]
+if {[llength $macro_gates]} {
+  unset_clock_latency [get_pins -of_objects $macro_gates -filter "name == CLK"]
+}
 set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)
 estimate_parasitics -placement
@@ -212,10 +217,14 @@ proc tree_nets {root} {
 }
 
 # Clock pins of the registers that drive a macro's inputs
+# The macro's own clock gate is no register here.
 proc launch_pins {macro} {
   set pins {}
   foreach cell [get_fanin -flat -startpoints_only -only_cells \
       -to [get_pins [$macro getName]/* -filter "direction == input"]] {
+    if {[string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} {
+      continue
+    }
     set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
     if {[llength $clock_pin]} {
       lappend pins [get_full_name $clock_pin]
@@ -384,8 +393,10 @@ puts "Clock tree: macro clock buffers from [lmap master $::buffer_masters {$mast
 
 set pairs [dict create]
 set ::launch [dict create]
+set ::held [dict create]
 foreach entry $::macro_clock_pins {
   set macro [$block findInst [lindex $entry 0]]
+  dict set ::held [$macro getName] [lrange $entry 1 2]
   regexp {r[01]_h([01])} [$macro getName] -> half
   dict lappend pairs $half $macro
   dict set ::launch [$macro getName] [launch_pins $macro]
@@ -400,7 +411,8 @@ dict for {half macros} $pairs {
   set xs {}
   set ys {}
   foreach macro $macros {
-    set iterm [$macro findITerm clk]
+    lassign [dict get $::held [$macro getName]] holder pin
+    set iterm [[$block findInst $holder] findITerm $pin]
     $iterm connect $net
     set box [$iterm getBBox]
     lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]

@@ -15,6 +15,18 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
 
+# Macro clock gates before the tree
+# Once the tree is built, each macro's clock gate hangs about 60 ps ahead of
+# the registers, the macro's 35 ps lead and the gate's own delay.  Until
+# then the gates' clock pins are given that lead, so that placement and its
+# repair time the gate enables as they will be.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  set macro_gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG* && full_name =~ *u_clock_gate*"]
+  if {[llength $macro_gates]} {
+    set_clock_latency -60 [get_pins -of_objects $macro_gates -filter "name == CLK"]
+  }
+}
+
 # Boundary drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]

@@ -184,6 +184,10 @@ foreach partition $partitions {
       if {[dict exists $memory [get_property $cell ref_name]] && [dict get $memory [get_property $cell ref_name]]} {
         continue
       }
+      # Skip the macro's own clock gate, whose clock pin is on the macro's branch
+      if {[string match ICG* [get_property $cell ref_name]]} {
+        continue
+      }
       foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"] {
         set time [arrival $clock_pin]
         if {$time ne ""} {
