@@ -272,7 +272,8 @@ A read takes two cycles from the address register to registered read data:
    row for each half, and the read-data register captures the word.
 
 The requirement allows three cycles, bank select included. The third cycle is
-kept in reserve for closure and for the one-cycle wait below.
+kept in reserve for closure and for the one-cycle wait below. The macros'
+clock gates (see Power) leave these cycles unchanged.
 
 Write priority
 --------------
@@ -642,7 +643,8 @@ Modes and scan
    ==========  ============  ==============  ===============================================
 
 The design has full scan. Every clock gate is a ``vsa_clock_gate`` whose test
-enable is driven by ``scan_en``. In ``test_mode`` the reset synchronizer outputs
+enable is driven by ``scan_en``, the macros' gates included, so in shift the
+macros are clocked in every cycle (see Power). In ``test_mode`` the reset synchronizer outputs
 follow the reset ports, so shift sees no asynchronous reset. Each partition has
 four chains (``scan_in[3:0]``, ``scan_out[3:0]``), and each chain lies in one
 clock domain and never ends on the first stage of a synchronizer.
@@ -841,7 +843,9 @@ branches arrived up to 113 ps after the free registers that write them, and
 hold repair of the FIFO and PPS writes ran out of buffers.
 
 Inside a partition the macro clock pins are taken off the tree 30 to 40 ps
-ahead of the registers that drive them. The macros need 50 ps of hold, 55 ps
+ahead of the registers that drive them. From release 1.2 each macro's clock
+passes through its own clock gate, so the gate's clock pin is what hangs on
+the tree, and the lead is still measured at the macro's clock pin. The macros need 50 ps of hold, 55 ps
 with the 10% derate. A register with about 30 ps of clock-to-output, clocked
 35 ps after its macro, reaches the macro input 65 ps after the macro clock and
 meets the hold with about 10 ps to spare and no hold buffers. The address and
@@ -900,6 +904,249 @@ alone. The partition's own drop, from its M6 pins to its cells and macros,
 comes on top and is held under 1% by the partition's sign-off, so the two
 shares stay within the 3% per rail.
 
+
+Power
+=====
+
+Sign-off reports the power of the partition on the workload run of the
+top-level testbench, from the activity of ``u_slice0``, one of the two
+busiest slices of that run. The block's figure is the top's own cells plus eight times the
+partition's figure. Release 1.2 sets goals of at most 27.6 mW for the
+partition and 227 mW for the block. The top's own cells take 7.6 mW, so each
+partition must come to about 27.4 mW for the block's goal, which is the
+tighter of the two.
+
+What sign-off counts
+--------------------
+
+The partition's figure has three parts.
+
+* Each ``fakeram7_128x64`` is charged a fixed 4 mW, the full-load figure of
+  the IR analysis, set per macro in the partition's sign-off limits. This is
+  16 mW per partition whatever the traffic, and no change to the design
+  reduces it.
+* The macro's Liberty view charges 1.345 pJ on every rising and every falling
+  edge at its ``clk`` pin, whether ``ce_in`` is high or not, and 0.129 mW of
+  leakage. Its other pins carry no energy. A macro that is clocked in every
+  cycle at 1.06 GHz therefore takes 2.85 mW on its clock pin and 2.98 mW in
+  all, and one that is clocked only when it is accessed takes 2.85 mW times
+  its access rate.
+* The cells, that is the clock tree, the flip-flops and the combinational
+  logic with their leakage, from the routed netlist, its parasitics and the
+  workload's activity.
+
+Release 1.1
+-----------
+
+.. table:: Power of release 1.1 on the workload (run 23)
+
+   ================================  ==========
+   Group                             Power (mW)
+   ================================  ==========
+   Macros, fixed 4 x 4 mW            16.00
+   Macros, clock pin and leakage     11.93
+   Clock tree and clock gates        3.62
+   Flip-flops                        2.50
+   Combinational cells               0.51
+   Partition ``vsa_slice``           34.56
+   Top's own cells                   7.63
+   Block ``lautoka_vsa``             284.12
+   ================================  ==========
+
+Of the partition's 34.56 mW, 0.58 mW is leakage, spread over the groups. The
+instance report of the same run splits the partition as follows.
+
+.. table:: Partition power by instance (run 23)
+
+   ==================================  =============  ==========
+   Instance                            Flip-flops     Power (mW)
+   ==================================  =============  ==========
+   ``u_ram_r0_h0`` to ``u_ram_r1_h1``  (4 macros)     4 x 6.98
+   Clock tree (836 buffers)                           3.58
+   Chain registers and strap           486            0.71
+   ``u_aligner``                       630            0.70
+   ``u_queue``                         2,097          0.37
+   ``u_model``                         223            0.30
+   ``u_buffer``                        208            0.28
+   ``u_reader``                        260            0.19
+   ``u_regs``                          60             0.08
+   Other combinational cells                          0.42
+   ==================================  =============  ==========
+
+Three quarters of the partition's power is in its macros, and over a third of
+the macros' share is their clock pins, which toggle in every cycle although
+slice 0 accesses each macro in only 1.85% of the cycles. On the workload run
+slice 0 reads each macro 540 times in 73,100 cycles (0.74%), as the chunk
+buffer's read counters show, and writes it about 810 times (1.11%), from the
+activity of ``we_in`` in run 23.
+
+Among the cells, a flip-flop whose clock is never stopped costs about 1.3 uW
+in the flip-flop and about 1.8 uW in the tree (3.49 mW of free tree over
+1,918 free clock sinks in run 23), about 3.1 uW in all. The 1,856 queue
+entry registers, the aligner's beat and the reader's previous word are
+already behind gates and take 0.04 mW together. Of the 1,852 free
+flip-flops, 922 load only on a registered or shallow condition, most of them
+in under 2% of the cycles, and release 1.2 puts them behind gates.
+
+Clock gating
+------------
+
+Release 1.2 clocks every macro, and every register bank of the partition
+that loads on a registered or shallow condition, through a ``vsa_clock_gate``
+(an ``ICGx1_ASAP7_75t_L``, whose latch holds the enable while the clock is
+high). A gate passes the clock edge of a cycle exactly when its enable is
+high at that edge, or when ``scan_en`` is high. The registers behind a gate
+take the same values as in release 1.1 in every cycle in which anything
+reads them.
+
+.. table:: Clock gates added in release 1.2
+
+   =====================  =====================  ================================  ======================================
+   Module                 Instance               Clocks                            Passes an edge when
+   =====================  =====================  ================================  ======================================
+   ``vsa_sram_128x64``    ``u_clock_gate``       ``u_macro`` (the macro's          ``ce``
+                                                 ``clk``)
+   ``vsa_chunk_buffer``   ``u_ram_r0_h0``,       macros of row 0, through          ``access_row0``
+                          ``u_ram_r0_h1``        their ``u_clock_gate``            (``write_row0 || read_row0``)
+   ``vsa_chunk_buffer``   ``u_ram_r1_h0``,       macros of row 1, through          ``access_row1``
+                          ``u_ram_r1_h1``        their ``u_clock_gate``            (``write_row1 || read_row1``)
+   ``vsa_chunk_buffer``   ``u_data_gate``        ``data_q``                        ``access_valid_q``
+   ``vsa_chunk_buffer``   ``u_count_row0_gate``  ``reads_r0h0_q``,                 ``!rst_n || count_row0_q ||
+                                                 ``reads_r0h1_q``                  reads_clear[0] || reads_clear[1]``
+   ``vsa_chunk_buffer``   ``u_count_row1_gate``  ``reads_r1h0_q``,                 ``!rst_n || count_row1_q ||
+                                                 ``reads_r1h1_q``                  reads_clear[2] || reads_clear[3]``
+   ``vsa_chunk_aligner``  ``u_partial0_gate``    ``partial0_q``                    ``load_row0``
+                                                                                   (``|mask_row0 || restore_row0``)
+   ``vsa_chunk_aligner``  ``u_partial1_gate``    ``partial1_q``                    ``load_row1``
+                                                                                   (``|mask_row1 || restore_row1``)
+   ``vsa_chunk_aligner``  ``u_snapshot_gate``    ``snapshot_q``                    ``pack_capture_q``
+   ``vsa_desc_queue``     ``u_valid_gate``       ``valid_q``                       ``!rst_n || push_valid ||
+                                                                                   result_valid``
+   ``vsa_desc_queue``     ``u_bad_gate``         ``bad_q``                         ``result_valid``
+   ``vsa_decoder_model``  ``u_param_gate``       ``chunk_size_q``,                 ``param_valid``
+                                                 ``slice_height_q``,
+                                                 ``rc_model_size_q``,
+                                                 ``drain_bits_q``
+   ``vsa_decoder_model``  ``u_stage1_gate``      ``stage1_step_q``,                ``chunk_end``
+                                                 ``stage1_headroom_q``,
+                                                 ``stage1_size_wrong_q``,
+                                                 ``stage1_index_q``
+   ``vsa_decoder_model``  ``u_stage2_gate``      ``stage2_fill_q``,                ``stage1_valid_q``
+                                                 ``stage2_lines_q``,
+                                                 ``stage2_headroom_q``,
+                                                 ``stage2_size_wrong_q``,
+                                                 ``stage2_index_q``
+   ``vsa_decoder_model``  ``u_fill_gate``        ``fill_q``, ``lines_q``           ``!rst_n || stage1_valid_q ||
+                                                                                   stage1_before_q || stage1_after_q``
+   =====================  =====================  ================================  ======================================
+
+The gates of release 1.1 keep their enables, which already equal their loads:
+``u_aligner.u_data_gate`` (``append_count != 5'd0``),
+``u_queue.g_entry[i].u_gate`` (``push_valid && (tail_q == i)``) and
+``u_reader.u_previous_gate`` (``data_valid``). Every gate's test enable is
+``scan_en``. A testbench can therefore check, for every gate above, that its
+output rises only at an edge where the condition in the table is high, and
+that it rises at every such edge.
+
+A macro keeps its ``ce_in`` as in release 1.1, so it reads and writes as
+before at the edges that reach it, and an edge reaches it only with ``ce_in``
+high. The read pipeline keeps its two cycles from the address register to
+the read-data register, bank select included. The read-data register
+``data_q`` loads in the cycle after an access (``access_valid_q``), which is
+exactly the cycle in which it loaded a word for the reader before, and it
+holds its word otherwise. The reader uses ``data`` only with ``data_valid``,
+or in a chunk's last beat where every byte taken from it lies past the
+chunk's end and is cleared.
+
+The decoder model's stage registers carry a chunk from ``chunk_end`` to
+``result_valid``, and nothing reads them in other cycles, so stage 1 loads
+with ``chunk_end`` and stage 2 with ``stage1_valid_q``. The fill and the line
+count change only at reset, at a chunk end or at a row start or end, which
+are the terms of ``u_fill_gate``'s enable.
+
+These registers are left on the free clock, although they load on a
+condition:
+
+* the chain registers, because their enables would come from the chain input
+  ports with 263 ps of the cycle left, and their clock arrival sets the port
+  timing,
+* the head of the descriptor queue (``head_onehot_q``, ``head_entry_q``) and
+  the reader's chunk, plan and issue registers, whose enables are the pop,
+  grant and read handshake decisions, among the longest paths of the
+  partition,
+* the aligner's chunk event registers (``push_start_q``, ``push_len_q``,
+  ``push_frame_q``, 28 in all), whose condition is decoded from the ingress
+  beat in the same cycle, for less than 0.09 mW,
+* groups of up to 16 registers, where a gate saves less than 0.05 mW.
+
+Enable timing
+-------------
+
+A gate samples its enable at the rising edge of its own clock pin. The
+macro's clock pin is clocked 30 to 40 ps ahead of the registers that drive
+it (see Clocking), and the macro's gate sits ahead of that pin by its own
+clock-to-output delay, so a macro gate's enable must settle about
+60 to 80 ps earlier in the cycle than ``ce`` had to. Every other gate feeds
+only registers and sits on the register tree, one gate delay ahead of them.
+
+All enables except the macros' and the partial words' are registers, or a
+few gates past registers and the reset port. The longest enable paths are these:
+
+* ``access_row0`` and ``access_row1``, from the read address register
+  through the bypass compare (``check_hit``, nine bits against
+  ``partial_word_q``) and the row wait (``wait_now``), and from
+  ``pack_lane_q`` and ``pack_count_q`` through the carry of the lane sum
+  (``completes``) into ``suppress`` and ``wr_valid``. These are the same
+  paths that fed ``ce_in`` in release 1.1, now with the gate's earlier edge.
+* ``load_row0`` and ``load_row1``, through the same lane sum and the lane
+  masks, from registers only.
+* ``!rst_n`` in ``u_valid_gate`` and the two counter gates. The reset port's
+  budget leaves 600 ps outside the partition, so these paths start late,
+  and only an inverter and an OR lie between the port and the gate.
+
+Scan
+----
+
+Every gate, including the macros' gates, has ``scan_en`` on its test enable,
+so every chain shifts. In shift the macros are clocked in every cycle and
+read and write at whatever the shifting registers present on their pins.
+A macro holds no scan state and the buffer's contents are not kept across a
+scan test, so nothing is lost. Holding the macros quiet in shift would need
+``scan_en`` in their enables, a deeper enable on the longest paths above,
+for a saving of 4 x 2 x 1.345 pJ at 100 MHz, about 1.1 mW per partition and
+only in shift. In capture (``scan_en`` low) each gate follows its enable as
+loaded by the chains, so the enable logic is tested like any other logic.
+
+Expected saving
+---------------
+
+The savings below are estimates from run 23's activity and its cost of
+3.1 uW for each free flip-flop, not from a routed run. The tree's share is
+the least certain part, because the tree is rebuilt around the new gates.
+
+.. table:: Expected saving per partition (estimates)
+
+   ======================================  =========  ================  ===========
+   Change                                  Registers  Enabled cycles    Saving (mW)
+   ======================================  =========  ================  ===========
+   Macro gates (4)                         4 macros   1.85% each        11.19
+   Partial words (``u_partial*_gate``)     256        about 2% each     0.78
+   Rollback snapshot                       128        0.07%             0.40
+   Read-data register                      128        1.48%             0.39
+   Queue valid and model result bits       128        0.15%             0.40
+   Model parameters                        67         once a frame      0.21
+   Model stages                            111        0.07%             0.34
+   Model fill and line count               40         0.2%              0.12
+   Macro read counters                     64         0.74%             0.20
+   Cells together                                                       2.84
+   All changes                                                          14.03
+   ======================================  =========  ================  ===========
+
+With these the partition comes to about 20.5 mW (goal 27.6) and the block to
+about 7.6 + 8 x 20.5 = 172 mW (goal 227), both estimates. The macro gates
+alone give about 23.4 mW and 195 mW. The 16 new gates add about 7 uW of
+their own. The fixed 16 mW of the macros is then over three quarters of the
+partition's figure.
 
 Timing budget
 =============
