@@ -12,7 +12,8 @@ COUNTERS_FAULT_SRC := $(COUNTERS_UNITS_DIR)/fault/src
 COUNTERS_FILES_vsa_top_regs         := rtl/top/vsa_top_regs.sv
 COUNTERS_FILES_vsa_egress_registers := rtl/top/vsa_egress_registers.sv
 COUNTERS_FILES_vsa_slice_regs       := rtl/common/vsa_pkg.sv rtl/slice/vsa_slice_regs.sv
-COUNTERS_FILES_vsa_chunk_buffer     := rtl/models/fakeram7_128x64.sv rtl/common/vsa_sram_128x64.sv \
+COUNTERS_FILES_vsa_chunk_buffer     := rtl/models/fakeram7_128x64.sv tests/four_state/icg_model.v \
+                                       rtl/common/vsa_clock_gate.sv rtl/common/vsa_sram_128x64.sv \
                                        rtl/slice/vsa_chunk_buffer.sv
 
 # Build one unit's testbench from the sources under a root, and run it
@@ -38,8 +39,9 @@ counters-unit-%:
 # Copy the sources with the hold at 0xFFFF taken out of every counter
 counters-units-fault-src:
 	rm -rf $(COUNTERS_FAULT_SRC)
-	mkdir -p $(COUNTERS_FAULT_SRC)
+	mkdir -p $(COUNTERS_FAULT_SRC)/tests
 	cp -r rtl tb $(COUNTERS_FAULT_SRC)/
+	cp -r tests/four_state $(COUNTERS_FAULT_SRC)/tests/
 	for unit in $(COUNTERS_UNITS); do \
 	  file=$$(find $(COUNTERS_FAULT_SRC)/rtl -name $$unit.sv); \
 	  sed -i -E "s/ && \([a-z0-9_]+ != (16'hFFFF|'1)\)//" $$file; \

@@ -97,6 +97,11 @@ module vsa_chunk_aligner
   logic [15:0]  mask_row1;
   logic         restore_row0;
   logic         restore_row1;
+  logic         load_row0;
+  logic         load_row1;
+  logic         partial0_clk;
+  logic         partial1_clk;
+  logic         snapshot_clk;
   logic [127:0] partial0_q;
   logic [127:0] partial1_q;
   logic [127:0] partial0_next;
@@ -225,6 +230,8 @@ module vsa_chunk_aligner
   assign mask_row1    = row_current ? mask_current : mask_next;
   assign restore_row0 = pack_restore_q && !row_current;
   assign restore_row1 = pack_restore_q && row_current;
+  assign load_row0    = (|mask_row0) || restore_row0;
+  assign load_row1    = (|mask_row1) || restore_row1;
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
@@ -233,13 +240,39 @@ module vsa_chunk_aligner
     end
   end
 
+  // Clock a partial word only when a byte of it changes
+  vsa_clock_gate u_partial0_gate (
+    .clk     (clk),
+    .en      (load_row0),
+    .test_en (scan_en),
+    .gclk    (partial0_clk)
+  );
+
+  vsa_clock_gate u_partial1_gate (
+    .clk     (clk),
+    .en      (load_row1),
+    .test_en (scan_en),
+    .gclk    (partial1_clk)
+  );
+
+  vsa_clock_gate u_snapshot_gate (
+    .clk     (clk),
+    .en      (pack_capture_q),
+    .test_en (scan_en),
+    .gclk    (snapshot_clk)
+  );
+
   // Keep partial words and the rollback snapshot
-  always_ff @(posedge clk) begin
+  always_ff @(posedge partial0_clk) begin
     partial0_q <= partial0_next;
+  end
+
+  always_ff @(posedge partial1_clk) begin
     partial1_q <= partial1_next;
-    if (pack_capture_q) begin
-      snapshot_q <= pack_snapshot_row_q ? partial1_next : partial0_next;
-    end
+  end
+
+  always_ff @(posedge snapshot_clk) begin
+    snapshot_q <= pack_snapshot_row_q ? partial1_next : partial0_next;
   end
 
   // Track written words

@@ -3,6 +3,7 @@
 module vsa_chunk_buffer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Write port
   input  logic         wr_valid,
@@ -38,6 +39,8 @@ module vsa_chunk_buffer (
   logic         write_row1;
   logic         read_row0;
   logic         read_row1;
+  logic         access_row0;
+  logic         access_row1;
   logic [6:0]   addr_row0;
   logic [6:0]   addr_row1;
   logic [63:0]  rdata_r0h0;
@@ -51,10 +54,13 @@ module vsa_chunk_buffer (
   logic [127:0] bank_data;
   logic [127:0] bypass_data;
   logic         data_valid_q;
+  logic         data_clk;
   logic [127:0] data_q;
 
   logic         count_row0_q;
   logic         count_row1_q;
+  logic         count_row0_clk;
+  logic         count_row1_clk;
   logic [15:0]  reads_r0h0_q;
   logic [15:0]  reads_r0h1_q;
   logic [15:0]  reads_r1h0_q;
@@ -86,13 +92,16 @@ module vsa_chunk_buffer (
   assign write_row0 = wr_valid && !wr_word[0];
   assign write_row1 = wr_valid && wr_word[0];
   assign read_row0  = macro_read && !addr_q[0];
-  assign read_row1  = macro_read && addr_q[0];
-  assign addr_row0  = write_row0 ? wr_word[7:1] : addr_q[7:1];
-  assign addr_row1  = write_row1 ? wr_word[7:1] : addr_q[7:1];
+  assign read_row1   = macro_read && addr_q[0];
+  assign access_row0 = write_row0 || read_row0;
+  assign access_row1 = write_row1 || read_row1;
+  assign addr_row0   = write_row0 ? wr_word[7:1] : addr_q[7:1];
+  assign addr_row1   = write_row1 ? wr_word[7:1] : addr_q[7:1];
 
   vsa_sram_128x64 u_ram_r0_h0 (
-    .clk   (clk),
-    .ce    (write_row0 || read_row0),
+    .clk     (clk),
+    .test_en (scan_en),
+    .ce      (access_row0),
     .we    (write_row0),
     .addr  (addr_row0),
     .wdata (wr_data_row0[63:0]),
@@ -100,8 +109,9 @@ module vsa_chunk_buffer (
   );
 
   vsa_sram_128x64 u_ram_r0_h1 (
-    .clk   (clk),
-    .ce    (write_row0 || read_row0),
+    .clk     (clk),
+    .test_en (scan_en),
+    .ce      (access_row0),
     .we    (write_row0),
     .addr  (addr_row0),
     .wdata (wr_data_row0[127:64]),
@@ -109,8 +119,9 @@ module vsa_chunk_buffer (
   );
 
   vsa_sram_128x64 u_ram_r1_h0 (
-    .clk   (clk),
-    .ce    (write_row1 || read_row1),
+    .clk     (clk),
+    .test_en (scan_en),
+    .ce      (access_row1),
     .we    (write_row1),
     .addr  (addr_row1),
     .wdata (wr_data_row1[63:0]),
@@ -118,8 +129,9 @@ module vsa_chunk_buffer (
   );
 
   vsa_sram_128x64 u_ram_r1_h1 (
-    .clk   (clk),
-    .ce    (write_row1 || read_row1),
+    .clk     (clk),
+    .test_en (scan_en),
+    .ce      (access_row1),
     .we    (write_row1),
     .addr  (addr_row1),
     .wdata (wr_data_row1[127:64]),
@@ -146,7 +158,15 @@ module vsa_chunk_buffer (
   assign bank_data   = access_row_q ? {rdata_r1h1, rdata_r1h0} : {rdata_r0h1, rdata_r0h0};
   assign bypass_data = access_row_q ? wr_data_row1 : wr_data_row0;
 
-  always_ff @(posedge clk) begin
+  // Load read data only in the cycle after an access
+  vsa_clock_gate u_data_gate (
+    .clk     (clk),
+    .en      (access_valid_q),
+    .test_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     data_q <= access_bypass_q ? bypass_data : bank_data;
   end
 
@@ -158,13 +178,32 @@ module vsa_chunk_buffer (
     if (!rst_n) begin
       count_row0_q <= 1'b0;
       count_row1_q <= 1'b0;
-      reads_r0h0_q <= '0;
-      reads_r0h1_q <= '0;
-      reads_r1h0_q <= '0;
-      reads_r1h1_q <= '0;
     end else begin
       count_row0_q <= read_row0;
       count_row1_q <= read_row1;
+    end
+  end
+
+  // Clock each row's counters only on a read, a clear or reset
+  vsa_clock_gate u_count_row0_gate (
+    .clk     (clk),
+    .en      (!rst_n || count_row0_q || reads_clear[0] || reads_clear[1]),
+    .test_en (scan_en),
+    .gclk    (count_row0_clk)
+  );
+
+  vsa_clock_gate u_count_row1_gate (
+    .clk     (clk),
+    .en      (!rst_n || count_row1_q || reads_clear[2] || reads_clear[3]),
+    .test_en (scan_en),
+    .gclk    (count_row1_clk)
+  );
+
+  always_ff @(posedge count_row0_clk) begin
+    if (!rst_n) begin
+      reads_r0h0_q <= '0;
+      reads_r0h1_q <= '0;
+    end else begin
       if (reads_clear[0]) begin
         reads_r0h0_q <= '0;
       end else if (count_row0_q && (reads_r0h0_q != '1)) begin
@@ -175,6 +214,14 @@ module vsa_chunk_buffer (
       end else if (count_row0_q && (reads_r0h1_q != '1)) begin
         reads_r0h1_q <= reads_r0h1_q + 16'd1;
       end
+    end
+  end
+
+  always_ff @(posedge count_row1_clk) begin
+    if (!rst_n) begin
+      reads_r1h0_q <= '0;
+      reads_r1h1_q <= '0;
+    end else begin
       if (reads_clear[2]) begin
         reads_r1h0_q <= '0;
       end else if (count_row1_q && (reads_r1h0_q != '1)) begin

@@ -5,6 +5,7 @@ module vsa_decoder_model #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // Frame parameters
   input  logic               param_valid,
@@ -28,6 +29,11 @@ module vsa_decoder_model #(
   output logic               nonconforming,
   output logic [8:0]         chunk_words
 );
+
+  logic               param_clk;
+  logic               stage1_clk;
+  logic               fill_clk;
+  logic               stage2_clk;
 
   logic [12:0]        chunk_size_q;
   logic [15:0]        slice_height_q;
@@ -68,13 +74,18 @@ module vsa_decoder_model #(
   logic               nonconforming_q;
 
   // Keep the frame parameters
-  always_ff @(posedge clk) begin
-    if (param_valid) begin
-      chunk_size_q    <= param_chunk_size;
-      slice_height_q  <= param_slice_height;
-      rc_model_size_q <= param_rc_model_size;
-      drain_bits_q    <= param_drain_bits;
-    end
+  vsa_clock_gate u_param_gate (
+    .clk     (clk),
+    .en      (param_valid),
+    .test_en (scan_en),
+    .gclk    (param_clk)
+  );
+
+  always_ff @(posedge param_clk) begin
+    chunk_size_q    <= param_chunk_size;
+    slice_height_q  <= param_slice_height;
+    rc_model_size_q <= param_rc_model_size;
+    drain_bits_q    <= param_drain_bits;
   end
 
   assign chunk_words = chunk_size_q[12:4] + 9'(chunk_size_q[3:0] != 4'd0);
@@ -96,7 +107,15 @@ module vsa_decoder_model #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Load stage 1 only with a chunk end
+  vsa_clock_gate u_stage1_gate (
+    .clk     (clk),
+    .en      (chunk_end),
+    .test_en (scan_en),
+    .gclk    (stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
     stage1_step_q       <= fill_step;
     stage1_headroom_q   <= headroom;
     stage1_size_wrong_q <= (chunk_len != chunk_size_q);
@@ -112,11 +131,18 @@ module vsa_decoder_model #(
   assign lines_start = stage1_before_q ? 16'd0 : lines_q;
   assign lines_end   = lines_start + 16'd1;
 
-  always_ff @(posedge clk) begin
+  // Clock the fill and line count only when one of them can change
+  vsa_clock_gate u_fill_gate (
+    .clk     (clk),
+    .en      (!rst_n || stage1_valid_q || stage1_before_q || stage1_after_q),
+    .test_en (scan_en),
+    .gclk    (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
     if (!rst_n) begin
-      fill_q         <= '0;
-      lines_q        <= '0;
-      stage2_valid_q <= 1'b0;
+      fill_q  <= '0;
+      lines_q <= '0;
     end else begin
       if (fill_clear) begin
         fill_q <= '0;
@@ -134,11 +160,26 @@ module vsa_decoder_model #(
       end else begin
         lines_q <= lines_start;
       end
-      stage2_valid_q <= stage1_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage2_valid_q <= 1'b0;
+    end else begin
+      stage2_valid_q <= stage1_valid_q;
+    end
+  end
+
+  // Load stage 2 only behind a valid stage 1
+  vsa_clock_gate u_stage2_gate (
+    .clk     (clk),
+    .en      (stage1_valid_q),
+    .test_en (scan_en),
+    .gclk    (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
     stage2_fill_q       <= fill_start;
     stage2_lines_q      <= lines_end;
     stage2_headroom_q   <= stage1_headroom_q;

@@ -49,6 +49,8 @@ module vsa_desc_queue #(
   entry_t             head_entry_q;
   logic [DEPTH-1:0]   valid_q;
   logic [DEPTH-1:0]   bad_q;
+  logic               valid_clk;
+  logic               bad_clk;
   logic [DEPTH-1:0]   head_onehot_q;
   logic [DEPTH-1:0]   next_onehot;
   entry_t             next_entry;
@@ -78,8 +80,22 @@ module vsa_desc_queue #(
     assign entry_value[i] = value_q;
   end
 
-  // Track model results
-  always_ff @(posedge clk) begin
+  // Track model results on clocks gated by push and result
+  vsa_clock_gate u_valid_gate (
+    .clk     (clk),
+    .en      (!rst_n || push_valid || result_valid),
+    .test_en (scan_en),
+    .gclk    (valid_clk)
+  );
+
+  vsa_clock_gate u_bad_gate (
+    .clk     (clk),
+    .en      (result_valid),
+    .test_en (scan_en),
+    .gclk    (bad_clk)
+  );
+
+  always_ff @(posedge valid_clk) begin
     if (!rst_n) begin
       valid_q <= '0;
     end else begin
@@ -93,9 +109,9 @@ module vsa_desc_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bad_clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (result_valid && (result_index == INDEX_W'(i))) begin
+      if (result_index == INDEX_W'(i)) begin
         bad_q[i] <= result_bad;
       end
     end

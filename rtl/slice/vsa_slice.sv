@@ -171,6 +171,7 @@ module vsa_slice
   vsa_chunk_buffer u_buffer (
     .clk          (clk_main),
     .rst_n        (rst_main_n),
+    .scan_en      (scan_en),
     .wr_valid     (wr_valid),
     .wr_word      (wr_word),
     .wr_data_row0 (wr_data_row0),
@@ -221,6 +222,7 @@ module vsa_slice
   ) u_model (
     .clk                 (clk_main),
     .rst_n               (rst_main_n),
+    .scan_en             (scan_en),
     .param_valid         (ing_q.param.valid),
     .param_chunk_size    (ing_q.param.chunk_size),
     .param_slice_height  (ing_q.param.slice_height),
