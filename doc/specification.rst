@@ -1100,9 +1100,32 @@ few gates past registers and the reset port. The longest enable paths are these:
   paths that fed ``ce_in`` in release 1.1, now with the gate's earlier edge.
 * ``load_row0`` and ``load_row1``, through the same lane sum and the lane
   masks, from registers only.
-* ``!rst_n`` in ``u_valid_gate`` and the two counter gates. The reset port's
-  budget leaves 600 ps outside the partition, so these paths start late,
-  and only an inverter and an OR lie between the port and the gate.
+* ``!rst_n`` in ``u_valid_gate``, ``u_fill_gate`` and the two counter gates.
+  The reset port's budget leaves 600 ps outside the partition, so these
+  paths start late, and only the reset's buffers, an inverter and an OR lie
+  between the port and the gate.
+
+.. table:: Enable slack in the synthesized netlist (slow corner, ideal clocks, estimates)
+
+   ========================================  ============  ==========
+   Gate                                      Arrival (ps)  Slack (ps)
+   ========================================  ============  ==========
+   ``u_buffer.u_count_row1_gate``            774           100
+   ``u_buffer.u_count_row0_gate``            740           135
+   ``u_model.u_fill_gate``                   702           171
+   ``u_queue.u_valid_gate``                  698           177
+   ``u_buffer.u_ram_r1_h*.u_clock_gate``     516           343
+   ``u_buffer.u_ram_r0_h*.u_clock_gate``     469           384
+   ``u_aligner.u_data_gate``                 421           454
+   ``u_aligner.u_partial0_gate``, ``1``      403           472
+   Every other gate                          under 260     over 610
+   ========================================  ============  ==========
+
+These figures come from ``make slice-synth`` on the release 1.2 RTL, timed
+without placement or wires, against a gate clock at the ideal edge. In the
+layout a gate's clock pin leads its registers, by one gate delay on the
+register tree and by about 60 to 80 ps for a macro gate, and that lead comes
+off the slack above.
 
 Scan
 ----
@@ -1123,6 +1146,9 @@ Expected saving
 The savings below are estimates from run 23's activity and its cost of
 3.1 uW for each free flip-flop, not from a routed run. The tree's share is
 the least certain part, because the tree is rebuilt around the new gates.
+The enabled cycles are counted for slice 0 in an RTL simulation of the
+workload run on release 1.2 (73,099 cycles, 216 of them in reset), and they
+include the reset cycles for the gates whose enable has ``!rst_n``.
 
 .. table:: Expected saving per partition (estimates)
 
@@ -1130,14 +1156,14 @@ the least certain part, because the tree is rebuilt around the new gates.
    Change                                  Registers  Enabled cycles    Saving (mW)
    ======================================  =========  ================  ===========
    Macro gates (4)                         4 macros   1.85% each        11.19
-   Partial words (``u_partial*_gate``)     256        about 2% each     0.78
+   Partial words (``u_partial*_gate``)     256        1.11% each        0.78
    Rollback snapshot                       128        0.07%             0.40
    Read-data register                      128        1.48%             0.39
-   Queue valid and model result bits       128        0.15%             0.40
+   Queue valid and model result bits       128        0.44%, 0.07%      0.40
    Model parameters                        67         once a frame      0.21
    Model stages                            111        0.07%             0.34
-   Model fill and line count               40         0.2%              0.12
-   Macro read counters                     64         0.74%             0.20
+   Model fill and line count               40         0.41%             0.12
+   Macro read counters                     64         1.03% each        0.20
    Cells together                                                       2.84
    All changes                                                          14.03
    ======================================  =========  ================  ===========
