@@ -189,3 +189,4 @@ check-slice-views: $(SLICE_VIEWS)/vsa_slice.lef
 -include mk/four_state.mk
 -include mk/eco.mk
 -include mk/handoff.mk
+-include mk/gating.mk

@@ -93,3 +93,23 @@ plusargs = ["+test=counters"]
 top = "vsa_slice_counters_tb"
 files = ["tb/vsa_tb_pkg.sv", "tb/vsa_slice_counters_tb.sv"]
 plusargs = ["+seed=1"]
+
+# Clock gate test: every gate of the partition and every macro clock pin
+# against the enable condition of the specification
+[[extra_bench]]
+top = "vsa_slice_gating_tb"
+files = ["tests/gating/vsa_gating_checks.sv", "tests/gating/vsa_slice_gating_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
+# The clock gate test must fail with a macro gate or a register bank gate held open
+[[fault]]
+name = "gating_macro_gate_open"
+build = "sed -i -E \"s/(\\.en[[:space:]]*)\\(ce\\)/\\1(1'b1)/\" rtl/common/vsa_sram_128x64.sv && grep -q \"(1'b1)\" rtl/common/vsa_sram_128x64.sv"
+command = "make gating-bench"
+says = "u_macro clock rose with ce_in 0"
+
+[[fault]]
+name = "gating_data_gate_open"
+build = "sed -i -E \"s/(\\.en[[:space:]]*)\\(access_valid_q\\)/\\1(1'b1)/\" rtl/slice/vsa_chunk_buffer.sv && grep -q \"(1'b1)\" rtl/slice/vsa_chunk_buffer.sv"
+command = "make gating-bench"
+says = "u_buffer.u_data_gate passed an edge with access_valid_q low"
