@@ -48,12 +48,12 @@ archive-check-fault: $(ARCHIVE_WORK)/unpacked
 # The top's floorplan, routing and pins stand only on an unchanged outline,
 # pin set and obstruction set.
 .PHONY: check-lef check-lef-fault
-check-lef: $(SLICE_VIEWS)/vsa_slice.lef
+check-lef:
 	$(PYTHON) eco/compare_lef.py $(ARCHIVE_LEF) $(SLICE_VIEWS)/vsa_slice.lef
 
 # Check the comparison on a copy with one pin shape moved
 LEF_FAULT := build/lef_fault
-check-lef-fault: $(SLICE_VIEWS)/vsa_slice.lef
+check-lef-fault:
 	@mkdir -p $(LEF_FAULT)
 	awk '!done && /^ *RECT / { sub(/RECT +[0-9.]+/, "RECT 0.001"); done = 1 } { print }' \
 	  $(SLICE_VIEWS)/vsa_slice.lef > $(LEF_FAULT)/vsa_slice.lef

@@ -66,7 +66,7 @@ endef
 
 # The own scripts read the partition's build and the top read back
 SIGNOFF_SCRIPTS = check-die check-m7 check-slvt check-views flat-timing clock-report scan-shift-slice \
-  scan-shift-top four-state counters-units
+  scan-shift-top four-state counters-units gating-bench
 SIGNOFF_DATABASES = TOP_RESULTS=$(TOP_ARCHIVE)
 SIGNOFF_TIMING = TIMING_TOP=$(TOP_ARCHIVE) TIMING_WORK=$(CURDIR)/build/timing
 SIGNOFF_SCAN = SCAN_TOP_RESULTS=$(TOP_ARCHIVE) SCAN_TOP_PLACEMENT=$(ARCHIVE_PLACES) SCAN_WORK=$(CURDIR)/build/scan_shift
@@ -106,3 +106,4 @@ signoff-scripts: signoff-top
 	$(call signoff_step,scan-shift-top,$(MAKE) --no-print-directory scan-shift-top $(SIGNOFF_SCAN))
 	$(call signoff_step,four-state,$(MAKE) --no-print-directory four-state)
 	$(call signoff_step,counters-units,$(MAKE) --no-print-directory counters-units)
+	$(call signoff_step,gating-bench,$(MAKE) --no-print-directory gating-bench)

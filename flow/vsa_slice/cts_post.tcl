@@ -383,7 +383,7 @@ foreach candidate $::candidates {
 }
 set tree_master [lindex [lsort -stride 2 -index 1 -integer -decreasing $masters] 0]
 set ::buffer_masters [list $tree_master]
-foreach size {x16f x12f x10 x8 x6f x5 x4f} {
+foreach size {x16f x12f x10 x8 x6f x5 x4f x3 x2} {
   set master [[ord::get_db] findMaster [regsub {x[0-9]+f?_} [$tree_master getName] "${size}_"]]
   if {$master ne "NULL"} {
     lappend ::buffer_masters $master

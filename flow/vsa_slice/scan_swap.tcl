@@ -49,3 +49,24 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Scan: $swapped flip-flops swapped, $plain left without scan"
+
+# Size the macro clock gates
+# An ICGx1 drives a macro's 25 fF clock pin with 134 ps of delay and a
+# 314 ps slew at SS (run 24's first tree), so each gate that feeds a macro
+# becomes an ICGx4 (49 ps, 84 ps).  The platform keeps every ICG out of
+# repair, so the swap is made here.
+set sized 0
+set strong [$db findMaster ICGx4_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    set gate [$iterm getInst]
+    if {[$iterm isOutputSignal] && [regexp {^ICGx1_} [[$gate getMaster] getName]]} {
+      $gate swapMaster $strong
+      incr sized
+    }
+  }
+}
+puts "Clock gates: $sized macro gates sized to [$strong getName]"

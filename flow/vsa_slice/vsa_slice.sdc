@@ -42,11 +42,14 @@ set outside [at_mean_arrival clk_main]
 # output pin and 263 ps from an input pin to its edge register, which leaves
 # 57 ps for a channel of 12 um, so 650 ps lie outside every chain input and
 # 320 ps outside every chain output.  The earliest outside arrival is a
-# fast-corner clock to output of 15 ps.
+# fast-corner clock to output of 15 ps, but the flow repairs the chain and
+# scan inputs against 20 ps less, because with the gated tree of release 1.2
+# the top read their hold from the partition's views up to 10 ps short
+# (run 24).
 set chain_inputs [get_ports {ing_i* rd_i* rq_i* ev_i*}]
 set chain_outputs [get_ports {ing_o* rd_o* rq_o* ev_o*}]
 set_input_delay {*}$outside -max 650 $chain_inputs
-set_input_delay {*}$outside -min 15 $chain_inputs
+set_input_delay {*}$outside -min -5 $chain_inputs
 set_output_delay {*}$outside -max 320 $chain_outputs
 set_output_delay {*}$outside -min 0 $chain_outputs
 
@@ -57,7 +60,7 @@ set_input_delay {*}$outside -max 600 [get_ports rst_main_n]
 set_input_delay {*}$outside -min 15 [get_ports rst_main_n]
 set control_inputs [get_ports {slice_id* scan_in*}]
 set_input_delay {*}$outside -max 650 $control_inputs
-set_input_delay {*}$outside -min 15 $control_inputs
+set_input_delay {*}$outside -min -5 $control_inputs
 set_output_delay {*}$outside -max 320 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
