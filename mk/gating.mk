@@ -56,3 +56,9 @@ gating-fault-bank: gating-bench-fault-src
 
 gating-bench-fault: gating-fault-macro gating-fault-bank
 	@echo "gating-bench-fault: the testbench failed on both damaged copies, as it must"
+
+# Routed partition picture with the clock gates marked
+.PHONY: slice-gates-picture
+slice-gates-picture:
+	ODB=$(SLICE_RESULTS)/6_final.odb PNG=$(SLICE_WORK)/vsa_slice_gates.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/vsa_slice/gates_picture.tcl

@@ -95,35 +95,35 @@ reason = "CREDIT_INIT is loaded by the sink side only when its reset is released
 # Own checks, each against a damaged copy of its input
 [[fault]]
 name = "m7_wire_on_reserved_band"
-build = "ODB=$top/6_final.odb OUT=$top/6_final.odb openroad -exit -no_init -no_splash tests/cases/plant_m7_wire.tcl"
-command = "make top-check-m7 TOP_RESULTS=$top"
+build = "ODB=build/lautoka_vsa/results/asap7/lautoka_vsa/archive/6_final.odb OUT=build/lautoka_vsa/results/asap7/lautoka_vsa/archive/6_final.odb openroad -exit -no_init -no_splash tests/cases/plant_m7_wire.tcl"
+command = "make top-check-m7 TOP_RESULTS=build/lautoka_vsa/results/asap7/lautoka_vsa/archive"
 says = "shapes on reserved M7 tracks"
 
 [[fault]]
 name = "channel_over_12um"
-build = "ODB=$top/6_final.odb OUT=$top/6_final.odb openroad -exit -no_init -no_splash tests/cases/plant_channel.tcl"
-command = "make top-check-die TOP_RESULTS=$top"
+build = "ODB=build/lautoka_vsa/results/asap7/lautoka_vsa/archive/6_final.odb OUT=build/lautoka_vsa/results/asap7/lautoka_vsa/archive/6_final.odb openroad -exit -no_init -no_splash tests/cases/plant_channel.tcl"
+command = "make top-check-die TOP_RESULTS=build/lautoka_vsa/results/asap7/lautoka_vsa/archive"
 needs = ["build/vsa_slice/results/asap7/vsa_slice/base/6_final.odb"]
 says = "over 12 um"
 
 [[fault]]
 name = "partition_over_52pct"
 build = "ODB=build/vsa_slice/results/asap7/vsa_slice/base/6_final.odb OUT=build/vsa_slice/results/asap7/vsa_slice/base/6_final.odb openroad -exit -no_init -no_splash tests/cases/plant_utilization.tcl"
-command = "make top-check-die TOP_RESULTS=$top"
+command = "make top-check-die TOP_RESULTS=build/lautoka_vsa/results/asap7/lautoka_vsa/archive"
 needs = ["build/vsa_slice/results/asap7/vsa_slice/base/6_final.odb"]
 says = "is over 53.5%"
 
 [[fault]]
 name = "partition_under_52pct"
 build = "ODB=build/vsa_slice/results/asap7/vsa_slice/base/6_final.odb OUT=build/vsa_slice/results/asap7/vsa_slice/base/6_final.odb openroad -exit -no_init -no_splash tests/cases/plant_empty.tcl"
-command = "make top-check-die TOP_RESULTS=$top"
+command = "make top-check-die TOP_RESULTS=build/lautoka_vsa/results/asap7/lautoka_vsa/archive"
 needs = ["build/vsa_slice/results/asap7/vsa_slice/base/6_final.odb"]
 says = "is under 50.5%"
 
 [[fault]]
 name = "slvt_over_28pct"
-build = "ODB=$top/6_final.odb OUT=$top/6_final.odb openroad -exit -no_init -no_splash tests/cases/plant_slvt.tcl"
-command = "make top-check-slvt TOP_RESULTS=$top"
+build = "ODB=build/lautoka_vsa/results/asap7/lautoka_vsa/archive/6_final.odb OUT=build/lautoka_vsa/results/asap7/lautoka_vsa/archive/6_final.odb openroad -exit -no_init -no_splash tests/cases/plant_slvt.tcl"
+command = "make top-check-slvt TOP_RESULTS=build/lautoka_vsa/results/asap7/lautoka_vsa/archive"
 needs = ["build/vsa_slice/results/asap7/vsa_slice/base/6_final.odb"]
 says = "SLVT cells, over 28%"
 

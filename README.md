@@ -10,7 +10,55 @@ as the top level `lautoka_vsa` with eight identical hardened slice partitions
 
 <img src="runs/lautoka_vsa_run17_routed.png" width="640" alt="routed top level with its eight partitions">
 
-The picture is run 17's routed top, whose database run 18 rebuilt byte for byte.
+The picture is run 17's routed top; release 1.2 keeps its routing (release 1.1's, with the counter ECO).
+
+## Release 1.2 (in progress)
+
+Release 1.2 cuts the block's power by clock gating inside the partition, on
+release 1.1's routed top, unchanged. Each SRAM macro's clock passes through
+its own clock gate, enabled only in a cycle with an access, and twelve
+register banks that load on a registered or shallow condition are gated too
+(specification, Power). The partition is implemented again from synthesis
+at the frozen outline, macro and pin placement, and its abstract equals
+release 1.1's (`make check-lef`). The top is read back from run 23's routed
+DEF in `archive/` and merged with the new partition's GDS; `make signoff`
+no longer rebuilds release 1.0 or replays the 1.1 ECO.
+
+Run 25 is `make signoff` from a clean clone of commit 80bfc82 with an empty
+build folder, nothing paused or run by hand (2 h 04 min):
+
+| Step | Result |
+|---|---|
+| `vsa_slice` sign-off (recorded) | **SIGNOFF PASS**, 29 checks; `--release` SIGNOFF PASS, 30 checks |
+| `lautoka_vsa` sign-off (recorded) | SIGNOFF FAIL: 30 checks pass, `faults` fails (see Status) |
+| Own scripts | every one passes but `check-die` (partition utilization 54.0% against 53.5%) |
+| `make handoff`, `make check-handoff` | exit 0 |
+| `lautoka_vsa` `--release` | not finished: killed for memory beside the top's sign-off and the hand-off |
+
+| Figure (run 25) | Release 1.1 (run 23) | Release 1.2 (run 25) |
+|---|---|---|
+| Partition power on the workload | 34.56 mW | 20.97 mW (goal 27.6) |
+| Block power on the workload | 284.12 mW | 175.42 mW (goal 227) |
+| Partition setup (SS) / hold (FF) | +6.2 / +15.4 ps | +4.2 / +15.7 ps |
+| Top setup (SS) / hold (FF) | +65.1 / +4.2 ps | +65.1 / +4.2 ps (top unchanged, `frozen` passes on all layers) |
+
+The block is therefore **not signed off** at release 1.2; the partition is.
+
+<img src="runs/vsa_slice_run25_gates.png" width="480" alt="routed partition with its clock gates marked">
+
+Run 25's routed partition, with the four macro clock gates (green, at the
+channel heads) and the other clock gates marked.
+
+## Releases by commit
+
+Tags do not travel with a clone, so each release is named by its commit and
+is built again by `make signoff` on a clean clone of it.
+
+| Release | Commit | Signed off in | `make signoff` on a clean clone |
+|---|---|---|---|
+| 1.0 | c3d5c16 | run 18 | about 4.5 hours, both levels from synthesis |
+| 1.1 | d479617 | run 23 | about 6 h 45 min on a loaded machine (release 1.0 rebuilt, then the counter ECO) |
+| 1.2 | not yet | run 25 on 80bfc82 (partition only) | about 2 hours (partition from synthesis, top from `archive/`) |
 
 ## Release 1.0
 
@@ -146,22 +194,39 @@ signed off at both levels in run 23 (`make signoff` exit 0 with every own
 script passing, `signoff run --release` SIGNOFF PASS with 30 and 32
 checks, `make check-handoff` PASS).
 
+Closed for release 1.2 (figures from runs 24 and 25): release 1.1's
+sources as `rtl/` and the locked testbench as `tb/`; the routed top archived
+with its hashes (`archive/`, `make archive-check-fault` fails a moved
+instance) and read back byte for byte; the specification's Power section;
+the macro and bank clock gates with every test enable on `scan_en`; the
+gating testbench (`tests/gating`, an extra bench of the partition, `make
+gating-bench`, and `make gating-bench-fault` fails on a macro gate and a
+bank gate held open); the partition implemented again with its LEF equal to
+release 1.1's; the partition signed off with `--release`; the top's timing
+and `frozen` check on the new views; both power goals, by a wide margin.
+
 Open:
-- Run 23's clone was fast-forwarded once, from 7ab7239 to d479617, during
-  its top's detailed route and ahead of every step that reads the changed
-  files; a `make signoff` that starts on the final commit has not run.
-- The ECO's own repair margins are not met on the partition after its two
-  rounds (+8.2 ps of setup by its timing, +6.2 ps at sign-off in run 23,
-  against a 20 ps margin); sign-off's limit of 0 is met.
-- The top's ECO stage takes 73 minutes: its first route pass starts again
-  twice at DRT-1231, and two of its three cleanup passes chased one place
-  of router-check markers at a check window's halo edge that sign-off's
-  routing check does not find.
-- The specification's surviving-mutant table and cell counts still give
-  release 1.0's runs.
-- The bench's twelve runs take 38 to 49 s together depending on the
-  machine's load, against the 40 s that sign-off asks for; the new counter
-  tests are kept out of them.
+- The top's sign-off fails only in `faults`: the die check that three of
+  its faults run fails on the clean build, because the new partition's
+  utilization is 54.0% against the specification's 53.5% ceiling, and the
+  SLVT fault named the top through a variable that the shell left empty
+  (its path is written out now, not run again). Both stand in
+  `signoff/pending`. The utilization comes from the sixteen new gates, four
+  of them sized to ICGx4 for the macros' 25 fF clock pins, and the hold
+  buffers of the chain and scan inputs that the top needed (run 24 missed
+  top hold by 10.4 ps at `scan_in[1]` on the first partition's views).
+- The top's release run did not finish (killed for memory beside the top's
+  sign-off and the hand-off); the top's release is not run.
+- The gating testbench's condition checks bind to the RTL modules; on the
+  flattened design of the mutant check they find nothing, and the bench then
+  judges only the gate cells, the macro pins, the per-gate counts and the
+  read scoreboard, and says so in its log instead of failing. Sign-off's
+  bench rule does not judge `bind` in an extra bench.
+- The specification's surviving-mutant table and cell counts, the targets
+  table below and the integration notes still give release 1.1's runs.
+- The partition's setup margin is small (+4.2 ps at sign-off in run 25); its
+  worst path runs from the reset port (600 ps outside) to the descriptor
+  queue's head register.
 - The SRAM has a typical view only, so every figure through a macro is an
   estimate, and the 32 macros in the GDS are empty cells.
 
@@ -174,12 +239,9 @@ sign-off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with
 
 | Command | What it does |
 |---|---|
-| `make test` | The continuous-integration test: sign-off's lock, design, bench and coverage checks of release 1.1 at both levels (the counter patches applied to a copy of the RTL and bench) and its mutant check over the whole RTL at the top, the four-state run of release 1.1 and its damaged copy, the slice flow through placement with the floorplan, scan and withdrawn-macro checks, and the early sign-off of the placed slice and the synthesized top |
-| `make signoff` | Release 1.0's databases at both levels from synthesis to GDS, their check against release 1.0's record, the counter ECO on them, the sign-off command on each patched level with `--record`, and the project's own scripts on the patched databases, with one result line for each. `make signoff-summary` lists the last run's results again |
-| `make eco-source`, `make eco-synth` | Release 1.1's RTL and bench in `build/eco/src` (the patches of `eco/series` on a copy of `rtl/` and `tb/`), and its synthesis at both levels |
-| `make base-check` | Release 1.0's rebuilt databases against run 18: the DEF hashes in `eco/base.sha256` and sign-off's record check |
-| `make slice-counters`, `make slice-counters-views`, `make top-counters` | The counter ECO on a routed level (functional patch, then placement, timing in both modes, repair and the incremental route), its final report and GDS, and the patched partition's views |
-| `make eco-lef-check`, `make counters-units`, `make counters-pictures` | The patched partition's LEF against release 1.0's; the unit testbenches of the counters; the layout pictures with the ECO's cells and nets marked |
+| `make test` | The continuous-integration test: sign-off's lock, design, bench and coverage checks at both levels (the partition with its counter and gating extra benches) and the mutant check at the top, the four-state run and its damaged copy, the slice flow through placement with the floorplan, scan and withdrawn-macro checks, and the early sign-off of the placed slice and the synthesized top |
+| `make signoff` | The partition from synthesis to GDS and its views, the LEF comparison with release 1.1, the top read back from `archive/` and merged, the top's synthesis for `equiv`, the sign-off command on each level with `--record`, and the own scripts, with one result line each. `make signoff-summary` lists the last run's results again |
+| `make check-lef`, `make archive-unpack`, `make top-archive`, `make counters-units`, `make gating-bench`, `make slice-gates-picture` | The partition's LEF against release 1.1's; the archive unpacked and its hashes checked; the top read back and merged; the counters' unit testbenches; the clock gate testbench; the routed partition's picture with its clock gates marked |
 | `make slice-final`, `make slice-views` | The slice partition to GDS, through the routed-database ECO in place of the fill step, and its LEF and one Liberty view per corner (slow, fast, typical) |
 | `make slice-tree-views` | Views from the partition's clock tree database, for starting the top before the partition is routed |
 | `make top-final` | The top level to GDS: through detailed route on the partition's tree views, finished through the ECO stage on the routed partition's views |
@@ -195,8 +257,8 @@ sign-off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with
 
 Each own check has a target that plants a fault and must see the check fail:
 `scan-shift-fault`, `scan-shift-fault-top`, `flat-timing-fault`,
-`four-state-fault`, `check-handoff-fault`, `signoff-summary-fault`, `base-check-fault`,
-`eco-lef-check-fault`, `eco-clock-spacing-fault`, `counters-units-fault`, and the `[[fault]]` entries of the sign-off
+`four-state-fault`, `check-handoff-fault`, `signoff-summary-fault`, `archive-check-fault`,
+`check-lef-fault`, `gating-bench-fault`, `eco-clock-spacing-fault`, `counters-units-fault`, and the `[[fault]]` entries of the sign-off
 configurations for the layout checks.
 
 The specification, interface, integration notes and review table are in
