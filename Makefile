@@ -43,7 +43,7 @@ define content_stamp
 	@{ awk -v all='$(SLICE_SECTIONS)' -v keep='$(1)' \
 	    '/^# / { name = substr($$0, 3); if (index("|" all "|", "|" name "|")) section = name } \
 	     !/^#/ && NF && index("|" keep "|", "|" section "|")' $(SLICE_FLOW)/config.mk; \
-	   echo '$(3)'; sha256sum $(2) /dev/null; } | sha256sum > $@.new
+	   echo '$(3)'; sha256sum $(2) /dev/null | cut -d' ' -f1; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Stage $(basename $(@F)): inputs changed"; fi
 endef
 

@@ -49,21 +49,13 @@ Sign-off's own figures for each level are in ``signoff.csv``, which
    18   vsa_slice  ``make signoff``, release 1.0        GDS, sign-off   +27.3     0     +15.4  0         0       52.9% routed           lautoka_vsa_6_release
    18   top        ECO on the sign-off mode, 1.0        GDS, sign-off   +65.1     0     +4.2   0         0       partitions 52.9%       lautoka_vsa_6_release
    19   vsa_slice  Counter ECO on run 18, held route    GDS, sign-off   +15.2     0     +15.4  0         39      52.9% routed           lautoka_vsa_7_counters_eco
-   lautoka_vsa_8_clock_gating
    19   top        Counter ECO on run 18, held route    GDS, sign-off   +65.0     0     +5.0   0         57      partitions 52.9%       lautoka_vsa_7_counters_eco
-   lautoka_vsa_8_clock_gating
    20   vsa_slice  Counter ECO, routed mode (trial)     GDS, sign-off   +8.5      0     +15.5  0         0       52.9% routed           lautoka_vsa_7_counters_eco
-   lautoka_vsa_8_clock_gating
    21   vsa_slice  ``make signoff``, counter ECO        GDS, sign-off   +8.5      0     +15.5  0         0       52.9% routed           lautoka_vsa_7_counters_eco
-   lautoka_vsa_8_clock_gating
    21   top        ``make signoff``, counter ECO        ECO stage       --        --    --     0         27      partitions 52.9%       lautoka_vsa_7_counters_eco
-   lautoka_vsa_8_clock_gating
    22   top        Route trials, clock nets held        ECO stage       --        --    --     0         0       partitions 52.9%       lautoka_vsa_7_counters_eco
-   lautoka_vsa_8_clock_gating
    23   vsa_slice  ``make signoff``, counter ECO        GDS, sign-off   +6.2      0     +15.4  0         0       52.9% routed           lautoka_vsa_7_counters_eco
-   lautoka_vsa_8_clock_gating
    23   top        ``make signoff``, counter ECO        GDS, sign-off   +65.1     0     +4.2   0         0       partitions 52.9%       lautoka_vsa_7_counters_eco
-   lautoka_vsa_8_clock_gating
    24   vsa_slice  Clock gates, first builds            GDS, sign-off   +6.9      0     +14.2  0         0       --                     lautoka_vsa_8_clock_gating
    24   top        Archived top on run 24 views         sign-off        +65.1     0     -10.4  --        --      --                     lautoka_vsa_8_clock_gating
    25   vsa_slice  ``make signoff``, clock gates        GDS, sign-off   +4.2      0     +15.7  0         0       54.0% routed           lautoka_vsa_8_clock_gating

@@ -433,9 +433,33 @@ dict for {half macros} $pairs {
 }
 
 # Repair timing on the built tree
+# Hold repair inside the partition may use the library's delay cells.  The
+# platform keeps every xp cell from repair, HB1xp67 to HB4xp67 with them; at
+# FF they give 15 to 35 ps for 0.8 to 1.4 times a BUFx2's area, whose 12 ps
+# made the hold buffers of release 1.2's first build 3.0 points of the
+# partition's utilization.  Repair takes one delay cell for every path, and
+# HB4xp67 on the paths from the chain inputs, which need about 50 ps of hold
+# within a 263 ps setup budget, left them 14 ps short of setup after global
+# route (run 26).  So the paths from the inputs are repaired in a second
+# pass, with the delay cells barred again; in the first their outside
+# minimum is raised out of reach.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 read_sdc $::env(SLICE_SDC)
+set input_ports {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ne "clk_main"} {
+    lappend input_ports $port
+  }
+}
+set_input_delay {*}[at_mean_arrival clk_main] -min 500 $input_ports
 estimate_parasitics -placement
 repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+read_sdc $::env(SLICE_SDC)
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

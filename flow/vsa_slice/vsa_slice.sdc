@@ -42,14 +42,18 @@ set outside [at_mean_arrival clk_main]
 # output pin and 263 ps from an input pin to its edge register, which leaves
 # 57 ps for a channel of 12 um, so 650 ps lie outside every chain input and
 # 320 ps outside every chain output.  The earliest outside arrival is a
-# fast-corner clock to output of 15 ps, but the flow repairs the chain and
-# scan inputs against 20 ps less, because with the gated tree of release 1.2
-# the top read their hold from the partition's views up to 10 ps short
-# (run 24).
+# fast-corner clock to output of 15 ps.  With the gated tree of release 1.2
+# the top read the hold of the event chain and scan inputs from the
+# partition's views up to 10 ps short of that (run 24: -10.4 ps at
+# scan_in[1], -0.4 ps at ev_i[7]), so the flow repairs those against 20 ps
+# less.  Repaired so, every chain input, at run 25's top, held from 12.2 ps
+# (scan_in) and 22.3 ps (ev_i) up to 34.4 ps (rq_i), 42.2 ps (ing_i) and
+# 106.1 ps (rd_i), so the ingress, read and request chains keep the 15 ps.
 set chain_inputs [get_ports {ing_i* rd_i* rq_i* ev_i*}]
 set chain_outputs [get_ports {ing_o* rd_o* rq_o* ev_o*}]
 set_input_delay {*}$outside -max 650 $chain_inputs
-set_input_delay {*}$outside -min -5 $chain_inputs
+set_input_delay {*}$outside -min 15 [get_ports {ing_i* rd_i* rq_i*}]
+set_input_delay {*}$outside -min -5 [get_ports {ev_i*}]
 set_output_delay {*}$outside -max 320 $chain_outputs
 set_output_delay {*}$outside -min 0 $chain_outputs
 
