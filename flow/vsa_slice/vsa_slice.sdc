@@ -60,13 +60,24 @@ set_output_delay {*}$outside -min 0 $chain_outputs
 # Reset, strap and scan data ports
 # The reset comes from the top's synchronizer with 600 ps outside, the strap
 # and scan data from registers in the top with the chain budget.
+# Flat timing of run 27 read the reset 0.5 ps short of hold at FF, from the
+# top's reset pipeline into partition 1, so the flow repairs the reset
+# against 10 ps less.
 set_input_delay {*}$outside -max 600 [get_ports rst_main_n]
-set_input_delay {*}$outside -min 15 [get_ports rst_main_n]
+set_input_delay {*}$outside -min 5 [get_ports rst_main_n]
 set control_inputs [get_ports {slice_id* scan_in*}]
 set_input_delay {*}$outside -max 650 $control_inputs
 set_input_delay {*}$outside -min -5 $control_inputs
 set_output_delay {*}$outside -max 320 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Input pin load
+# The top's drivers were sized on release 1.1's partition, whose input pins
+# load at most 4.6 fF.  Run 27 placed the input buffer of ing_i[156] 47 um
+# from its pin, and the top's INVx2 there then drove 11.1 fF with a 335 ps
+# slew at SS.  Every other input pin was 2.3 fF or less.  Repair keeps each
+# input's own net at 3 fF or less.
+set_max_capacitance 3 [get_ports {ing_i* rd_i* rq_i* ev_i* rst_main_n slice_id* scan_in*}]
 
 # Mode ports
 # scan_en and test_mode stay free here, so that repair covers the shift

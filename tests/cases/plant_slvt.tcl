@@ -6,8 +6,17 @@ set db [odb::dbDatabase_create]
 odb::read_db $db $::env(ODB)
 set block [[$db getChip] getBlock]
 
-# Swap every LVT and RVT cell that has an SLVT twin, until a third of the cells are swapped
-set insts [$block getInsts]
+# Swap LVT and RVT logic cells that have an SLVT twin, until a third of the
+# logic cells are swapped.  Taps, fill and decap cells are left alone, as the
+# SLVT check leaves them out: a top read back from its DEF lists its fill
+# cells first, and a first version of this script swapped only those.
+set insts {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && [$master getType] ni {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP}} {
+    lappend insts $inst
+  }
+}
 set limit [expr {[llength $insts] / 3}]
 set swapped 0
 foreach inst $insts {
