@@ -17,8 +17,9 @@ Views
 =====
 
 You build the views with ``make handoff`` from the routed databases of the top
-and the partition. The views of release 1.0 come from its release run (run
-18, commit c3d5c16), on which ``make check-handoff`` passes. Every view lands
+and the partition. The views of release 1.2 come from run 27 (commit
+206c885), on which ``make check-handoff`` passes; the block is not signed off
+at that commit (README, Release 1.2). Every view lands
 in its own folder under ``build/handoff``:
 
 .. list-table::
@@ -447,6 +448,64 @@ Check your register software for the following before you move to release
 
 The register ring, its packets and the other registers, the status bits and
 the high-water registers among them, are unchanged.
+
+
+Changes in release 1.2
+======================
+
+Release 1.2 changes the partition's implementation and its clock gating, and
+nothing in the ports, registers or function. The top's layout is release
+1.1's, so the abstract, the M7 bands and the bump map stay as they are.
+
+Power on the locked workload (sign-off's ``power_mw``, TT, the ``workload``
+test), run 23 (release 1.1) against run 27 (release 1.2):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level
+     - Release 1.1
+     - Release 1.2
+     - Change
+   * - Partition (``vsa_slice``)
+     - 34.56 mW
+     - 20.88 mW
+     - -39.6%
+   * - Block (``lautoka_vsa``)
+     - 284.12 mW
+     - 174.69 mW
+     - -38.5%
+
+The saving is the SRAM macros' clock energy in cycles without an access
+(specification, Power). The IR analysis still takes 4 mW for each macro at
+full load, so the chip's supply plan over the block need not change; the
+block's own static drop fell from 1.29% to 0.78% on VDD and from 1.95% to
+1.18% on VSS.
+
+The block's timing model changes only at the ``scan_out`` ports.
+``flow/handoff/compare_models.py`` compares the two hand-offs' model figures
+port by port (``make check-handoff``'s ``model_CORNER.figures``, run 23's
+against run 27's):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Change from release 1.1 (ps, later minus earlier)
+   * - Setup and hold of every input
+     - none above 0.05 ps at SS, TT and FF
+   * - Clock to output, every output but ``scan_out``
+     - none above 0.05 ps
+   * - Clock to output of the 8 ``scan_out`` ports that leave a
+       partition's chain
+     - -24.3 to +46.2 at SS, -15.4 to +34.1 at TT, -9.8 to +28.0 at FF;
+       the early figures move alike (-22.3 to +44.5 at SS)
+
+The ``scan_out`` ports are judged in shift mode only, whose period leaves
+several nanoseconds, so a tester's strobe needs no change unless it was set
+within 50 ps of release 1.1's figures.
 
 
 What is not checked

@@ -1172,7 +1172,9 @@ With these the partition comes to about 20.5 mW (goal 27.6) and the block to
 about 7.6 + 8 x 20.5 = 172 mW (goal 227), both estimates. The macro gates
 alone give about 23.4 mW and 195 mW. The 16 new gates add about 7 uW of
 their own. The fixed 16 mW of the macros is then over three quarters of the
-partition's figure.
+partition's figure. Sign-off measured 20.88 mW for the partition and
+174.69 mW for the block in run 27 (macros 16.73 mW, clock tree and gates
+2.31 mW, flip-flops 1.35 mW, combinational 0.50 mW, leakage 0.58 mW).
 
 Timing budget
 =============
@@ -1239,7 +1241,8 @@ Sizing
 synthesis it is set within that range to bring the partition nearest 22,000
 cells. The first synthesis gave 15,740 cells per partition at 32, so
 ``DESC_DEPTH`` is 64, the top of the range and the value that comes nearest.
-For the partition's cell count at 64, see the run records. ``DESC_DEPTH`` is a
+At 64 the partition synthesizes to 16,777 cells and is 20,347 cells routed
+in release 1.2 (run 27; release 1.1: 16,953 and 21,259). ``DESC_DEPTH`` is a
 default inside ``vsa_slice`` and is never overridden from the top, and slice
 register 9 reports it. It enters the throughput statement through ``K``, which
 it limits for chunks of 64 bytes and less.
@@ -1248,8 +1251,9 @@ Two parts of the top are large for their function and are the first to check
 at the first top synthesis. The egress FIFO has 64 words of 66 bits (4,224
 flip-flops) and the merge's PPS store four entries of 128 bytes (4,096
 flip-flops). Both sit in the east column. The top's planned size is the
-14,000 cells of the table. It synthesizes to 30,299 cells (runs 12 and 18)
-and is 35,388 cells routed (run 18), more than twice the estimate, because the egress
+14,000 cells of the table. It synthesizes to 30,395 cells and is 35,470
+cells routed in releases 1.1 and 1.2 (runs 23 and 27; release 1.0: 30,299
+and 35,388), more than twice the estimate, because the egress
 FIFO and the PPS store are built from flip-flops with their write and read
 multiplexers, since all 32 macros are in the partitions. The sign-off
 configuration's cell setting of 28,000 is a ceiling of twice the estimate, not
@@ -1354,34 +1358,29 @@ testbench of their partition or unit instead.
 release 1.1 RTL whose counters wrap, where every one of them must fail.
 
 Sign-off's mutant check draws 30 mutants over all logic and 20 over control
-logic at each level. These survive the bench in the recorded runs (partition
-runs 10 and 18, top runs 12 and 18). The reasons come from reading the RTL, not from a
-proof, and each survivor still wants a better test.
+logic at each level. These survive the bench in release 1.2's recorded
+sign-off (run 27 at both levels, on the release 1.2 RTL): the partition
+catches 29 of 30 and 20 of 20, the top 27 of 30 (one more proved
+equivalent, one set aside) and 17 of 20. The reasons come from reading the
+RTL, not from a proof, and each survivor still wants a better test.
 
 .. table:: Surviving mutants
 
    ======  =====  ====================================================  ============================================
    Level   No.    Mutant                                                Why the bench does not see it
    ======  =====  ====================================================  ============================================
-   slice   26     ``vsa_desc_queue`` line 88: an entry made valid at    not reached from the ports
-                  its push
-   slice   27     ``vsa_decoder_model`` line 124: bit 9 of the full     not reached from the ports
-                  fill value cleared
-   slice   96     ``vsa_decoder_model`` line 72: parameters taken       not reached from the ports
-                  without ``param_valid``
-   slice   102    ``vsa_chunk_aligner`` line 266: ``suppress``          changes only when a read waits a cycle,
-                  stuck at 0                                            which the bench does not time
-   top     1      ``vsa_decoder_model`` line 133 in ``u_slice1``: bit   not reached from the ports
+   slice   27     ``vsa_decoder_model`` line 150: bit 9 of the full     not reached from the ports
+                  fill value inverted
+   top     1      ``vsa_decoder_model`` line 159 in ``u_slice1``: bit   not reached from the ports
                   8 of ``lines_end`` stuck at 0
-   top     16     ``vsa_clock_gate``: one queue entry's gate in         the zero-delay bench samples the same values
-                  ``u_slice5`` clocked on the other edge (run 12);      on either edge of that entry's clock; run
-                  PPS store entry 0's gate in run 18                    18's draw was not analysed further
-   top     31     ``vsa_desc_queue`` line 90 in ``u_slice3``            needs the 64-entry descriptor sweep in that
-                                                                        slice, about 16,000 cycles
-   top     100    ``vsa_chunk_aligner`` line 120 in ``u_slice0``:       needs slice 0 filled to exactly 256 unread
+   top     17     ``vsa_clock_gate``: the clock of one queue entry's    the zero-delay bench samples the same values
+                  gate in ``u_slice5`` inverted                         on either edge of that entry's clock
+   top     26     ``vsa_slice`` line 106 in ``u_slice0``: the reset     a parameter valid left over from before the
+                  term stuck inactive in the parameter gate's enable    reset can only load the parameters again,
+                                                                        and every frame sends its own before the
+                                                                        model reads them
+   top     100    ``vsa_chunk_aligner`` line 125 in ``u_slice0``:       needs slice 0 filled to exactly 256 unread
                   ``!stop1`` stuck at 1                                 words after a cut
-   top     102,   ``vsa_desc_queue`` line 98 in ``u_slice4``            needs the descriptor sweep in that slice
-           107
-   top     104    ``vsa_chunk_buffer`` line 94 in ``u_slice6``:         enables the macro on idle cycles too, which
-                  ``write_row0`` stuck at 1 in the enable               adds reads whose data nothing takes
+   top     103,   ``vsa_desc_queue`` line 114 in ``u_slice4``: the      needs the 64-entry descriptor sweep in that
+           107    result index compare inverted, or stuck at 1          slice
    ======  =====  ====================================================  ============================================

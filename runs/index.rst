@@ -60,6 +60,9 @@ Sign-off's own figures for each level are in ``signoff.csv``, which
    24   top        Archived top on run 24 views         sign-off        +65.1     0     -10.4  --        --      --                     lautoka_vsa_8_clock_gating
    25   vsa_slice  ``make signoff``, clock gates        GDS, sign-off   +4.2      0     +15.7  0         0       54.0% routed           lautoka_vsa_8_clock_gating
    25   top        ``make signoff``, archived top       GDS, sign-off   +65.1     0     +4.2   0         0       partitions 54.0%       lautoka_vsa_8_clock_gating
+   26   vsa_slice  Hold cells and input hold trials     global route    +0.15     --    +12.0  --        --      52.8% at global route  lautoka_vsa_8_clock_gating
+   27   vsa_slice  ``make signoff``, 206c885            GDS, sign-off   +11.3     0     +11.9  0         0       52.8% routed           lautoka_vsa_8_clock_gating
+   27   top        ``make signoff``, archived top       GDS, sign-off   +65.1     0     +4.2   0         0       partitions 52.8%       lautoka_vsa_8_clock_gating
    ===  =========  ===================================  ==============  ========  ====  =====  ========  ======  =====================  ===========================
 
 .. toctree::

@@ -1,5 +1,5 @@
-Runs 24 and 25: clock gating of release 1.2
-===========================================
+Runs 24 to 27: clock gating of release 1.2
+==========================================
 
 Release 1.2 gates each SRAM macro's clock with its own clock gate and twelve
 register banks of the partition (specification, Power). The partition is
@@ -64,3 +64,160 @@ outside, to the descriptor queue's head register. Not run or not read:
 the group split of run 25's power (the table's group rows are run 24's),
 the worst paths after placement of run 25, the IR and slew figures of run
 25, and the top's release run.
+
+Run 26: the partition's utilization
+-----------------------------------
+
+Development builds from synthesis of commit 80bfc82's RTL, judged at global
+route. Run 25's routed partition held 3,617 ``BUFx2`` hold buffers (264
+um2, 3.0 points of its 54.0%): 1,215 on scan shift paths, 775 on other
+register inputs inside the partition, and about 1,250 behind the chain and
+scan inputs, whose outside minimum of -5 ps asked about 50 ps of hold each.
+Its 620 ``BUFx24`` clock buffers (3.1 points) are the tree builder's one
+buffer type, kept as in release 1.1.
+
+.. table:: Run 26's trials at global route (partition alone, estimated parasitics)
+
+   ==========================================  ===========  ==========  =========  =================
+   Trial                                       Utilization  Setup (SS)  Hold (FF)  HB4xp67 / BUFx2
+   ==========================================  ===========  ==========  =========  =================
+   Run 25 (80bfc82), for comparison            53.86%       --          --         0 / 5,230
+   a: delay cells free in every hold repair    53.05%       -14.1 ps    +15.7 ps   1,370 / 2,331
+   b: as a, the paths from the inputs in a     53.62%       -4.5 ps     +16.0 ps   880 / 3,711
+   second pass with ``BUFx2``
+   c: as b, the ingress, read and request      52.82%       +0.15 ps    +12.0 ps   582 / 3,155
+   chains at 15 ps, hold margin 12 ps
+   ==========================================  ===========  ==========  =========  =================
+
+The last column counts every ``BUFx2``, not only those that repair hold.
+Repair takes one delay cell for every path, the one with the most delay for
+its area. In trial a it took ``HB4xp67`` (35 ps at FF, 64 ps at SS) for
+the chain inputs too, whose 263 ps setup budget could not carry two of
+them: global route left ``ing_o[45]`` 14.1 ps short of setup. Trial b
+repairs the paths from the inputs in a second pass with the delay cells
+barred again; the partition then kept only 0.24 points, since those paths
+held 1,791 of the ``BUFx2``. Run 25's top held every chain input with room
+(``scan_in`` +12.2 ps, ``ev_i`` +22.3, ``rq_i`` +34.4, ``ing_i`` +42.2,
+``rd_i`` +106.1 ps, from sign-off's endpoint slacks at FF), so trial c
+gives the ingress, read and request chains back their 15 ps outside minimum
+and keeps -5 ps only for the event chain and scan inputs, where run 24 had
+missed. Run 25's routed partition had kept 15.7 of its 16 ps hold margin,
+so the margin falls to 12 ps, 6 ps above the flat timing's loss inside a
+partition. Trial c is commit 206c885.
+
+Run 27: ``make signoff`` on a clean clone
+-----------------------------------------
+
+Commit 206c885, empty build folder, 16:26 to 18:11 (1 h 45 min), with the
+partition's release run, ``make handoff`` and ``make check-handoff``
+beside it and the top's release run after it (18:11 to 18:35), in the same
+clone::
+
+   slice-signoff          SIGNOFF PASS vsa_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   top-signoff            SIGNOFF FAIL lautoka_vsa (not signed off): 29 passed; failed: electrical, faults; not applicable: antenna, rebuilt, record
+   check-die              pass
+   flat-timing            fail (see build/signoff_logs/flat-timing.log)
+
+The partition's ``--release`` run passed (30 checks), the hand-off check
+passed, and the top's ``--release`` run failed on the same two checks.
+Every other own script passed. The three misses:
+
+- ``electrical slew/func/SS fail 1 pins over; worst _42712_/Y 0.3355 ns (at
+  most 0.32)``. ``_42712_`` is the top's ``INVx2`` on
+  ``ing_head_row0[156]``, which feeds ``ing_i[156]`` of partitions 0 and
+  4. The new partition placed that pin's input buffer at x = 47.5 um, 47 um
+  from the pin (run 25: its first cell at 23.8 um), and its view gives the
+  pin 11.1 fF (run 25: 4.6 fF; every other input pin of run 27 2.3 fF or
+  less). The top is frozen, so the partition must keep its pin loads.
+- Flat timing: ``func fast hold -0.5 clk_main u_rst_slice1_pipe.stage[1]
+  -> u_slice1/u_buffer/reads_r0h0[10]/D``. Run 25 read the same path at
+  +1.2 ps; the hold margin of 12 ps in place of 16 took the rest. The
+  partition alone and the top on its views both pass.
+- ``faults slvt_over_28pct fail the command exited with 0 and did not print
+  'SLVT cells, over 28%'``. The planting script swapped 43,122 instances
+  of the top to SLVT, but the top read back from its DEF lists its fill
+  cells first, so only fill changed and the check read 6.7% again.
+
+Commit 8c23627 answers each: the flow's constraints hold every data input
+pin of the partition to 3 fF (``set_max_capacitance``), the reset input
+is repaired against an outside minimum of 5 ps in place of 15, and the
+fault swaps a third of the logic cells (the SLVT check then reads 40.0% and
+fails, as it must). ``make signoff`` has not run on it.
+
+The tables are written by ``runs/release_figures.py table`` from the
+excerpts in ``runs/figures``, which ``runs/release_figures.py excerpt``
+took from run 23's and run 27's sign-off folders and routed netlists. At
+the top, sign-off counts the partitions as macros, so the macro row holds
+the eight partitions with their SRAMs, and the clock gates are the top's 74
+and the partitions' own. The top's utilization is sign-off's count with the
+partitions as macros, not the die check's.
+
+.. table:: vsa_slice: Run 23 (d479617) against Run 27 (206c885)
+
+   =================================  ===================================================================  ==================================================================
+   Figure                             Run 23 (d479617)                                                     Run 27 (206c885)
+   =================================  ===================================================================  ==================================================================
+   Power on the workload (mW)         34.56                                                                20.88
+     macros                           27.93                                                                16.73
+     clock tree and gates             3.62                                                                 2.31
+     flip-flops                       2.50                                                                 1.35
+     combinational                    0.51                                                                 0.50
+     leakage                          0.58                                                                 0.58
+   Setup, func, SS (ps)               +6.2                                                                 +11.3
+   Setup, shift, SS (ps)              +6590.7                                                              +6596.4
+   Hold, func, FF (ps)                +15.4                                                                +11.9
+   Hold, shift, FF (ps)               +15.4                                                                +11.9
+   Worst signal slew, SS (ps)         268.3                                                                258.5
+   Worst clock slew, TT (ps)          33.4                                                                 28.4
+   IR drop, VDD (%)                   0.66                                                                 0.39
+   IR drop, VSS (%)                   0.51                                                                 0.33
+   Placed cells                       21,259                                                               20,347
+   Clock gates                        66                                                                   82
+   Synthesized cells                  16,953                                                               16,777
+   Wire length (um)                   181,225                                                              180,858
+   Utilization, sign-off's count (%)  53.0                                                                 52.8
+   Worst path, setup func SS          rst_main_n to u_reader/beats_left_q[2]$_SDFFE_PN0P_                  rst_main_n to u_aligner/pack_word_q[6]$_SDFF_PN0_
+   Worst path, setup shift SS         ing_o[139]$_DFF_P_ to ing_o[139]                                     ing_o[142]$_DFF_P_ to ing_o[142]
+   Worst path, hold func FF           u_buffer/data[123]$_DFF_P_ to u_reader/previous_word_q[123]$_DFF_P_  u_aligner/wr_data_row0[23]$_DFF_P_ to u_buffer/u_ram_r0_h0/u_macro
+   Worst path, hold shift FF          u_buffer/data[123]$_DFF_P_ to u_reader/previous_word_q[123]$_DFF_P_  u_aligner/wr_data_row0[23]$_DFF_P_ to u_buffer/u_ram_r0_h0/u_macro
+   =================================  ===================================================================  ==================================================================
+
+.. table:: lautoka_vsa: Run 23 (d479617) against Run 27 (206c885)
+
+   =================================  =========================================================================  =========================================================================
+   Figure                             Run 23 (d479617)                                                           Run 27 (206c885)
+   =================================  =========================================================================  =========================================================================
+   Power on the workload (mW)         284.12                                                                     174.69
+     macros                           276.49                                                                     167.05
+     clock tree and gates             2.90                                                                       2.90
+     flip-flops                       3.79                                                                       3.79
+     combinational                    0.94                                                                       0.94
+     leakage                          0.08                                                                       0.08
+   Setup, func, SS (ps)               +65.1                                                                      +65.1
+   Setup, shift, SS (ps)              +3597.5                                                                    +3597.5
+   Hold, func, FF (ps)                +4.2                                                                       +4.2
+   Hold, shift, FF (ps)               +4.2                                                                       +4.2
+   Worst signal slew, SS (ps)         274.7                                                                      335.5
+   Worst clock slew, TT (ps)          49.1                                                                       49.1
+   IR drop, VDD (%)                   1.29                                                                       0.78
+   IR drop, VSS (%)                   1.95                                                                       1.18
+   Placed cells                       35,470                                                                     35,470
+   Clock gates                        602                                                                        730
+   Synthesized cells                  30,395                                                                     30,395
+   Wire length (um)                   352,248                                                                    352,248
+   Utilization, sign-off's count (%)  80.3                                                                       80.3
+   Worst path, setup func SS          u_pps_parser.slice_width[0]$_DFF_P_ to u_pps_parser.drain_low[15]$_DFF_P_  u_pps_parser.slice_width[0]$_DFF_P_ to u_pps_parser.drain_low[15]$_DFF_P_
+   Worst path, setup shift SS         rst_main_n to in_ready                                                     rst_main_n to in_ready
+   Worst path, hold func FF           in_data[39] to u_ingress_skid.out_data[39]$_DFF_P_                         in_data[39] to u_ingress_skid.out_data[39]$_DFF_P_
+   Worst path, hold shift FF          in_data[39] to u_ingress_skid.out_data[39]$_DFF_P_                         in_data[39] to u_ingress_skid.out_data[39]$_DFF_P_
+   =================================  =========================================================================  =========================================================================
+
+The partition's worst setup path at sign-off runs from the reset port (600
+ps outside) into the aligner's packing register; after placement and global
+route the tightest endpoints were the clock gate enables of the decoder
+model's fill bank and the buffer's read counters (+0.15 and +0.29 ps in run
+26's trial c at global route) and the aligner's packing word. The fresh
+implementation gives +11.3 ps against release 1.1's +6.2 ps, which the
+counter ECO had left in a fixed layout; what limits it is the reset's 600
+ps outside the partition and the gate enables, whose clock arrives one gate
+delay early.

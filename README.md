@@ -8,11 +8,12 @@ sends the kept frames over a 64-bit credit link at 250 MHz. It is built in ASAP7
 as the top level `lautoka_vsa` with eight identical hardened slice partitions
 `vsa_slice`, each with four `fakeram7_128x64` macros.
 
-<img src="runs/lautoka_vsa_run17_routed.png" width="640" alt="routed top level with its eight partitions">
+<img src="runs/lautoka_vsa_run27_routed.png" width="640" alt="routed top level with its eight partitions">
 
-The picture is run 17's routed top; release 1.2 keeps its routing (release 1.1's, with the counter ECO).
+The picture is run 27's routed top of release 1.2: release 1.1's routing,
+read back from `archive/`, around the release 1.2 partitions.
 
-## Release 1.2 (in progress)
+## Release 1.2 (not signed off)
 
 Release 1.2 cuts the block's power by clock gating inside the partition, on
 release 1.1's routed top, unchanged. Each SRAM macro's clock passes through
@@ -24,30 +25,52 @@ release 1.1's (`make check-lef`). The top is read back from run 23's routed
 DEF in `archive/` and merged with the new partition's GDS; `make signoff`
 no longer rebuilds release 1.0 or replays the 1.1 ECO.
 
-Run 25 is `make signoff` from a clean clone of commit 80bfc82 with an empty
-build folder, nothing paused or run by hand (2 h 04 min):
+Run 27 is `make signoff` from a clean clone of commit 206c885 with an empty
+build folder, nothing paused or run by hand (16:26 to 18:11, 1 h 45 min),
+with `make handoff`, `make check-handoff` and `signoff run --release` run
+beside and after it in the same clone:
 
 | Step | Result |
 |---|---|
 | `vsa_slice` sign-off (recorded) | **SIGNOFF PASS**, 29 checks; `--release` SIGNOFF PASS, 30 checks |
-| `lautoka_vsa` sign-off (recorded) | SIGNOFF FAIL: 30 checks pass, `faults` fails (see Status) |
-| Own scripts | every one passes but `check-die` (partition utilization 54.0% against 53.5%) |
-| `make handoff`, `make check-handoff` | exit 0 |
-| `lautoka_vsa` `--release` | not finished: killed for memory beside the top's sign-off and the hand-off |
+| `lautoka_vsa` sign-off (recorded) | SIGNOFF FAIL: 29 checks pass; `electrical` fails (one pin's slew, 335.5 ps against 320 ps at SS) and `faults` fails (the SLVT fault planted nothing) |
+| Own scripts | every one passes but `flat-timing` (hold -0.5 ps at FF, func) |
+| `make handoff`, `make check-handoff` | exit 0, PASS |
+| `lautoka_vsa` `--release` | SIGNOFF FAIL, 30 checks pass; `electrical` and `faults` fail as in the recorded run (18:11 to 18:35, after `make signoff`) |
 
-| Figure (run 25) | Release 1.1 (run 23) | Release 1.2 (run 25) |
+| Figure | Release 1.1 (run 23, d479617) | Release 1.2 (run 27, 206c885) |
 |---|---|---|
-| Partition power on the workload | 34.56 mW | 20.97 mW (goal 27.6) |
-| Block power on the workload | 284.12 mW | 175.42 mW (goal 227) |
-| Partition setup (SS) / hold (FF) | +6.2 / +15.4 ps | +4.2 / +15.7 ps |
-| Top setup (SS) / hold (FF) | +65.1 / +4.2 ps | +65.1 / +4.2 ps (top unchanged, `frozen` passes on all layers) |
+| Partition power on the workload | 34.56 mW | **20.88 mW** (goal 27.6 mW, -39.6%) |
+| Block power on the workload | 284.12 mW | **174.69 mW** (goal 227 mW, -38.5%) |
+| Partition setup (SS) / hold (FF) | +6.2 / +15.4 ps | +11.3 / +11.9 ps |
+| Top setup (SS) / hold (FF), on the partition's views | +65.1 / +4.2 ps | +65.1 / +4.2 ps (top unchanged, `frozen` passes on every aspect and M1 to M9) |
+| Flat timing, setup (SS) / hold (FF) | +41.1 / +3.4 ps | +65.1 / **-0.5 ps** |
+| Partition utilization | 53.0% | 52.8% |
+| Partition cells, placed | 21,259 | 20,347 |
 
 The block is therefore **not signed off** at release 1.2; the partition is.
+Three things fail, each on a cause that run 27 found (`runs/lautoka_vsa_8_clock_gating.rst`):
 
-<img src="runs/vsa_slice_run25_gates.png" width="480" alt="routed partition with its clock gates marked">
+- The top's driver of `ing_i[156]` in partitions 0 and 4, an `INVx2` that
+  the frozen top sized for release 1.1, sees 11.1 fF at that pin, since
+  run 27 placed the pin's input buffer 47 um inside the partition (release
+  1.1: 4.6 fF; every other input pin 2.3 fF or less); its slew is 335.5 ps.
+- Flat timing reads the reset 0.5 ps short of hold at FF, from the top's
+  reset pipeline into partition 1, once the partition's hold margin fell
+  from 16 to 12 ps to win back utilization.
+- The SLVT fault swapped a third of all instances of the top read back
+  from its DEF, which lists the fill cells first, so it changed no logic
+  cell and the check rightly passed.
 
-Run 25's routed partition, with the four macro clock gates (green, at the
-channel heads) and the other clock gates marked.
+Commit 8c23627 holds the fixes (input pin loads held to 3 fF by the flow's
+constraints, the reset repaired against 10 ps more hold, the fault planted
+on logic cells, which the SLVT check then fails at 40.0%). RUN28_SENTENCE
+`make signoff` has not run on it.
+
+<img src="runs/vsa_slice_run27_gates.png" width="480" alt="routed partition with its clock gates marked">
+
+Run 27's routed partition, with the four macro clock gates (green, at the
+channel heads) and the 78 other clock gates marked.
 
 ## Releases by commit
 
@@ -58,7 +81,13 @@ is built again by `make signoff` on a clean clone of it.
 |---|---|---|---|
 | 1.0 | c3d5c16 | run 18 | about 4.5 hours, both levels from synthesis |
 | 1.1 | d479617 | run 23 | about 6 h 45 min on a loaded machine (release 1.0 rebuilt, then the counter ECO) |
-| 1.2 | not yet | run 25 on 80bfc82 (partition only) | about 2 hours (partition from synthesis, top from `archive/`) |
+| 1.2 | not yet signed off | run 27 on 206c885 (partition only) | 1 h 45 min (partition from synthesis, top from `archive/`) |
+
+The change from release 1.1 to 1.2 is in the partition only: the clock gates
+in the RTL (`rtl/`), the gating testbench (`tests/gating`), and the
+partition's flow (clock gates sized, the macro gates' lead, hold repair with
+delay cells, the chain inputs' hold); the top's database, RTL and
+constraints are release 1.1's.
 
 ## Release 1.0
 
@@ -84,18 +113,16 @@ other commits after c3d5c16 change only documents and run records.
 Release 1.1 makes the event counters stop at 0xFFFF and lets a write clear
 the egress and partition counters, as the chip's register software asked
 (integration notes, "Register changes in release 1.1"). It is made as an ECO
-on release 1.0's routed databases at both levels, not as a new layout: the
-RTL and bench changes are patches in `eco/` that make applies to a copy of
-`rtl/` and `tb/`, and `rtl/`, `tb/` and the flow scripts stay release 1.0's,
-so that `make` still builds release 1.0 (and `git checkout v1.0` gives its
-own commit). `make signoff` builds release 1.0's databases, checks them
+on release 1.0's routed databases at both levels, not as a new layout. At
+commit d479617 the RTL and bench changes are patches in `eco/` that make
+applies to a copy of `rtl/` and `tb/`, whose own files and the flow
+scripts are release 1.0's, and `make signoff` builds release 1.0's databases, checks them
 against release 1.0's record (`make base-check`), patches them and signs off
 the patched levels with the configurations `signoff/vsa_slice_eco.toml` and
 `signoff/lautoka_vsa_eco.toml`, whose `[frozen]` tables start from release
 1.0's routed databases.
 
-Release 1.1 is **signed off** at both levels; version 1.1 is commit d479617
-(tag `v1.1`). Its release run is run 23,
+Release 1.1 is **signed off** at both levels; version 1.1 is commit d479617. Its release run is run 23,
 one `make signoff` from a clean clone with an empty build folder, started
 on commit 7ab7239 and fast-forwarded during its top's detailed route to
 d479617, which changes only the ECO's route step and documents (no base
@@ -134,40 +161,45 @@ given back and their wiring there checked unchanged. Runs 19 to 23 are in
 
 ## Targets and results
 
-These are release 1.0's figures. Every figure is from run 18 (commit
-c3d5c16) unless the row names another run. SRAM timing rests on a typical-only view and is an estimate.
+Each release's figures come from its sign-off run on a clean clone: release
+1.2 from run 27 (commit 206c885), release 1.1 from run 23 (commit d479617)
+and release 1.0 from run 18 (commit c3d5c16). SRAM timing rests on a
+typical-only view and is an estimate. Bold marks a figure that misses its
+limit.
 
-| Target (specification) | Limit | Measured | Where |
-|---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | partition +27.3 ps; top +65.1 ps on the partition views; flat +43.8 ps | sign-off, `make flat-timing` |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | partition +15.4 ps; top +4.2 ps; flat +3.7 ps | sign-off, `make flat-timing` |
-| Port budgets: ingress 380 ps, egress 1.8 ns, ring 10 ns | as locked | held by the SDCs in every mode | sign-off, constrained and sdc |
-| Partition outline | <= 9,300 um2 | 92.8 x 99.9 um, 9,270.7 um2 | sign-off goals |
-| Die outline | <= 102,500 um2 | 461.184 x 221.8 um, 102,291 um2 | sign-off goals |
-| Partition utilization, routed | 52% (50.5 to 53.5%) | 52.9% | `make top-check-die` |
-| Channels between partitions | <= 12 um | 11.84 to 11.89 um | `make top-check-die` |
-| Die aspect | about 2:1 | 2.08 | `make top-check-die` |
-| SLVT share | <= 28% of cells | top 6.6%, partition 16.4% | `make top-check-slvt` |
-| Static IR drop | <= 1% partition, <= 2% top, 3% together | partition 0.66% (VDD), 0.51% (VSS); top 1.29% (VDD), 1.95% (VSS); together 1.95% and 2.46% | sign-off |
-| Signal slew | <= 320 ps | partition and top pass (top worst 270 ps at SS) | sign-off |
-| Clock slew | <= 60 ps at TT | partition 33.4 ps; top 47.9 ps | sign-off |
-| Power | reported | partition 34.56 mW; block 284.09 mW | sign-off |
-| Read latency, address register to read data | <= 3 cycles | 2 cycles, 3 with a write's one-cycle wait, asserted in every bench run; every bank of every partition read | bench |
-| Frames at the sink | commit or abort, no partial frame committed | every frame of every run ends as the bench expects | bench |
-| Ingress acceptance (`bench_ingress_accept_pct`) | 100% | 100% | bench, workload |
-| Reserved M7 tracks free of signal wiring | none | none: 1,912 signal shapes on M7, none in the 76 reserved bands | `make top-check-m7` |
-| Macro clock lead | 30 to 40 ps | 34.3 to 36.3 ps on every pair of every partition after routing | `make clock-report` |
-| Scan | full scan, every chain in one clock | every chain of both levels shifts as traced (4 chains in the partition, 12 at the top) | `make scan-shift-slice`, `scan-shift-top` |
-| Coverage | 90% of lines and branches | partition 98.97% / 98.20%; top 99.26% / 97.70% | sign-off |
-| Cells | about 190,000 and 32 macros | 8 x 21,123 + 35,388 = 204,372 routed, 32 macros | `make top-check-slvt` |
-| Hand-off model against flat timing | within 5 ps | clock to output within 0.7 ps, setup and hold within 0.1 ps, at SS and FF | `make check-handoff` |
+| Target (specification) | Limit | Release 1.2 (run 27) | Release 1.1 (run 23) | Release 1.0 (run 18) | Where |
+|---|---|---|---|---|---|
+| Main clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | partition +11.3 ps; top +65.1 ps on the partition views; flat +65.1 ps | partition +6.2 ps; top +65.1 ps; flat +41.1 ps | partition +27.3 ps; top +65.1 ps; flat +43.8 ps | sign-off, `make flat-timing` |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | partition +11.9 ps; top +4.2 ps; flat **-0.5 ps** | partition +15.4 ps; top +4.2 ps; flat +3.4 ps | partition +15.4 ps; top +4.2 ps; flat +3.7 ps | sign-off, `make flat-timing` |
+| Port budgets: ingress 380 ps, egress 1.8 ns, ring 10 ns | as locked | held by the SDCs in every mode | the same | the same | sign-off, constrained and sdc |
+| Partition outline | <= 9,300 um2 | 92.8 x 99.9 um, 9,270.7 um2 | the same | the same | sign-off goals |
+| Die outline | <= 102,500 um2 | 461.184 x 221.8 um, 102,291 um2 | the same | the same | sign-off goals |
+| Partition utilization, routed | 52% (50.5 to 53.5%) | 52.8% | 53.0% | 52.9% | `make top-check-die` |
+| Channels between partitions | <= 12 um | 11.84 to 11.89 um | the same | the same | `make top-check-die` |
+| Die aspect | about 2:1 | 2.08 | 2.08 | 2.08 | `make top-check-die` |
+| SLVT share | <= 28% of cells | top 6.7%, partition 17.4% | top 6.7%, partition 16.6% | top 6.6%, partition 16.4% | `make top-check-slvt` |
+| Static IR drop | <= 1% partition, <= 2% top, 3% together | partition 0.39% (VDD), 0.33% (VSS); top 0.78% (VDD), 1.18% (VSS); together 1.17% and 1.51% | partition 0.66%, 0.51%; top 1.29%, 1.95%; together 1.95% and 2.46% | the same as release 1.1 | sign-off |
+| Signal slew | <= 320 ps | partition 258.5 ps; top **335.5 ps** at one pin (`ing_i[156]`'s driver), every other pin within | partition 268.3 ps; top 274.7 ps | partition 268.2 ps; top 270.0 ps | sign-off |
+| Clock slew | <= 60 ps at TT | partition 28.4 ps; top 49.1 ps | partition 33.4 ps; top 49.1 ps | partition 33.4 ps; top 47.9 ps | sign-off |
+| Power on the workload | reported; release 1.2 goals 27.6 mW (partition), 227 mW (block) | partition 20.88 mW; block 174.69 mW | partition 34.56 mW; block 284.12 mW | partition 34.56 mW; block 284.09 mW | sign-off |
+| Read latency, address register to read data | <= 3 cycles | 2 cycles, 3 with a write's one-cycle wait, asserted in every bench run; every bank of every partition read | the same | the same | bench |
+| Frames at the sink | commit or abort, no partial frame committed | every frame of every run ends as the bench expects | the same | the same | bench |
+| Ingress acceptance (`bench_ingress_accept_pct`) | 100% | 100% | 100% | 100% | bench, workload |
+| Reserved M7 tracks free of signal wiring | none | none: 1,912 signal shapes on M7, none in the 76 reserved bands | the same | the same | `make top-check-m7` |
+| Macro clock lead | 30 to 40 ps | 30.6 to 33.8 ps on every pair of every partition after routing | 34.4 to 36.4 ps | 34.3 to 36.3 ps | `make clock-report` |
+| Scan | full scan, every chain in one clock | every chain of both levels shifts as traced (4 chains in the partition, 12 at the top) | the same | the same | `make scan-shift-slice`, `scan-shift-top` |
+| Coverage | 90% of lines and branches | partition 99.04% / 98.76%; top 99.42% / 97.94% | partition 99.01% / 98.33%; top 99.42% / 97.94% | partition 98.97% / 98.20%; top 99.26% / 97.70% | sign-off |
+| Mutants caught | 85% of all, 70% of control | partition 29 of 30 and 20 of 20; top 27 of 30 and 17 of 20 (specification, Verification) | not listed here | not listed here | sign-off |
+| Cells | about 190,000 and 32 macros | 8 x 20,347 + 35,470 = 198,246 routed, 32 macros | 8 x 21,259 + 35,470 = 205,542 | 8 x 21,123 + 35,388 = 204,372 | `make top-check-slvt` |
+| Hand-off model against flat timing | within 5 ps | clock to output within 0.7 ps, setup and hold within 0.1 ps, at SS and FF | the same | the same | `make check-handoff` |
 
 ## Status
 
 RTL freeze is declared at commit 1eab6cd (specification, RTL freeze). A later
 change to `rtl/` needs a reason from a flow report, a review row or a failing
-test. The outline was frozen with it: the partition is 92.8 x 99.9 um and the
-die 461.184 x 221.8 um (specification, Partition outline).
+test; release 1.2's clock gates have theirs in the specification's Power
+section. The outline was frozen with it: the partition is 92.8 x 99.9 um and
+the die 461.184 x 221.8 um (specification, Partition outline).
 
 Closed for release 1.0: the specification, interface, integration notes
 and review table, the Murphi models, the RTL at `DESC_DEPTH` 64, the
@@ -175,60 +207,47 @@ self-checking bench, coverage in CI, both levels signed off from one `make
 signoff` on a clean clone (run 18), its ECO stage at both levels, the own
 scripts, the hand-off views and their check, and release 1.0.
 
-Closed for release 1.1 (figures from runs 19 to 23 as named): the change
-in the interface, specification and integration notes; the reference model,
-bench and RTL patches in `eco/`, with the counters run and the partition
-bench as extra benches and four unit benches (`make counters-units`), CI on
-release 1.1 (13.1 minutes on a clean clone of 2c46de8, 24.1 minutes on
-7cf49f4 with the machine loaded by run 19's ECO runs), every mutant on the
-changed lines caught and coverage at 99.42% / 97.94% (top) and 99.01% /
-98.33% (partition); the 1.1 synthesis of both levels; the functional patch,
-which sign-off's `equiv` and `rtl` checks accept at both levels; the check
-of the rebuilt base against run 18 (`make base-check`, passed in runs 21
-and 23 on clean clones); the `[frozen]` tables; the partition's LEF equal to
-release 1.0's; timing of both modes at SS and FF in the ECO stage; the
-router markers of the incremental route at both levels (review row P14),
-whose top causes, the clock nets' tapered pin wires read back and the
-special wiring of the nets that reach M7, run 22 found; and release 1.1,
-signed off at both levels in run 23 (`make signoff` exit 0 with every own
-script passing, `signoff run --release` SIGNOFF PASS with 30 and 32
-checks, `make check-handoff` PASS).
+Closed for release 1.1 (runs 19 to 23): the counter change in the
+interface, specification and integration notes, model, bench and RTL, made
+as an ECO on release 1.0's routed databases, signed off at both levels in
+run 23 (`make signoff` exit 0, `signoff run --release` SIGNOFF PASS with
+30 and 32 checks, `make check-handoff` PASS). Its sources are now `rtl/`
+and `tb/`; its ECO patches and configurations are at d479617.
 
-Closed for release 1.2 (figures from runs 24 and 25): release 1.1's
-sources as `rtl/` and the locked testbench as `tb/`; the routed top archived
-with its hashes (`archive/`, `make archive-check-fault` fails a moved
-instance) and read back byte for byte; the specification's Power section;
-the macro and bank clock gates with every test enable on `scan_en`; the
-gating testbench (`tests/gating`, an extra bench of the partition, `make
-gating-bench`, and `make gating-bench-fault` fails on a macro gate and a
-bank gate held open); the partition implemented again with its LEF equal to
-release 1.1's; the partition signed off with `--release`; the top's timing
-and `frozen` check on the new views; both power goals, by a wide margin.
+Closed for release 1.2 (runs 24 to 27, figures from run 27 unless named):
+release 1.1's sources as `rtl/` and the locked testbench as `tb/`; the
+routed top archived with its hashes (`archive/`, `make archive-check-fault`
+fails a moved instance) and read back byte for byte; the specification's
+Power section; the macro and bank clock gates with every test enable on
+`scan_en`; the gating testbench (`tests/gating`, an extra bench of the
+partition, `make gating-bench`, and `make gating-bench-fault` fails on a
+macro gate and a bank gate held open); the partition implemented again with
+its LEF equal to release 1.1's, signed off with `--record` and `--release`;
+the partition's utilization back at 52.8% (run 26's trials); the top's
+setup and hold on the new views and its `frozen` check on every aspect and
+M1 to M9; both power goals, by a wide margin; the hand-off views rebuilt
+and checked, and the block's interface timing compared with release 1.1's
+(integration notes, "Changes in release 1.2"); the run record with its
+before-and-after tables (`runs/lautoka_vsa_8_clock_gating.rst`).
 
 Open:
-- The top's sign-off fails only in `faults`: the die check that three of
-  its faults run fails on the clean build, because the new partition's
-  utilization is 54.0% against the specification's 53.5% ceiling, and the
-  SLVT fault named the top through a variable that the shell left empty
-  (its path is written out now, not run again). Both stand in
-  `signoff/pending`. The utilization comes from the sixteen new gates, four
-  of them sized to ICGx4 for the macros' 25 fF clock pins, and the hold
-  buffers of the chain and scan inputs that the top needed (run 24 missed
-  top hold by 10.4 ps at `scan_in[1]` on the first partition's views).
-- The top's release run did not finish (killed for memory beside the top's
-  sign-off and the hand-off); the top's release is not run.
+- The block is not signed off at release 1.2. Run 27's top fails
+  `electrical` (the slew at `ing_i[156]`'s driver), `faults` (the SLVT
+  fault planted nothing) and the own `flat-timing` (reset hold -0.5 ps);
+  all three are in `signoff/pending`. Commit 8c23627 holds the fixes;
+  `make signoff` has not run on it.
+- The top's `signoff run --release` (run 27) fails on the same two checks.
 - The gating testbench's condition checks bind to the RTL modules; on the
   flattened design of the mutant check they find nothing, and the bench then
   judges only the gate cells, the macro pins, the per-gate counts and the
   read scoreboard, and says so in its log instead of failing. Sign-off's
   bench rule does not judge `bind` in an extra bench.
-- The specification's surviving-mutant table and cell counts, the targets
-  table below and the integration notes still give release 1.1's runs.
-- The partition's setup margin is small (+4.2 ps at sign-off in run 25); its
-  worst path runs from the reset port (600 ps outside) to the descriptor
-  queue's head register.
+- Six mutants survive the bench (one in the partition's draw, five in the
+  top's); each is listed with its reason in the specification
+  (Verification) and wants a better test, which this release does not add.
 - The SRAM has a typical view only, so every figure through a macro is an
   estimate, and the 32 macros in the GDS are empty cells.
+- CI was not run locally on the final commit.
 
 ## Building
 
@@ -252,6 +271,7 @@ sign-off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with
 | `make scan-shift-slice`, `scan-shift-top` | Scan shift simulation through every chain of a level, from its netlist |
 | `make flat-timing`, `make clock-report` | Flat timing of both levels in sta (SS and FF, func and shift); insertion delay, skew and macro clock lead |
 | `make four-state` | Icarus run with every variable unknown at power-up, failing on an unknown control output after reset |
+| `python3 runs/release_figures.py excerpt`, `table`; `python3 flow/handoff/compare_models.py EARLIER LATER` | A short excerpt of a level's sign-off report into `runs/figures`, and a release's before-and-after table from two excerpts; the block's timing model of two hand-offs compared port by port (each fails on a line it cannot read) |
 | `make top-bumps` | Power bump feed points for the IR analysis, written from the top's grid into `signoff/lautoka_vsa.power.toml` |
 | `make model` | The Murphi models of the frame protocol and the admission loop (outside CI) |
 
