@@ -63,6 +63,8 @@ Sign-off's own figures for each level are in ``signoff.csv``, which
    26   vsa_slice  Hold cells and input hold trials     global route    +0.15     --    +12.0  --        --      52.8% at global route  lautoka_vsa_8_clock_gating
    27   vsa_slice  ``make signoff``, 206c885            GDS, sign-off   +11.3     0     +11.9  0         0       52.8% routed           lautoka_vsa_8_clock_gating
    27   top        ``make signoff``, archived top       GDS, sign-off   +65.1     0     +4.2   0         0       partitions 52.8%       lautoka_vsa_8_clock_gating
+   28   vsa_slice  Input pin loads, reset hold (dev)    GDS, --only     +3.8      0     +12.0  0         --      52.7% routed           lautoka_vsa_8_clock_gating
+   28   top        Archived top on run 28 views (dev)   --only          +65.1     0     +4.2   0         --      partitions 52.7%       lautoka_vsa_8_clock_gating
    ===  =========  ===================================  ==============  ========  ====  =====  ========  ======  =====================  ===========================
 
 .. toctree::

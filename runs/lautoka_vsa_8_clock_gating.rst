@@ -221,3 +221,29 @@ implementation gives +11.3 ps against release 1.1's +6.2 ps, which the
 counter ECO had left in a fixed layout; what limits it is the reset's 600
 ps outside the partition and the gate enables, whose clock arrives one gate
 delay early.
+
+Run 28: commit 8c23627 in a development folder
+-----------------------------------------------
+
+The partition of commit 8c23627 built from synthesis to its views in a
+development folder, with the archived top read back on those views and
+merged. Not a sign-off run: sign-off ran with ``--only`` (SIGNOFF PARTIAL),
+and the own scripts were run by hand.
+
+- Every input pin of the new view loads 1.73 fF or less (run 27:
+  ``ing_i[156]`` 11.1 fF); repair buffered ``ing_i[156]`` 9 um from its pin.
+- Top, ``--only electrical,slack,faults``: ``electrical`` and ``faults``
+  pass but for the pending rows of run 27, under which nothing fails any
+  more (``nothing fails under the pending row ...: remove the row``), so the
+  rows leave ``signoff/pending``; ``slack`` passes with +65.1 / +4.2 ps.
+- ``make flat-timing``: PASS, setup +57.8 ps, hold +4.2 ps at FF (the
+  top's own ``in_data`` path; the reset into partition 1 no longer the
+  worst).
+- ``make top-check-die``: partition utilization 52.7%; ``make
+  top-check-slvt``: top 6.7%, partition 17.5% (20,243 cells).
+- Partition, ``--only electrical,slack``: PASS, setup +3.8 ps (the reset
+  port into the decoder model's fill-bank gate enable), hold +12.0 ps.
+  Setup fell from run 27's +11.3 ps; the reset's extra hold repair is the
+  likely cause, not analysed further.
+
+``make signoff`` has not run on 8c23627.

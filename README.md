@@ -64,8 +64,15 @@ Three things fail, each on a cause that run 27 found (`runs/lautoka_vsa_8_clock_
 
 Commit 8c23627 holds the fixes (input pin loads held to 3 fF by the flow's
 constraints, the reset repaired against 10 ps more hold, the fault planted
-on logic cells, which the SLVT check then fails at 40.0%). RUN28_SENTENCE
-`make signoff` has not run on it.
+on logic cells, which the SLVT check then fails at 40.0%). Run 28 built the
+partition of 8c23627 from synthesis in a development folder (52.7%, every
+input pin 1.73 fF or less) and read the archived top back on its views:
+sign-off's `electrical`, `slack` and `faults` checks of the top then pass
+(run with `--only`, SIGNOFF PARTIAL), and so do `make flat-timing` (hold
++4.2 ps, setup +57.8 ps), `make top-check-die` and `make top-check-slvt`.
+`make signoff` has not run on 8c23627, so release 1.2 is not signed off;
+`signoff/pending` is empty again, since nothing fails under its rows on
+8c23627.
 
 <img src="runs/vsa_slice_run27_gates.png" width="480" alt="routed partition with its clock gates marked">
 
@@ -233,9 +240,12 @@ before-and-after tables (`runs/lautoka_vsa_8_clock_gating.rst`).
 Open:
 - The block is not signed off at release 1.2. Run 27's top fails
   `electrical` (the slew at `ing_i[156]`'s driver), `faults` (the SLVT
-  fault planted nothing) and the own `flat-timing` (reset hold -0.5 ps);
-  all three are in `signoff/pending`. Commit 8c23627 holds the fixes;
-  `make signoff` has not run on it.
+  fault planted nothing) and the own `flat-timing` (reset hold -0.5 ps).
+  Commit 8c23627 holds the fixes, and run 28's partial checks pass on it,
+  but `make signoff` has not run on it; the next step is one `make signoff`
+  on a clean clone, then the release runs. On 8c23627 the partition's
+  setup margin is small: +3.8 ps in run 28, from the reset port into the
+  decoder model's fill-bank gate enable (run 27: +11.3 ps).
 - The top's `signoff run --release` (run 27) fails on the same two checks.
 - The gating testbench's condition checks bind to the RTL modules; on the
   flattened design of the mutant check they find nothing, and the bench then
