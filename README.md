@@ -257,7 +257,8 @@ Open:
   (Verification) and wants a better test, which this release does not add.
 - The SRAM has a typical view only, so every figure through a macro is an
   estimate, and the 32 macros in the GDS are empty cells.
-- CI was not run locally on the final commit.
+- CI: `.ci/run` passed in 16 min 40 s on a clean clone of c3d19c2 with an
+  empty HOME; later commits change only this README.
 
 ## Building
 
