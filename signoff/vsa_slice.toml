@@ -113,3 +113,9 @@ name = "gating_data_gate_open"
 build = "sed -i -E \"s/(\\.en[[:space:]]*)\\(access_valid_q\\)/\\1(1'b1)/\" rtl/slice/vsa_chunk_buffer.sv && grep -q \"(1'b1)\" rtl/slice/vsa_chunk_buffer.sv"
 command = "make gating-bench"
 says = "u_buffer.u_data_gate passed an edge with access_valid_q low"
+
+# Decoder model fill carried to 2^24 bits and drained in one slice row
+[[extra_bench]]
+top = "vsa_slice_fill_tb"
+files = ["tests/mutants/vsa_slice_fill_tb.sv"]
+plusargs = ["+test=fill_range"]
