@@ -139,3 +139,10 @@ says = "LEF FAIL"
 top = "lautoka_vsa_tb"
 files = ["tb/vsa_tb_pkg.sv", "tb/lautoka_vsa_tb.sv"]
 plusargs = ["+test=counters"]
+
+# Directed tests of slice 0's write pointer after a cut and of slice 4's
+# descriptor results, each a few microseconds
+[[extra_bench]]
+top = "vsa_directed_tb"
+files = ["tb/vsa_tb_pkg.sv", "tests/mutants/vsa_directed_tb.sv"]
+plusargs = ["+test=cut_then_full_buffer", "+test=result_sweep"]
