@@ -319,6 +319,10 @@ and ``drain_bits = (slice_width * bits_per_pixel) >> 4``, where
   ``slice_height``. Then ``F`` becomes ``F' - drain_bits``, or 0 if that
   would be negative.
 
+``F`` is held in 24 bits and saturates at 2^24 - 1. Since ``rc_model_size``
+has 16 bits, a chunk that reaches the limit is bad either way, so the limit
+changes no result.
+
 A bad chunk is counted in slice register 3 and sets slice status bit 0. With
 the slice's ``enforce`` bit set (the reset value) the descriptor is marked bad,
 the merge sees the flag on every read beat of the chunk and aborts the frame.
