@@ -17,9 +17,9 @@ Views
 =====
 
 You build the views with ``make handoff`` from the routed databases of the top
-and the partition. The views of release 1.2 come from run 27 (commit
-206c885), on which ``make check-handoff`` passes; the block is not signed off
-at that commit (README, Release 1.2). Every view lands
+and the partition. The views of release 1.2 come from run 29, the release
+run on commit 8a61e77, in which both levels are signed off and ``make
+check-handoff`` passes. Every view lands
 in its own folder under ``build/handoff``:
 
 .. list-table::
@@ -458,7 +458,7 @@ nothing in the ports, registers or function. The top's layout is release
 1.1's, so the abstract, the M7 bands and the bump map stay as they are.
 
 Power on the locked workload (sign-off's ``power_mw``, TT, the ``workload``
-test), run 23 (release 1.1) against run 27 (release 1.2):
+test), run 23 (release 1.1) against run 29 (release 1.2):
 
 .. list-table::
    :header-rows: 1
@@ -470,12 +470,12 @@ test), run 23 (release 1.1) against run 27 (release 1.2):
      - Change
    * - Partition (``vsa_slice``)
      - 34.56 mW
-     - 20.88 mW
-     - -39.6%
+     - 20.83 mW
+     - -39.7%
    * - Block (``lautoka_vsa``)
      - 284.12 mW
-     - 174.69 mW
-     - -38.5%
+     - 174.30 mW
+     - -38.7%
 
 The saving is the SRAM macros' clock energy in cycles without an access
 (specification, Power). The IR analysis still takes 4 mW for each macro at
@@ -486,7 +486,7 @@ block's own static drop fell from 1.29% to 0.78% on VDD and from 1.95% to
 The block's timing model changes only at the ``scan_out`` ports.
 ``flow/handoff/compare_models.py`` compares the two hand-offs' model figures
 port by port (``make check-handoff``'s ``model_CORNER.figures``, run 23's
-against run 27's):
+against run 29's):
 
 .. list-table::
    :header-rows: 1
@@ -500,8 +500,8 @@ against run 27's):
      - none above 0.05 ps
    * - Clock to output of the 8 ``scan_out`` ports that leave a
        partition's chain
-     - -24.3 to +46.2 at SS, -15.4 to +34.1 at TT, -9.8 to +28.0 at FF;
-       the early figures move alike (-22.3 to +44.5 at SS)
+     - -27.7 to +45.1 at SS, -18.5 to +32.9 at TT, -12.6 to +26.7 at FF;
+       the early figures move alike (-25.6 to +43.6 at SS)
 
 The ``scan_out`` ports are judged in shift mode only, whose period leaves
 several nanoseconds, so a tester's strobe needs no change unless it was set

@@ -1176,9 +1176,10 @@ With these the partition comes to about 20.5 mW (goal 27.6) and the block to
 about 7.6 + 8 x 20.5 = 172 mW (goal 227), both estimates. The macro gates
 alone give about 23.4 mW and 195 mW. The 16 new gates add about 7 uW of
 their own. The fixed 16 mW of the macros is then over three quarters of the
-partition's figure. Sign-off measured 20.88 mW for the partition and
-174.69 mW for the block in run 27 (macros 16.73 mW, clock tree and gates
-2.31 mW, flip-flops 1.35 mW, combinational 0.50 mW, leakage 0.58 mW).
+partition's figure. Sign-off measured 20.83 mW for the partition and
+174.30 mW for the block in run 29, the release run (macros 16.73 mW, clock
+tree and gates 2.26 mW, flip-flops 1.35 mW, combinational 0.49 mW, leakage
+0.58 mW).
 
 Timing budget
 =============
@@ -1245,8 +1246,8 @@ Sizing
 synthesis it is set within that range to bring the partition nearest 22,000
 cells. The first synthesis gave 15,740 cells per partition at 32, so
 ``DESC_DEPTH`` is 64, the top of the range and the value that comes nearest.
-At 64 the partition synthesizes to 16,777 cells and is 20,347 cells routed
-in release 1.2 (run 27; release 1.1: 16,953 and 21,259). ``DESC_DEPTH`` is a
+At 64 the partition synthesizes to 16,777 cells and is 20,243 cells routed
+in release 1.2 (run 29; release 1.1: 16,953 and 21,259). ``DESC_DEPTH`` is a
 default inside ``vsa_slice`` and is never overridden from the top, and slice
 register 9 reports it. It enters the throughput statement through ``K``, which
 it limits for chunks of 64 bytes and less.
@@ -1362,29 +1363,54 @@ testbench of their partition or unit instead.
 release 1.1 RTL whose counters wrap, where every one of them must fail.
 
 Sign-off's mutant check draws 30 mutants over all logic and 20 over control
-logic at each level. These survive the bench in release 1.2's recorded
-sign-off (run 27 at both levels, on the release 1.2 RTL): the partition
-catches 29 of 30 and 20 of 20, the top 27 of 30 (one more proved
-equivalent, one set aside) and 17 of 20. The reasons come from reading the
-RTL, not from a proof, and each survivor still wants a better test.
+logic at each level. In release 1.2's sign-off (run 29, on the release 1.2
+RTL) the locked testbench and the counter and gating benches catch 29 of 30
+and 20 of 20 in the partition, and 27 of 30 (one more proved equivalent,
+one set aside) and 17 of 20 at the top. The directed benches in
+``tests/mutants`` were added after that run and catch four of the seven
+survivors (run 30: the partition 30 of 30 and 20 of 20, the top 27 of 30
+and 20 of 20):
+
+.. table:: Directed mutant tests
+
+   ======================  ==========================  ==========================================================
+   Testbench               Run                         Stimulus and checks
+   ======================  ==========================  ==========================================================
+   ``vsa_slice_fill_tb``   ``fill_range``              One partition on its chains. 1,024 admitted 2,048-byte
+                                                       chunks with no drain carry the fill to 2^24 bits in one
+                                                       slice row, then 16-byte chunks drain it. Every flag and
+                                                       slice registers 3 and 10 are compared with an unbounded
+                                                       model of the fill.
+   ``vsa_directed_tb``     ``cut_then_full_buffer``    A frame cut by ``in_eof`` in the same word in which a
+                                                       slice 0 chunk starts, behind a committed frame that the
+                                                       sink holds, then every free word of slice 0 reserved.
+                                                       The scoreboard fails on any overwritten byte.
+   ``vsa_directed_tb``     ``result_sweep``            A nonconforming chunk in each of the 64 descriptor
+                                                       entries of slice 4, in frames of five slices where only
+                                                       slice 4 enforces the model. Each frame must abort after
+                                                       its last chunk's header.
+   ======================  ==========================  ==========================================================
+
+These survive every bench. The reasons come from reading the RTL, not from
+a proof.
 
 .. table:: Surviving mutants
 
    ======  =====  ====================================================  ============================================
-   Level   No.    Mutant                                                Why the bench does not see it
+   Level   No.    Mutant                                                Why no bench sees it
    ======  =====  ====================================================  ============================================
-   slice   27     ``vsa_decoder_model`` line 150: bit 9 of the full     not reached from the ports
-                  fill value inverted
-   top     1      ``vsa_decoder_model`` line 159 in ``u_slice1``: bit   not reached from the ports
-                  8 of ``lines_end`` stuck at 0
-   top     17     ``vsa_clock_gate``: the clock of one queue entry's    the zero-delay bench samples the same values
-                  gate in ``u_slice5`` inverted                         on either edge of that entry's clock
+   top     1      ``vsa_decoder_model`` line 159 in ``u_slice1``: bit   the splitter starts a new slice row after
+                  8 of ``lines_end`` stuck at 0                         ``slice_height`` lines, which clears the
+                                                                        count, so a count of 256 or more never
+                                                                        exceeds ``slice_height`` and the stuck bit
+                                                                        can only lower it
+   top     16     ``vsa_clock_gate``: the clock of one queue entry's    the entry takes its value at the falling
+                  gate in ``u_slice5`` inverted (17 in run 27)          edge instead of the next rising edge, and
+                                                                        no register reads an entry in its push
+                                                                        cycle, since a push into an empty or
+                                                                        one-entry queue goes to the head register
    top     26     ``vsa_slice`` line 106 in ``u_slice0``: the reset     a parameter valid left over from before the
                   term stuck inactive in the parameter gate's enable    reset can only load the parameters again,
                                                                         and every frame sends its own before the
                                                                         model reads them
-   top     100    ``vsa_chunk_aligner`` line 125 in ``u_slice0``:       needs slice 0 filled to exactly 256 unread
-                  ``!stop1`` stuck at 1                                 words after a cut
-   top     103,   ``vsa_desc_queue`` line 114 in ``u_slice4``: the      needs the 64-entry descriptor sweep in that
-           107    result index compare inverted, or stuck at 1          slice
    ======  =====  ====================================================  ============================================

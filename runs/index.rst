@@ -19,7 +19,8 @@ are runs 20 and 21's. Run 20's top trial did not reach sign-off, and run
 21's top DRC column is the router's check after the first route pass of
 its ECO step, whose later passes had not ended at this record. Run 22's is
 the router's check after its last trial pass, against the release's, on run
-21's databases.
+21's databases. Runs 29 and 30's figures are from their sign-off runs;
+run 30 ran only the bench and mutant checks.
 Sign-off's own figures for each level are in ``signoff.csv``, which
 ``signoff run --record`` writes.
 
@@ -65,6 +66,10 @@ Sign-off's own figures for each level are in ``signoff.csv``, which
    27   top        ``make signoff``, archived top       GDS, sign-off   +65.1     0     +4.2   0         0       partitions 52.8%       lautoka_vsa_8_clock_gating
    28   vsa_slice  Input pin loads, reset hold (dev)    GDS, --only     +3.8      0     +12.0  0         --      52.7% routed           lautoka_vsa_8_clock_gating
    28   top        Archived top on run 28 views (dev)   --only          +65.1     0     +4.2   0         --      partitions 52.7%       lautoka_vsa_8_clock_gating
+   29   vsa_slice  ``make signoff``, 8a61e77, release   GDS, sign-off   +3.8      0     +12.0  0         0       52.7% routed           lautoka_vsa_8_clock_gating
+   29   top        ``make signoff``, archived top       GDS, sign-off   +65.1     0     +4.2   0         0       partitions 52.7%       lautoka_vsa_8_clock_gating
+   30   vsa_slice  Mutant tests, ``--only`` (dev)       bench, mutants  --        --    --     --        --      --                     lautoka_vsa_8_clock_gating
+   30   top        Mutant tests, ``--only`` (dev)       bench, mutants  --        --    --     --        --      --                     lautoka_vsa_8_clock_gating
    ===  =========  ===================================  ==============  ========  ====  =====  ========  ======  =====================  ===========================
 
 .. toctree::

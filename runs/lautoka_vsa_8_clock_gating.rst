@@ -1,4 +1,4 @@
-Runs 24 to 27: clock gating of release 1.2
+Runs 24 to 30: clock gating of release 1.2
 ==========================================
 
 Release 1.2 gates each SRAM macro's clock with its own clock gate and twelve
@@ -246,4 +246,162 @@ and the own scripts were run by hand.
   Setup fell from run 27's +11.3 ps; the reset's extra hold repair is the
   likely cause, not analysed further.
 
-``make signoff`` has not run on 8c23627.
+Run 29 is ``make signoff`` on 8a61e77, whose flow and constraints are
+8c23627's.
+
+Run 29: ``make signoff`` on a clean clone, the release run
+-----------------------------------------------------------
+
+Commit 8a61e77 (the partition flow and constraints of 8c23627), a clean
+clone with an empty build folder, 20:36:55 to 22:17:42 (1 h 41 min),
+nothing paused or run by hand. The partition's ``--release`` run started
+when its recorded sign-off had passed, ``make handoff`` and ``make
+check-handoff`` when the top had been read back, and the top's
+``--release`` run after ``make signoff`` had ended (22:18 to 22:38), all
+in the same clone::
+
+   slice-build            pass
+   check-lef              pass
+   top-synth              pass
+   top-build              pass
+   slice-signoff          SIGNOFF PASS vsa_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   top-signoff            SIGNOFF PASS lautoka_vsa: 31 passed; not applicable: antenna, rebuilt, record
+   check-die              pass
+   check-m7               pass
+   check-slvt             pass
+   check-views            pass
+   flat-timing            pass
+   clock-report           pass
+   scan-shift-slice       pass
+   scan-shift-top         pass
+   four-state             pass
+   counters-units         pass
+   gating-bench           pass
+   exit 0
+
+   SIGNOFF PASS vsa_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels        (--release)
+   SIGNOFF PASS lautoka_vsa: 32 passed; not applicable: antenna, rebuilt                      (--release)
+   check_handoff: PASS
+
+Both levels are signed off; run 29 is release 1.2. The three misses of run
+27 are gone: the top's worst signal slew is release 1.1's 274.7 ps at
+``eco_286/A1`` (``ing_i[156]``'s driver now sees the 3 fF pin limit), the
+SLVT fault fails the check as it must (``faults`` 6 of 6), and flat timing
+holds by +4.2 ps at FF (the top's own ``in_data[39]`` into the skid
+buffer, as in release 1.0) with +57.8 ps of setup at SS. The top's
+``frozen`` check reads 0 changes on ports, netlist, clock tree, logic,
+placement and M1 to M9.
+
+The partition repeats run 28, which built the same flow content in a
+development folder: setup +3.8 ps, hold +12.0 ps, 52.7%, 20,243 placed
+cells. Its worst setup path runs from the reset port (600 ps outside) into
+the enable of the decoder model's fill-bank clock gate. The placement
+stages' logs name no worst endpoint. After the clock tree it was this one
+(+2.3 ps, ``4_1_cts.log``), and global route's repair left it at -9.2 ps
+(``5_1_grt.log``: ``final ... -9.154 ... u_model/u_fill_gate/u_icg/ENA``);
+routing and extraction then gave it +3.8 ps. The gate's clock pin sits at
+leaf level, 131 ps ahead of the queue entry register from which the port
+budget launches the reset, so the enable has that much less of the cycle.
+Run 27 read +11.3 ps on another reset path. Whether the reset's extra hold
+repair of 8c23627 took the difference was not analysed.
+
+The macro clock lead after routing is 32.5 to 37.0 ps on every pair of
+every partition (``make clock-report``), the partitions' utilization 52.7%
+(``make top-check-die``) and the SLVT share 6.7% at the top and 17.5% in
+the partition (``make top-check-slvt``). The block's timing model differs
+from release 1.1's only at the 8 ``scan_out`` ports that leave a
+partition's chain: -27.7 to +45.1 ps of clock to output at SS, -12.6 to
++26.7 ps at FF (``flow/handoff/compare_models.py``, run 23's hand-off
+check against run 29's); every setup and hold figure is unchanged.
+
+The tables are written by ``runs/release_figures.py table`` from the
+excerpts in ``runs/figures``, which ``runs/release_figures.py excerpt``
+took from run 23's and run 29's sign-off folders and routed netlists, in
+the same way as run 27's.
+
+.. table:: vsa_slice: Run 23 (d479617) against Run 29 (8a61e77)
+
+   =================================  ===================================================================  ======================================================================
+   Figure                             Run 23 (d479617)                                                     Run 29 (8a61e77)
+   =================================  ===================================================================  ======================================================================
+   Power on the workload (mW)         34.56                                                                20.83
+     macros                           27.93                                                                16.73
+     clock tree and gates             3.62                                                                 2.26
+     flip-flops                       2.50                                                                 1.35
+     combinational                    0.51                                                                 0.49
+     leakage                          0.58                                                                 0.58
+   Setup, func, SS (ps)               +6.2                                                                 +3.8
+   Setup, shift, SS (ps)              +6590.7                                                              +6598.2
+   Hold, func, FF (ps)                +15.4                                                                +12.0
+   Hold, shift, FF (ps)               +15.4                                                                +12.0
+   Worst signal slew, SS (ps)         268.3                                                                281.3
+   Worst clock slew, TT (ps)          33.4                                                                 29.2
+   IR drop, VDD (%)                   0.66                                                                 0.47
+   IR drop, VSS (%)                   0.51                                                                 0.30
+   Placed cells                       21,259                                                               20,243
+   Clock gates                        66                                                                   82
+   Synthesized cells                  16,953                                                               16,777
+   Wire length (um)                   181,225                                                              180,261
+   Utilization, sign-off's count (%)  53.0                                                                 52.7
+   Worst path, setup func SS          rst_main_n to u_reader/beats_left_q[2]$_SDFFE_PN0P_                  rst_main_n to u_model/u_fill_gate/u_icg
+   Worst path, setup shift SS         ing_o[139]$_DFF_P_ to ing_o[139]                                     ing_o[16]$_DFF_P_ to ing_o[16]
+   Worst path, hold func FF           u_buffer/data[123]$_DFF_P_ to u_reader/previous_word_q[123]$_DFF_P_  u_queue/entry_value[1815]$_DFF_P_ to u_queue/entry_value[1118]$_DFF_P_
+   Worst path, hold shift FF          u_buffer/data[123]$_DFF_P_ to u_reader/previous_word_q[123]$_DFF_P_  u_queue/entry_value[1815]$_DFF_P_ to u_queue/entry_value[1118]$_DFF_P_
+   =================================  ===================================================================  ======================================================================
+
+.. table:: lautoka_vsa: Run 23 (d479617) against Run 29 (8a61e77)
+
+   =================================  =========================================================================  =========================================================================
+   Figure                             Run 23 (d479617)                                                           Run 29 (8a61e77)
+   =================================  =========================================================================  =========================================================================
+   Power on the workload (mW)         284.12                                                                     174.30
+     macros                           276.49                                                                     166.67
+     clock tree and gates             2.90                                                                       2.90
+     flip-flops                       3.79                                                                       3.79
+     combinational                    0.94                                                                       0.94
+     leakage                          0.08                                                                       0.08
+   Setup, func, SS (ps)               +65.1                                                                      +65.1
+   Setup, shift, SS (ps)              +3597.5                                                                    +3597.5
+   Hold, func, FF (ps)                +4.2                                                                       +4.2
+   Hold, shift, FF (ps)               +4.2                                                                       +4.2
+   Worst signal slew, SS (ps)         274.7                                                                      274.7
+   Worst clock slew, TT (ps)          49.1                                                                       49.1
+   IR drop, VDD (%)                   1.29                                                                       0.78
+   IR drop, VSS (%)                   1.95                                                                       1.18
+   Placed cells                       35,470                                                                     35,470
+   Clock gates                        602                                                                        730
+   Synthesized cells                  30,395                                                                     30,395
+   Wire length (um)                   352,248                                                                    352,248
+   Utilization, sign-off's count (%)  80.3                                                                       80.3
+   Worst path, setup func SS          u_pps_parser.slice_width[0]$_DFF_P_ to u_pps_parser.drain_low[15]$_DFF_P_  u_pps_parser.slice_width[0]$_DFF_P_ to u_pps_parser.drain_low[15]$_DFF_P_
+   Worst path, setup shift SS         rst_main_n to in_ready                                                     rst_main_n to in_ready
+   Worst path, hold func FF           in_data[39] to u_ingress_skid.out_data[39]$_DFF_P_                         in_data[39] to u_ingress_skid.out_data[39]$_DFF_P_
+   Worst path, hold shift FF          in_data[39] to u_ingress_skid.out_data[39]$_DFF_P_                         in_data[39] to u_ingress_skid.out_data[39]$_DFF_P_
+   =================================  =========================================================================  =========================================================================
+
+Run 30: directed tests for the surviving mutants
+------------------------------------------------
+
+Run 29's mutant check left one survivor in the partition's draw and six in
+the top's. Commit 0b6391a adds two extra benches: ``vsa_slice_fill_tb``
+(``tests/mutants``) carries one partition's decoder model fill to 2^24 bits
+with 1,024 admitted 2,048-byte chunks and no drain, then drains it in one
+slice row, against an unbounded model of the fill; ``vsa_directed_tb``
+cuts a frame in the same word in which a slice 0 chunk starts and then
+reserves every free word of slice 0 (``+test=cut_then_full_buffer``), and
+puts a nonconforming chunk in each of the 64 descriptor entries of slice 4
+(``+test=result_sweep``). Sign-off ran with ``--only bench,mutants`` and an
+``--out`` of its own on 0b6391a (SIGNOFF PARTIAL, not a sign-off run)::
+
+   vsa_slice    PASS  mutants  all: 96.7 % -> 100 %, 30 of 30 caught; control: 20 of 20      (8 min 22 s)
+   lautoka_vsa  PASS  mutants  all: 27 of 30 caught (1 proved equivalent, 1 set aside);
+                               control: 85 % -> 100 %, 20 of 20 caught                        (19 min 10 s)
+
+The new benches catch slice 27 (``fill_range``), top 100
+(``cut_then_full_buffer``) and top 103 and 107 (``result_sweep``). Top 1,
+16 and 26 survive; the specification (Verification) gives the reasons. Extra
+benches do not count at a release, so sign-off reads 93.3% and 90.0% for
+the partition and 86.7% and 80.0% for the top from the locked bench alone,
+above the 85% and 70% bars. The fill test also showed that the
+specification's model had no limit on ``F`` while the RTL saturates it at
+2^24 - 1; the specification now states the limit, which changes no result.

@@ -8,7 +8,7 @@ lautoka_vsa,exceptions,38
 lautoka_vsa,hold_slack_ns,0.00419
 lautoka_vsa,max_delays_ns,10.943
 lautoka_vsa,period_ns,0.943
-lautoka_vsa,power_mw,174.689
+lautoka_vsa,power_mw,174.303
 lautoka_vsa,setup_slack_ns,0.06506
 lautoka_vsa,synth_cells,30395
 lautoka_vsa,timed_endpoints,53124
@@ -28,18 +28,18 @@ lautoka_vsa-eco,synth_cells,30395
 lautoka_vsa-eco,timed_endpoints,53124
 lautoka_vsa-eco,wire_length_um,352248
 vsa_slice,bench_ingress_accept_pct,100
-vsa_slice,cell_area_um2,3197.48
+vsa_slice,cell_area_um2,3188.37
 vsa_slice,core_area_um2,8856.42
 vsa_slice,die_area_um2,9270.72
 vsa_slice,excepted_endpoints,0
 vsa_slice,exceptions,4
-vsa_slice,hold_slack_ns,0.011877
+vsa_slice,hold_slack_ns,0.012005
 vsa_slice,period_ns,0.943
-vsa_slice,power_mw,20.8817
-vsa_slice,setup_slack_ns,0.011259
+vsa_slice,power_mw,20.8338
+vsa_slice,setup_slack_ns,0.003846
 vsa_slice,synth_cells,16777
 vsa_slice,timed_endpoints,17578
-vsa_slice,wire_length_um,180858
+vsa_slice,wire_length_um,180261
 vsa_slice-eco,bench_ingress_accept_pct,100
 vsa_slice-eco,cell_area_um2,3209.79
 vsa_slice-eco,core_area_um2,8856.42

@@ -10,10 +10,11 @@ as the top level `lautoka_vsa` with eight identical hardened slice partitions
 
 <img src="runs/lautoka_vsa_run27_routed.png" width="640" alt="routed top level with its eight partitions">
 
-The picture is run 27's routed top of release 1.2: release 1.1's routing,
-read back from `archive/`, around the release 1.2 partitions.
+The picture is the routed top of release 1.2 (run 27's; run 29's is the
+same image): release 1.1's routing, read back from `archive/`, around the
+release 1.2 partitions.
 
-## Release 1.2 (not signed off)
+## Release 1.2
 
 Release 1.2 cuts the block's power by clock gating inside the partition, on
 release 1.1's routed top, unchanged. Each SRAM macro's clock passes through
@@ -25,58 +26,44 @@ release 1.1's (`make check-lef`). The top is read back from run 23's routed
 DEF in `archive/` and merged with the new partition's GDS; `make signoff`
 no longer rebuilds release 1.0 or replays the 1.1 ECO.
 
-Run 27 is `make signoff` from a clean clone of commit 206c885 with an empty
-build folder, nothing paused or run by hand (16:26 to 18:11, 1 h 45 min),
-with `make handoff`, `make check-handoff` and `signoff run --release` run
-beside and after it in the same clone:
+Release 1.2 is **signed off** at both levels; version 1.2 is commit
+8a61e77. Its release run is run 29, `make signoff` from a clean clone of
+that commit with an empty build folder, nothing paused or run by hand
+(20:36 to 22:17, 1 h 41 min, exit 0), with `make handoff`, `make
+check-handoff` and `signoff run --release` run beside and after it in the
+same clone (`runs/lautoka_vsa_8_clock_gating.rst`):
 
 | Step | Result |
 |---|---|
 | `vsa_slice` sign-off (recorded) | **SIGNOFF PASS**, 29 checks; `--release` SIGNOFF PASS, 30 checks |
-| `lautoka_vsa` sign-off (recorded) | SIGNOFF FAIL: 29 checks pass; `electrical` fails (one pin's slew, 335.5 ps against 320 ps at SS) and `faults` fails (the SLVT fault planted nothing) |
-| Own scripts | every one passes but `flat-timing` (hold -0.5 ps at FF, func) |
+| `lautoka_vsa` sign-off (recorded) | **SIGNOFF PASS**, 31 checks, `frozen`, `equiv` and `rtl` included; `--release` SIGNOFF PASS, 32 checks (22:18 to 22:38, after `make signoff`) |
+| Own scripts | every one passes (flat timing +57.8 ps setup, +4.2 ps hold) |
 | `make handoff`, `make check-handoff` | exit 0, PASS |
-| `lautoka_vsa` `--release` | SIGNOFF FAIL, 30 checks pass; `electrical` and `faults` fail as in the recorded run (18:11 to 18:35, after `make signoff`) |
 
-| Figure | Release 1.1 (run 23, d479617) | Release 1.2 (run 27, 206c885) |
+| Figure | Release 1.1 (run 23, d479617) | Release 1.2 (run 29, 8a61e77) |
 |---|---|---|
-| Partition power on the workload | 34.56 mW | **20.88 mW** (goal 27.6 mW, -39.6%) |
-| Block power on the workload | 284.12 mW | **174.69 mW** (goal 227 mW, -38.5%) |
-| Partition setup (SS) / hold (FF) | +6.2 / +15.4 ps | +11.3 / +11.9 ps |
+| Partition power on the workload | 34.56 mW | **20.83 mW** (goal 27.6 mW, -39.7%) |
+| Block power on the workload | 284.12 mW | **174.30 mW** (goal 227 mW, -38.7%) |
+| Partition setup (SS) / hold (FF) | +6.2 / +15.4 ps | +3.8 / +12.0 ps |
 | Top setup (SS) / hold (FF), on the partition's views | +65.1 / +4.2 ps | +65.1 / +4.2 ps (top unchanged, `frozen` passes on every aspect and M1 to M9) |
-| Flat timing, setup (SS) / hold (FF) | +41.1 / +3.4 ps | +65.1 / **-0.5 ps** |
-| Partition utilization | 53.0% | 52.8% |
-| Partition cells, placed | 21,259 | 20,347 |
+| Flat timing, setup (SS) / hold (FF) | +41.1 / +3.4 ps | +57.8 / +4.2 ps |
+| Partition utilization | 53.0% | 52.7% |
+| Partition cells, placed | 21,259 | 20,243 |
 
-The block is therefore **not signed off** at release 1.2; the partition is.
-Three things fail, each on a cause that run 27 found (`runs/lautoka_vsa_8_clock_gating.rst`):
+Run 27, the first `make signoff` of release 1.2 (commit 206c885), signed
+off the partition but not the block: a top driver's slew at the new
+partition's `ing_i[156]` pin, the SLVT fault planted on fill cells only, and
+a reset hold of -0.5 ps in flat timing. Commit 8c23627 fixed the three (the
+partition's input pin loads held to 3 fF, the reset repaired against 10 ps
+more hold, the fault planted on logic cells), and run 29 is the first
+`make signoff` on its flow. The partition's setup margin is small, +3.8 ps
+from the reset port into the decoder model's fill-bank gate enable, whose
+clock arrives 131 ps before the register that the reset's budget starts
+from.
 
-- The top's driver of `ing_i[156]` in partitions 0 and 4, an `INVx2` that
-  the frozen top sized for release 1.1, sees 11.1 fF at that pin, since
-  run 27 placed the pin's input buffer 47 um inside the partition (release
-  1.1: 4.6 fF; every other input pin 2.3 fF or less); its slew is 335.5 ps.
-- Flat timing reads the reset 0.5 ps short of hold at FF, from the top's
-  reset pipeline into partition 1, once the partition's hold margin fell
-  from 16 to 12 ps to win back utilization.
-- The SLVT fault swapped a third of all instances of the top read back
-  from its DEF, which lists the fill cells first, so it changed no logic
-  cell and the check rightly passed.
+<img src="runs/vsa_slice_run29_gates.png" width="480" alt="routed partition with its clock gates marked">
 
-Commit 8c23627 holds the fixes (input pin loads held to 3 fF by the flow's
-constraints, the reset repaired against 10 ps more hold, the fault planted
-on logic cells, which the SLVT check then fails at 40.0%). Run 28 built the
-partition of 8c23627 from synthesis in a development folder (52.7%, every
-input pin 1.73 fF or less) and read the archived top back on its views:
-sign-off's `electrical`, `slack` and `faults` checks of the top then pass
-(run with `--only`, SIGNOFF PARTIAL), and so do `make flat-timing` (hold
-+4.2 ps, setup +57.8 ps), `make top-check-die` and `make top-check-slvt`.
-`make signoff` has not run on 8c23627, so release 1.2 is not signed off;
-`signoff/pending` is empty again, since nothing fails under its rows on
-8c23627.
-
-<img src="runs/vsa_slice_run27_gates.png" width="480" alt="routed partition with its clock gates marked">
-
-Run 27's routed partition, with the four macro clock gates (green, at the
+Run 29's routed partition, with the four macro clock gates (green, at the
 channel heads) and the 78 other clock gates marked.
 
 ## Releases by commit
@@ -88,12 +75,12 @@ is built again by `make signoff` on a clean clone of it.
 |---|---|---|---|
 | 1.0 | c3d5c16 | run 18 | about 4.5 hours, both levels from synthesis |
 | 1.1 | d479617 | run 23 | about 6 h 45 min on a loaded machine (release 1.0 rebuilt, then the counter ECO) |
-| 1.2 | not yet signed off | run 27 on 206c885 (partition only) | 1 h 45 min (partition from synthesis, top from `archive/`) |
+| 1.2 | 8a61e77 | run 29 | 1 h 41 min (partition from synthesis, top from `archive/`) |
 
 The change from release 1.1 to 1.2 is in the partition only: the clock gates
 in the RTL (`rtl/`), the gating testbench (`tests/gating`), and the
 partition's flow (clock gates sized, the macro gates' lead, hold repair with
-delay cells, the chain inputs' hold); the top's database, RTL and
+delay cells, the chain inputs' hold, the input pin loads); the top's database, RTL and
 constraints are release 1.1's.
 
 ## Release 1.0
@@ -169,35 +156,35 @@ given back and their wiring there checked unchanged. Runs 19 to 23 are in
 ## Targets and results
 
 Each release's figures come from its sign-off run on a clean clone: release
-1.2 from run 27 (commit 206c885), release 1.1 from run 23 (commit d479617)
+1.2 from run 29 (commit 8a61e77), release 1.1 from run 23 (commit d479617)
 and release 1.0 from run 18 (commit c3d5c16). SRAM timing rests on a
 typical-only view and is an estimate. Bold marks a figure that misses its
 limit.
 
-| Target (specification) | Limit | Release 1.2 (run 27) | Release 1.1 (run 23) | Release 1.0 (run 18) | Where |
+| Target (specification) | Limit | Release 1.2 (run 29) | Release 1.1 (run 23) | Release 1.0 (run 18) | Where |
 |---|---|---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | partition +11.3 ps; top +65.1 ps on the partition views; flat +65.1 ps | partition +6.2 ps; top +65.1 ps; flat +41.1 ps | partition +27.3 ps; top +65.1 ps; flat +43.8 ps | sign-off, `make flat-timing` |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | partition +11.9 ps; top +4.2 ps; flat **-0.5 ps** | partition +15.4 ps; top +4.2 ps; flat +3.4 ps | partition +15.4 ps; top +4.2 ps; flat +3.7 ps | sign-off, `make flat-timing` |
+| Main clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | partition +3.8 ps; top +65.1 ps on the partition views; flat +57.8 ps | partition +6.2 ps; top +65.1 ps; flat +41.1 ps | partition +27.3 ps; top +65.1 ps; flat +43.8 ps | sign-off, `make flat-timing` |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | partition +12.0 ps; top +4.2 ps; flat +4.2 ps | partition +15.4 ps; top +4.2 ps; flat +3.4 ps | partition +15.4 ps; top +4.2 ps; flat +3.7 ps | sign-off, `make flat-timing` |
 | Port budgets: ingress 380 ps, egress 1.8 ns, ring 10 ns | as locked | held by the SDCs in every mode | the same | the same | sign-off, constrained and sdc |
 | Partition outline | <= 9,300 um2 | 92.8 x 99.9 um, 9,270.7 um2 | the same | the same | sign-off goals |
 | Die outline | <= 102,500 um2 | 461.184 x 221.8 um, 102,291 um2 | the same | the same | sign-off goals |
-| Partition utilization, routed | 52% (50.5 to 53.5%) | 52.8% | 53.0% | 52.9% | `make top-check-die` |
+| Partition utilization, routed | 52% (50.5 to 53.5%) | 52.7% | 53.0% | 52.9% | `make top-check-die` |
 | Channels between partitions | <= 12 um | 11.84 to 11.89 um | the same | the same | `make top-check-die` |
 | Die aspect | about 2:1 | 2.08 | 2.08 | 2.08 | `make top-check-die` |
-| SLVT share | <= 28% of cells | top 6.7%, partition 17.4% | top 6.7%, partition 16.6% | top 6.6%, partition 16.4% | `make top-check-slvt` |
-| Static IR drop | <= 1% partition, <= 2% top, 3% together | partition 0.39% (VDD), 0.33% (VSS); top 0.78% (VDD), 1.18% (VSS); together 1.17% and 1.51% | partition 0.66%, 0.51%; top 1.29%, 1.95%; together 1.95% and 2.46% | the same as release 1.1 | sign-off |
-| Signal slew | <= 320 ps | partition 258.5 ps; top **335.5 ps** at one pin (`ing_i[156]`'s driver), every other pin within | partition 268.3 ps; top 274.7 ps | partition 268.2 ps; top 270.0 ps | sign-off |
-| Clock slew | <= 60 ps at TT | partition 28.4 ps; top 49.1 ps | partition 33.4 ps; top 49.1 ps | partition 33.4 ps; top 47.9 ps | sign-off |
-| Power on the workload | reported; release 1.2 goals 27.6 mW (partition), 227 mW (block) | partition 20.88 mW; block 174.69 mW | partition 34.56 mW; block 284.12 mW | partition 34.56 mW; block 284.09 mW | sign-off |
+| SLVT share | <= 28% of cells | top 6.7%, partition 17.5% | top 6.7%, partition 16.6% | top 6.6%, partition 16.4% | `make top-check-slvt` |
+| Static IR drop | <= 1% partition, <= 2% top, 3% together | partition 0.47% (VDD), 0.30% (VSS); top 0.78% (VDD), 1.18% (VSS); together 1.25% and 1.48% | partition 0.66%, 0.51%; top 1.29%, 1.95%; together 1.95% and 2.46% | the same as release 1.1 | sign-off |
+| Signal slew | <= 320 ps | partition 281.3 ps; top 274.7 ps | partition 268.3 ps; top 274.7 ps | partition 268.2 ps; top 270.0 ps | sign-off |
+| Clock slew | <= 60 ps at TT | partition 29.2 ps; top 49.1 ps | partition 33.4 ps; top 49.1 ps | partition 33.4 ps; top 47.9 ps | sign-off |
+| Power on the workload | reported; release 1.2 goals 27.6 mW (partition), 227 mW (block) | partition 20.83 mW; block 174.30 mW | partition 34.56 mW; block 284.12 mW | partition 34.56 mW; block 284.09 mW | sign-off |
 | Read latency, address register to read data | <= 3 cycles | 2 cycles, 3 with a write's one-cycle wait, asserted in every bench run; every bank of every partition read | the same | the same | bench |
 | Frames at the sink | commit or abort, no partial frame committed | every frame of every run ends as the bench expects | the same | the same | bench |
 | Ingress acceptance (`bench_ingress_accept_pct`) | 100% | 100% | 100% | 100% | bench, workload |
 | Reserved M7 tracks free of signal wiring | none | none: 1,912 signal shapes on M7, none in the 76 reserved bands | the same | the same | `make top-check-m7` |
-| Macro clock lead | 30 to 40 ps | 30.6 to 33.8 ps on every pair of every partition after routing | 34.4 to 36.4 ps | 34.3 to 36.3 ps | `make clock-report` |
+| Macro clock lead | 30 to 40 ps | 32.5 to 37.0 ps on every pair of every partition after routing | 34.4 to 36.4 ps | 34.3 to 36.3 ps | `make clock-report` |
 | Scan | full scan, every chain in one clock | every chain of both levels shifts as traced (4 chains in the partition, 12 at the top) | the same | the same | `make scan-shift-slice`, `scan-shift-top` |
 | Coverage | 90% of lines and branches | partition 99.04% / 98.76%; top 99.42% / 97.94% | partition 99.01% / 98.33%; top 99.42% / 97.94% | partition 98.97% / 98.20%; top 99.26% / 97.70% | sign-off |
-| Mutants caught | 85% of all, 70% of control | partition 29 of 30 and 20 of 20; top 27 of 30 and 17 of 20 (specification, Verification) | not listed here | not listed here | sign-off |
-| Cells | about 190,000 and 32 macros | 8 x 20,347 + 35,470 = 198,246 routed, 32 macros | 8 x 21,259 + 35,470 = 205,542 | 8 x 21,123 + 35,388 = 204,372 | `make top-check-slvt` |
+| Mutants caught | 85% of all, 70% of control | partition 29 of 30 and 20 of 20; top 27 of 30 and 17 of 20; with the directed tests added after it (run 30), 30 of 30 and 20 of 20, 27 of 30 and 20 of 20 (specification, Verification) | not listed here | not listed here | sign-off |
+| Cells | about 190,000 and 32 macros | 8 x 20,243 + 35,470 = 197,414 routed, 32 macros | 8 x 21,259 + 35,470 = 205,542 | 8 x 21,123 + 35,388 = 204,372 | `make top-check-slvt` |
 | Hand-off model against flat timing | within 5 ps | clock to output within 0.7 ps, setup and hold within 0.1 ps, at SS and FF | the same | the same | `make check-handoff` |
 
 ## Status
@@ -221,7 +208,7 @@ run 23 (`make signoff` exit 0, `signoff run --release` SIGNOFF PASS with
 30 and 32 checks, `make check-handoff` PASS). Its sources are now `rtl/`
 and `tb/`; its ECO patches and configurations are at d479617.
 
-Closed for release 1.2 (runs 24 to 27, figures from run 27 unless named):
+Closed for release 1.2 (runs 24 to 30, figures from run 29 unless named):
 release 1.1's sources as `rtl/` and the locked testbench as `tb/`; the
 routed top archived with its hashes (`archive/`, `make archive-check-fault`
 fails a moved instance) and read back byte for byte; the specification's
@@ -229,36 +216,34 @@ Power section; the macro and bank clock gates with every test enable on
 `scan_en`; the gating testbench (`tests/gating`, an extra bench of the
 partition, `make gating-bench`, and `make gating-bench-fault` fails on a
 macro gate and a bank gate held open); the partition implemented again with
-its LEF equal to release 1.1's, signed off with `--record` and `--release`;
-the partition's utilization back at 52.8% (run 26's trials); the top's
-setup and hold on the new views and its `frozen` check on every aspect and
-M1 to M9; both power goals, by a wide margin; the hand-off views rebuilt
-and checked, and the block's interface timing compared with release 1.1's
-(integration notes, "Changes in release 1.2"); the run record with its
-before-and-after tables (`runs/lautoka_vsa_8_clock_gating.rst`).
+its LEF equal to release 1.1's and its utilization at 52.7% (run 26's
+trials); both levels signed off from one `make signoff` on a clean clone of
+8a61e77 (run 29, exit 0), with `--record` and with `--release`, the top
+`frozen` against release 1.1 on every aspect and M1 to M9; both power
+goals, by a wide margin; the hand-off views rebuilt and checked, and the
+block's interface timing compared with release 1.1's (integration notes,
+"Changes in release 1.2"); the run record with its before-and-after tables
+(`runs/lautoka_vsa_8_clock_gating.rst`); directed tests that catch four of
+run 29's seven surviving mutants (`tests/mutants`, run 30).
 
 Open:
-- The block is not signed off at release 1.2. Run 27's top fails
-  `electrical` (the slew at `ing_i[156]`'s driver), `faults` (the SLVT
-  fault planted nothing) and the own `flat-timing` (reset hold -0.5 ps).
-  Commit 8c23627 holds the fixes, and run 28's partial checks pass on it,
-  but `make signoff` has not run on it; the next step is one `make signoff`
-  on a clean clone, then the release runs. On 8c23627 the partition's
-  setup margin is small: +3.8 ps in run 28, from the reset port into the
-  decoder model's fill-bank gate enable (run 27: +11.3 ps).
-- The top's `signoff run --release` (run 27) fails on the same two checks.
+- Three mutants survive every bench at the top (1, 16 and 26 of run 29's
+  draw); the specification (Verification) gives the reason for each. The
+  directed tests in `tests/mutants` came after the release run, so run 29's
+  mutant figures do not include them; run 30 ran only the bench and
+  mutant checks on them (`--only`, SIGNOFF PARTIAL).
+- The partition's setup margin is +3.8 ps (reset port into the decoder
+  model's fill-bank gate enable). It passes, but leaves little for a
+  change to the partition's layout.
 - The gating testbench's condition checks bind to the RTL modules; on the
   flattened design of the mutant check they find nothing, and the bench then
   judges only the gate cells, the macro pins, the per-gate counts and the
   read scoreboard, and says so in its log instead of failing. Sign-off's
   bench rule does not judge `bind` in an extra bench.
-- Six mutants survive the bench (one in the partition's draw, five in the
-  top's); each is listed with its reason in the specification
-  (Verification) and wants a better test, which this release does not add.
 - The SRAM has a typical view only, so every figure through a macro is an
   estimate, and the 32 macros in the GDS are empty cells.
 - CI: `.ci/run` passed in 16 min 40 s on a clean clone of c3d19c2 with an
-  empty HOME; later commits change only this README.
+  empty HOME; it has not yet run with the directed mutant tests.
 
 ## Building
 
@@ -269,7 +254,7 @@ sign-off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with
 
 | Command | What it does |
 |---|---|
-| `make test` | The continuous-integration test: sign-off's lock, design, bench and coverage checks at both levels (the partition with its counter and gating extra benches) and the mutant check at the top, the four-state run and its damaged copy, the slice flow through placement with the floorplan, scan and withdrawn-macro checks, and the early sign-off of the placed slice and the synthesized top |
+| `make test` | The continuous-integration test: sign-off's lock, design, bench and coverage checks at both levels (the partition with its counter, gating and fill extra benches) and the mutant check at the top (with its counter and directed extra benches), the four-state run and its damaged copy, the slice flow through placement with the floorplan, scan and withdrawn-macro checks, and the early sign-off of the placed slice and the synthesized top |
 | `make signoff` | The partition from synthesis to GDS and its views, the LEF comparison with release 1.1, the top read back from `archive/` and merged, the top's synthesis for `equiv`, the sign-off command on each level with `--record`, and the own scripts, with one result line each. `make signoff-summary` lists the last run's results again |
 | `make check-lef`, `make archive-unpack`, `make top-archive`, `make counters-units`, `make gating-bench`, `make slice-gates-picture` | The partition's LEF against release 1.1's; the archive unpacked and its hashes checked; the top read back and merged; the counters' unit testbenches; the clock gate testbench; the routed partition's picture with its clock gates marked |
 | `make slice-final`, `make slice-views` | The slice partition to GDS, through the routed-database ECO in place of the fill step, and its LEF and one Liberty view per corner (slow, fast, typical) |
