@@ -31,7 +31,10 @@ Release 1.2 is **signed off** at both levels; version 1.2 is commit
 that commit with an empty build folder, nothing paused or run by hand
 (20:36 to 22:17, 1 h 41 min, exit 0), with `make handoff`, `make
 check-handoff` and `signoff run --release` run beside and after it in the
-same clone (`runs/lautoka_vsa_8_clock_gating.rst`):
+same clone (`runs/lautoka_vsa_8_clock_gating.rst`). Later commits add the
+directed mutant tests (`tests/mutants`, two extra benches in the sign-off
+configurations), a sentence of the specification and the records; none
+changes `rtl/`, `tb/`, the flow or the constraints.
 
 | Step | Result |
 |---|---|
