@@ -245,8 +245,9 @@ Open:
   bench rule does not judge `bind` in an extra bench.
 - The SRAM has a typical view only, so every figure through a macro is an
   estimate, and the 32 macros in the GDS are empty cells.
-- CI: `.ci/run` passed in 16 min 40 s on a clean clone of c3d19c2 with an
-  empty HOME; it has not yet run with the directed mutant tests.
+- CI: `.ci/run` passed in 16 min 31 s on a clean clone of 9f05c9f with an
+  empty HOME, the directed mutant tests included (the top's mutant check
+  20 of 20 in control logic); later commits change only this README.
 
 ## Building
 
