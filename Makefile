@@ -179,7 +179,7 @@ check-slice-views: $(SLICE_VIEWS)/vsa_slice.lef
 
 # Other levels
 -include flow/top.mk
--include mk/archive.mk
+-include mk/lef.mk
 -include mk/counters.mk
 -include mk/model.mk
 -include mk/ci.mk

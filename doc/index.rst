@@ -17,3 +17,4 @@ chunk buffer on four SRAM macros.
    interface
    integration
    design_review
+   release_notes

@@ -61,6 +61,6 @@ counters-fault-unit-%: counters-units-fault-src
 # must pass, and with a wire planted beside a clock wire, where it must fail
 .PHONY: eco-clock-spacing-fault
 eco-clock-spacing-fault:
-	MIN_ROUTING_LAYER=M2 ECO_FAULT_ODB=$(abspath $(TOP_ARCHIVE))/6_final.odb \
+	MIN_ROUTING_LAYER=M2 ECO_FAULT_ODB=$(abspath $(TOP_RESULTS))/6_final.odb \
 	  openroad -no_init -no_splash -exit -threads 1 eco/clock_spacing_fault.tcl
 

@@ -4,8 +4,8 @@
 HANDOFF_SAVED_GOAL := $(.DEFAULT_GOAL)
 
 HANDOFF_DIR         ?= $(CURDIR)/build/handoff
-# The partition build and the top read back from the archive
-HANDOFF_TOP_ODB     ?= $(CURDIR)/build/lautoka_vsa/results/asap7/lautoka_vsa/archive/6_final.odb
+# The routed levels of the full build
+HANDOFF_TOP_ODB     ?= $(CURDIR)/build/lautoka_vsa/results/asap7/lautoka_vsa/base/6_final.odb
 HANDOFF_SLICE_ODB   ?= $(CURDIR)/build/vsa_slice/results/asap7/vsa_slice/base/6_final.odb
 HANDOFF_TOP_GDS     ?= $(dir $(HANDOFF_TOP_ODB))6_final.gds
 HANDOFF_SLICE_VIEWS ?= $(CURDIR)/build/vsa_slice/views

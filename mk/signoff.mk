@@ -5,18 +5,20 @@ SIGNOFF_LOGS := build/signoff_logs
 # the run table keeps
 SIGNOFF_RUN_FLAGS ?=
 
-.PHONY: signoff signoff-summary signoff-summary-fault signoff-build signoff-slice signoff-top-synth signoff-lef \
-  signoff-top signoff-slice-check signoff-top-check signoff-scripts
+.PHONY: signoff signoff-summary signoff-summary-fault signoff-build signoff-slice \
+  signoff-tree signoff-top-route signoff-top signoff-slice-check signoff-top-check signoff-scripts
 
-# Build the partition from synthesis to GDS and its views, read release
-# 1.1's routed top back from the archive on them, run the sign-off command on
-# each level and the own scripts, and list every step's result.  Every step
-# runs even after one fails, and the target fails unless each step passed.
+# Build both levels from synthesis to GDS, run the sign-off command on each
+# and the own scripts, and list every step's result.  Every step runs even
+# after one fails, and the target fails unless each step passed.
 #
-# Once the partition's views exist, its sign-off runs beside the top's read
-# back, synthesis and own scripts.  The top's sign-off waits for the
+# The steps run side by side where their inputs allow.  Once the
+# partition's clock tree views exist, the top is built through detailed
+# route while the partition is routed, finished and signed off.  The top is
+# then finished on the routed partition's views, and its sign-off and the
+# own scripts run side by side.  The top's sign-off waits for the
 # partition's, whose verdict its levels check reads.
-SIGNOFF_STEPS = slice-build check-lef top-synth top-build slice-signoff top-signoff $(SIGNOFF_SCRIPTS)
+SIGNOFF_STEPS = slice-tree-views slice-build top-route top-build slice-signoff top-signoff $(SIGNOFF_SCRIPTS)
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -64,46 +66,44 @@ define signoff_verdict
 	@echo "signoff: $(1) ended $$(date -u +%H:%M:%S): $$(cat $(SIGNOFF_LOGS)/$(1).result)"
 endef
 
-# The own scripts read the partition's build and the top read back
+# The own scripts read both levels' builds
 SIGNOFF_SCRIPTS = check-die check-m7 check-slvt check-views flat-timing clock-report scan-shift-slice \
   scan-shift-top four-state counters-units gating-bench
-SIGNOFF_DATABASES = TOP_RESULTS=$(TOP_ARCHIVE)
-SIGNOFF_TIMING = TIMING_TOP=$(TOP_ARCHIVE) TIMING_WORK=$(CURDIR)/build/timing
-SIGNOFF_SCAN = SCAN_TOP_RESULTS=$(TOP_ARCHIVE) SCAN_TOP_PLACEMENT=$(ARCHIVE_PLACES) SCAN_WORK=$(CURDIR)/build/scan_shift
 
 # The top's sub-makes leave out the partition's views as prerequisites,
-# which the steps ahead of them built
-SIGNOFF_TOP_MAKE = $(MAKE) --no-print-directory TOP_ARCHIVE_DEP=
+# which the steps ahead of them built, so that the two levels' makes never
+# run one stage at once
+SIGNOFF_TOP_MAKE = $(MAKE) --no-print-directory TOP_TREE_DEP= TOP_FINAL_DEP=
 
 signoff-build: signoff-top-check signoff-slice-check signoff-scripts
 
-signoff-slice:
+signoff-tree:
+	$(call signoff_step,slice-tree-views,$(MAKE) --no-print-directory slice-tree-views)
+
+signoff-slice: signoff-tree
 	$(call signoff_step,slice-build,$(MAKE) --no-print-directory slice-final slice-views)
 
-signoff-lef: signoff-slice
-	$(call signoff_step,check-lef,$(MAKE) --no-print-directory check-lef)
+signoff-top-route: signoff-tree
+	$(call signoff_step,top-route,$(SIGNOFF_TOP_MAKE) top-route)
 
-signoff-top-synth: signoff-slice
-	$(call signoff_step,top-synth,$(SIGNOFF_TOP_MAKE) top-synth-check)
-
-signoff-top: signoff-lef
-	$(call signoff_step,top-build,$(SIGNOFF_TOP_MAKE) top-archive)
+signoff-top: signoff-slice signoff-top-route
+	$(call signoff_step,top-build,$(SIGNOFF_TOP_MAKE) top-final)
 
 signoff-slice-check: signoff-slice
 	$(call signoff_verdict,slice-signoff,signoff/vsa_slice.toml --record)
 
-signoff-top-check: signoff-top signoff-top-synth signoff-slice-check
+signoff-top-check: signoff-top signoff-slice-check
 	$(call signoff_verdict,top-signoff,signoff/lautoka_vsa.toml --record)
 
 signoff-scripts: signoff-top
-	$(call signoff_step,check-die,$(MAKE) --no-print-directory top-check-die $(SIGNOFF_DATABASES))
-	$(call signoff_step,check-m7,$(MAKE) --no-print-directory top-check-m7 $(SIGNOFF_DATABASES))
-	$(call signoff_step,check-slvt,$(MAKE) --no-print-directory top-check-slvt $(SIGNOFF_DATABASES))
+	$(call signoff_step,check-die,$(MAKE) --no-print-directory top-check-die)
+	$(call signoff_step,check-m7,$(MAKE) --no-print-directory top-check-m7)
+	$(call signoff_step,check-slvt,$(MAKE) --no-print-directory top-check-slvt)
 	$(call signoff_step,check-views,$(MAKE) --no-print-directory check-slice-views)
-	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing $(SIGNOFF_TIMING))
-	$(call signoff_step,clock-report,$(MAKE) --no-print-directory clock-report $(SIGNOFF_TIMING))
-	$(call signoff_step,scan-shift-slice,$(MAKE) --no-print-directory scan-shift-slice $(SIGNOFF_SCAN))
-	$(call signoff_step,scan-shift-top,$(MAKE) --no-print-directory scan-shift-top $(SIGNOFF_SCAN))
+	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing)
+	$(call signoff_step,clock-report,$(MAKE) --no-print-directory clock-report)
+	$(call signoff_step,scan-shift-slice,$(MAKE) --no-print-directory scan-shift-slice)
+	$(call signoff_step,scan-shift-top,$(MAKE) --no-print-directory scan-shift-top)
 	$(call signoff_step,four-state,$(MAKE) --no-print-directory four-state)
 	$(call signoff_step,counters-units,$(MAKE) --no-print-directory counters-units)
 	$(call signoff_step,gating-bench,$(MAKE) --no-print-directory gating-bench)

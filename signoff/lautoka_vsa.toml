@@ -1,23 +1,16 @@
-# lautoka_vsa: release 1.1's routed top on the partition of release 1.2
+# lautoka_vsa: the top level as built by flow/top.mk
 include = ["signoff/lautoka_vsa.limits.toml", "signoff/lautoka_vsa.power.toml"]
 design = "designs/lautoka_vsa.json"
 
 # Partition views, which -D slice_views=FOLDER moves to the early views of CI
 [vars]
 slice_views = "build/vsa_slice/views"
-top = "build/lautoka_vsa/results/asap7/lautoka_vsa/archive"
+top = "build/lautoka_vsa/results/asap7/lautoka_vsa/base"
 
 [files]
-synth = "build/lautoka_vsa/synth/results/asap7/lautoka_vsa/base/1_2_yosys.v"
+synth = "$top/1_2_yosys.v"
 odb = "$top/6_final.odb"
 gds = "$top/6_final.gds"
-
-# Release 1.1's routed top, unchanged
-[frozen]
-start = "build/lautoka_vsa/archive/lautoka_vsa_1_1.def"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "the top is release 1.1's routed database, read back from its archived DEF and merged with the new partition's GDS"
 
 # Power on the workload, the release 1.2 goal
 [[goal]]
@@ -95,44 +88,37 @@ reason = "CREDIT_INIT is loaded by the sink side only when its reset is released
 # Own checks, each against a damaged copy of its input
 [[fault]]
 name = "m7_wire_on_reserved_band"
-build = "ODB=build/lautoka_vsa/results/asap7/lautoka_vsa/archive/6_final.odb OUT=build/lautoka_vsa/results/asap7/lautoka_vsa/archive/6_final.odb openroad -exit -no_init -no_splash tests/cases/plant_m7_wire.tcl"
-command = "make top-check-m7 TOP_RESULTS=build/lautoka_vsa/results/asap7/lautoka_vsa/archive"
+build = "ODB=build/lautoka_vsa/results/asap7/lautoka_vsa/base/6_final.odb OUT=build/lautoka_vsa/results/asap7/lautoka_vsa/base/6_final.odb openroad -exit -no_init -no_splash tests/cases/plant_m7_wire.tcl"
+command = "make top-check-m7 TOP_RESULTS=build/lautoka_vsa/results/asap7/lautoka_vsa/base"
 says = "shapes on reserved M7 tracks"
 
 [[fault]]
 name = "channel_over_12um"
-build = "ODB=build/lautoka_vsa/results/asap7/lautoka_vsa/archive/6_final.odb OUT=build/lautoka_vsa/results/asap7/lautoka_vsa/archive/6_final.odb openroad -exit -no_init -no_splash tests/cases/plant_channel.tcl"
-command = "make top-check-die TOP_RESULTS=build/lautoka_vsa/results/asap7/lautoka_vsa/archive"
+build = "ODB=build/lautoka_vsa/results/asap7/lautoka_vsa/base/6_final.odb OUT=build/lautoka_vsa/results/asap7/lautoka_vsa/base/6_final.odb openroad -exit -no_init -no_splash tests/cases/plant_channel.tcl"
+command = "make top-check-die TOP_RESULTS=build/lautoka_vsa/results/asap7/lautoka_vsa/base"
 needs = ["build/vsa_slice/results/asap7/vsa_slice/base/6_final.odb"]
 says = "over 12 um"
 
 [[fault]]
 name = "partition_over_52pct"
 build = "ODB=build/vsa_slice/results/asap7/vsa_slice/base/6_final.odb OUT=build/vsa_slice/results/asap7/vsa_slice/base/6_final.odb openroad -exit -no_init -no_splash tests/cases/plant_utilization.tcl"
-command = "make top-check-die TOP_RESULTS=build/lautoka_vsa/results/asap7/lautoka_vsa/archive"
+command = "make top-check-die TOP_RESULTS=build/lautoka_vsa/results/asap7/lautoka_vsa/base"
 needs = ["build/vsa_slice/results/asap7/vsa_slice/base/6_final.odb"]
 says = "is over 53.5%"
 
 [[fault]]
 name = "partition_under_52pct"
 build = "ODB=build/vsa_slice/results/asap7/vsa_slice/base/6_final.odb OUT=build/vsa_slice/results/asap7/vsa_slice/base/6_final.odb openroad -exit -no_init -no_splash tests/cases/plant_empty.tcl"
-command = "make top-check-die TOP_RESULTS=build/lautoka_vsa/results/asap7/lautoka_vsa/archive"
+command = "make top-check-die TOP_RESULTS=build/lautoka_vsa/results/asap7/lautoka_vsa/base"
 needs = ["build/vsa_slice/results/asap7/vsa_slice/base/6_final.odb"]
 says = "is under 50.5%"
 
 [[fault]]
 name = "slvt_over_28pct"
-build = "ODB=build/lautoka_vsa/results/asap7/lautoka_vsa/archive/6_final.odb OUT=build/lautoka_vsa/results/asap7/lautoka_vsa/archive/6_final.odb openroad -exit -no_init -no_splash tests/cases/plant_slvt.tcl"
-command = "make top-check-slvt TOP_RESULTS=build/lautoka_vsa/results/asap7/lautoka_vsa/archive"
+build = "ODB=build/lautoka_vsa/results/asap7/lautoka_vsa/base/6_final.odb OUT=build/lautoka_vsa/results/asap7/lautoka_vsa/base/6_final.odb openroad -exit -no_init -no_splash tests/cases/plant_slvt.tcl"
+command = "make top-check-slvt TOP_RESULTS=build/lautoka_vsa/results/asap7/lautoka_vsa/base"
 needs = ["build/vsa_slice/results/asap7/vsa_slice/base/6_final.odb"]
 says = "SLVT cells, over 28%"
-
-[[fault]]
-name = "partition_pin_moved"
-build = "sed -i '0,/RECT  */s//RECT  0.001 /' build/vsa_slice/views/vsa_slice.lef"
-command = "make check-lef"
-needs = ["build/vsa_slice/views/vsa_slice.lef"]
-says = "LEF FAIL"
 
 # Counter test, outside the bench's 40 s
 [[extra_bench]]

@@ -54,11 +54,12 @@ puts "Scan: $swapped flip-flops swapped, $plain left without scan"
 # An ICGx1 drives a macro's 25 fF clock pin with 134 ps of delay and a
 # 314 ps slew at SS (run 24's first tree), so each gate that feeds a macro
 # becomes an ICGx4 (49 ps, 84 ps).  The platform keeps every ICG out of
-# repair, so the swap is made here.
+# repair, so the swap is made here.  The top's partitions have no such pin
+# and are passed over.
 set sized 0
 set strong [$db findMaster ICGx4_ASAP7_75t_L]
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock] || [$inst findITerm clk] eq "NULL"} {
     continue
   }
   foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
