@@ -190,3 +190,4 @@ check-slice-views: $(SLICE_VIEWS)/vsa_slice.lef
 -include mk/eco.mk
 -include mk/handoff.mk
 -include mk/gating.mk
+-include mk/speed_grade.mk

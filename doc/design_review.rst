@@ -2,8 +2,9 @@
 Design review
 =============
 
-The plan was reviewed twice on the requirements and the plan alone. Each row
-below gives a failing case that was shown, its severity, the fix now in the
+The plan was reviewed on the requirements and the plan alone, twice before
+release 1.0 and once for the speed grade of release 1.3. Each row below gives a
+failing case that was shown, its severity, the fix now in the
 specification, and the testbench run or flow run that covers it. A row stays
 open until that test or run has passed.
 
@@ -403,3 +404,118 @@ Each is held to the same rule: the row stays open until its run has passed.
        layout against the new synthesis register by register.
      - Sign-off's equiv check on each patched level
      - closed: on the patched, unplaced databases of run 19 equiv passed at both levels, and it failed on the unpatched partition (108 registers differ)
+
+
+Review of the 855 ps speed grade
+================================
+
+The speed grade of release 1.3 changes the cycle that every path of the
+architecture was planned in, so its section of the specification was
+reviewed on the requirements and that section alone before any change to the
+RTL or the flow. The review recomputed the budgets from the kit's Liberty.
+Rows S1 to S9 are its findings; each row stays open until its run or test
+has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 20 7
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - S1
+     - The loop's fallback computed ``word_credit >= loop_need`` from the
+       credit's next value a cycle early. That only moves the loop's
+       register to after the credit multiplexer: the comparison, the slice
+       select, the reservation and the multiplexer stay in one cycle.
+     - medium
+     - The fallback compares both outcomes (with and without this cycle's
+       reservation) a cycle early and leaves only a two-input multiplexer in
+       the loop (specification, Bookkeeping loop).
+     - Setup of ``word_credit`` to ``word_credit`` at SS in the release run;
+       the locked bench's back-to-back chunk ends if the fallback is built
+     - open
+   * - S2
+     - The loop's figures did not add up with the budget table: 709 ps of
+       logic against 730 ps left would give +21 ps at 855 ps, not -11.6 ps,
+       and the path's flip-flop and clock terms were not given.
+     - medium
+     - The section gives run 29's whole path: an RVT ``SDFHx2`` launch with
+       105.8 ps of clock to output, 708.7 ps of logic, 15.7 ps setup and
+       6.3 ps of unshared clock, +76.5 ps at 943 ps.
+     - Flat timing of run 29 (``report_checks -format full_clock_expanded``),
+       read for the section
+     - closed: the sum matches run 29's report within 0.1 ps
+   * - S3
+     - The macro gates' clock pins were modelled 60 ps ahead of their
+       registers before the tree, but a gate into a 25 fF macro pin plus the
+       macro's 30 to 40 ps lead puts them 80 to 100 ps ahead or more, so an
+       enable repaired to 0 ps at placement lands 20 to 40 ps short after the
+       tree.
+     - medium
+     - Run 31 measured 120 ps for every macro gate on the built tree (148 ps
+       for the aligner's data gate), and the flow gives the macro gates that
+       lead before the tree.
+     - Macro gate enable slack after routing in the release run
+     - open
+   * - S4
+     - Budgets that shrink by more than the 88 ps of period were not
+       screened: the partition's outputs lose 113 ps against their split.
+     - medium
+     - The section lists run 29's output slack against the new split (worst
+       ``ing_o`` at +108.2 ps) and notes that the top times its chain hops
+       on the partition's timing model, not on its budgets.
+     - Sign-off's port budget and slack checks of the partition at 855 ps
+     - open
+   * - S5
+     - The budget table used an SLVT flip-flop's clock to output and setup;
+       between LVT registers, the main flavour, 707 ps are left, not 730 ps.
+       The OCV sentence read as 0.1 ps for each unshared picosecond on each
+       side.
+     - medium
+     - The table gives LVT at 943 and 855 ps and SLVT at 855 ps, with RVT
+       in the text, and the OCV cost is 0.05 ps a picosecond on each side.
+     - Section text, checked against the kit's Liberty
+     - closed: the table's terms are the Liberty values at 40 ps clock slew
+   * - S6
+     - The SRAM figures rest on a typical-only view derated 10%, while the
+       kit's cells are up to 1.45 times slower at SS; scaled so, the address
+       and write data keep only +12 to +20 ps at 855 ps.
+     - medium
+     - The section marks every figure through a macro as an estimate and
+       gives the scaled figures beside the derated ones. No slower view of
+       the macro exists to time against.
+     - None; stays listed among the open items as long as the macro has a
+       typical view only
+     - open (no view)
+   * - S7
+     - The macro lead's hold argument used the SS lead; at FF the lead is
+       about 20 ps, which does not cover the macro's 55 ps hold alone.
+     - low
+     - The section gives the lead at both corners and relies on hold repair
+       at the macro inputs, as release 1.2 did.
+     - Hold at FF in the release run's sign-off (macro pins included)
+     - open
+   * - S8
+     - A crossing bound of one 855 ps period sits exactly at the limit for
+       the Gray pointers and levels that ``clk_main`` launches, and
+       ``-ignore_clock_latency`` leaves the launching skew out.
+     - low
+     - Every crossing bound is one ``clk_main`` period less 100 ps (755 ps),
+       which covers the top's register skew of run 29 (69 ps).
+     - Sign-off's crossings, constrained and slack checks of the top at
+       855 ps
+     - open
+   * - S9
+     - Power and static IR drop rise with the clock, and the section did not
+       recheck them.
+     - medium
+     - The section scales run 29's power and drop by 1.10 (about 23 mW, 192
+       mW, and at most 1.30% at the top), and sign-off measures both on a
+       workload run at 855 ps.
+     - Sign-off's power, ir and goals checks at both levels in the release
+       run
+     - open

@@ -1227,6 +1227,282 @@ and every SRAM timing figure is an estimate. Long paths are cut in the RTL
 during the trial netlist, not at closure.
 
 
+Speed grade of release 1.3
+==========================
+
+The chip's faster bin runs ``clk_main`` at 855 ps (1.17 GHz) at SS, 0.63 V,
+100 C, with the same 30 ps setup and 8 ps hold uncertainty and the same 5%
+derates, and hold still closes at FF. The sink clock (4 ns), the ring clock
+(20 ns), scan shift at 10 ns, every top port budget (ingress stays at 380 ps),
+the function, the register map and the read latency do not change. Release
+1.3 is the block at this clock, implemented again from synthesis at the frozen
+outline, partition placement, channels and pin sides.
+
+This section derives the 855 ps budget and gives, for every path class that
+the cut can break, its slack at 943 ps, the shortfall at 855 ps with the
+design unchanged, and the change that covers it. The slacks at 943 ps come
+from run 29, the release run of release 1.2: each level's sign-off timing at
+SS and flat timing of both routed levels at SS. A reg-to-reg path loses
+exactly the 88 ps of the period, so its slack at 855 ps is its slack at 943 ps
+less 88 ps.
+
+Cycle budget
+------------
+
+A path between two registers of ``clk_main`` has the period less the setup
+uncertainty, the launching flip-flop's clock-to-output delay, the capturing
+flip-flop's setup time, and the OCV cost of the clock paths. The timer derates
+the launching clock path 5% late and the capturing one 5% early, and gives the
+common part back as reconvergence pessimism. Each picosecond of clock path
+below the point where the two paths part therefore costs 0.05 ps on the
+launching side and 0.05 ps on the capturing side. The rest is logic and wire,
+itself derated 5% late. The flip-flop's threshold flavour sets the first two
+terms.
+
+.. table:: Register-to-register budget at SS (``SDFHx1`` into about 4 fF, 40 ps clock slew)
+
+   =====================================================  ==========  ==========  ==========
+   Part                                                   LVT, 943    LVT, 855    SLVT, 855
+   =====================================================  ==========  ==========  ==========
+   Period                                                 943         855         855
+   Setup uncertainty                                      -30         -30         -30
+   Clock to output                                        -84         -84         -68
+   Setup time                                             -24         -24         -20
+   OCV on 100 ps of unshared clock path on each side      -10         -10         -10
+   Left for logic and wire, derated                       795         707         727
+   The same as nominal delay (divided by 1.05)            757         673         692
+   =====================================================  ==========  ==========  ==========
+
+An RVT ``SDFHx1`` takes 113 ps and 36 ps, 41 ps more than LVT. Inside a
+partition two registers usually share the tree down to the last two levels
+(about 100 ps each side). At the top the west column's registers hang below a
+buffer chain in the column's root, which both sides share. A clock gate's
+enable has a setup time of about 48 ps instead of 24 ps, and the gate's clock
+pin leads its registers, so gate enables are a class of their own below. A
+flip-flop that drives a large load has a longer clock to output (run 29's
+worst parser path starts with 137 ps from an LVT ``SDFHx1`` into 14 fF).
+
+Path classes
+------------
+
+.. table:: Slack of each path class at 943 ps (run 29) and at 855 ps
+
+   ================================================  ==========  ===========  ==================================
+   Path class, worst path of run 29                  943 ps      855 ps,      Change that covers it
+                                                                 unchanged
+   ================================================  ==========  ===========  ==================================
+   Chain hop, edge register to edge register          +335.7      +247.7       none; the partition's port
+   (flat, ``u_slice5 ing_o[16]`` to                                            budgets are split again
+   ``u_slice6 ing_o[16]``)                                                     (Chain hop)
+   Partition chain input against its budget           +78.4       -9.6         budget 650 to 540 ps outside:
+   (``ing_i[76]`` to ``ing_o[76]``)                                            +100.4
+   Partition event chain and scan inputs              +40.2,      -47.8,       540 ps outside: +62.2, +55.0
+                                                      +33.0       -55.0
+   Partition reset port against its budget            +3.8        -84.2        budget 600 to 250 ps outside:
+   (into ``u_model.u_fill_gate`` enable)                                       +265.8 (Reset)
+   Reset, flat, top pipe register into the same       +534.7      +446.7       none
+   gate
+   SRAM read, bank select to read-data register       +344.5      +256.5       none (SRAM read path)
+   Macro address, write data and ``ce_in``            +128.2      +40.2        none
+   Macro gate enable (``pack_lane_q`` into            +71.2       -16.8        synthesis and repair at 855 ps
+   ``u_ram_r1_h0.u_clock_gate``)                                               (Macro gate enable)
+   Aligner data gate enable                           +71.3       -16.7        synthesis and repair at 855 ps
+   Descriptor queue head (``head_onehot_q`` into      +57.8       -30.2        synthesis and repair at 855 ps
+   ``head_frame``)
+   Bookkeeping loop (``loop_need`` into               +76.4       -11.6        synthesis and repair at 855 ps
+   ``word_credit``)                                                            (Bookkeeping loop)
+   Parameter-set derivation (``slice_width`` into     +65.1       -22.9        synthesis and repair at 855 ps
+   ``drain_low``)
+   Egress FIFO row gate enable from the egress        +87.9       -0.1         synthesis and repair at 855 ps
+   reset pipe
+   ================================================  ==========  ===========  ==================================
+
+No other class of either level had less than 88 ps of slack in run 29: of the
+partition's 8,789 setup endpoints 499 did, 434 of them reset and chain input
+endpoints whose budgets move, and 17 in the descriptor queue; of the top's
+26,663, 16 did, in the parser, the bookkeeping loop and one FIFO row gate.
+The partition's outputs lose 113 ps against their budget, 88 ps of period
+and 25 ps of the new split, and keep +108.2 ps (``ing_o``), +225.1 ps
+(``rq_o``), +236.3 ps (``ev_o``), +242.5 ps (``rd_o``) and +342.2 ps
+(``scan_out``). At the top the chain's first and last hops are timed against
+the partition's timing model, which holds the partition's own delays rather
+than its budgets, so they lose the 88 ps of period alone, as every path of
+flat timing does.
+
+Run 29 synthesized both levels against 943 ps and repaired them until 943 ps
+was met, so every internal class above stopped close to zero slack by
+construction. Each was repaired by sizing and Vt alone and was short by less
+than 31 ps, so synthesis with ABC's target at 855 ps and the flow's repair at
+855 ps is the change for each. SLVT leaves room for this, at 17.5% of the
+partition's cells and 6.7% of the top's in run 29, against the 28% limit. An
+RTL change is made only where a report at 855 ps calls for one.
+
+Chain hop
+---------
+
+A chain hop runs from the edge register of one partition, across it, over
+one channel, to the edge register of the next, about 106 um. Run 29 needed
+about 570 ps of the 913 ps left after uncertainty (flat slack +335.7 ps), so
+the hop fits in the 825 ps left at 855 ps with about 250 ps to spare. The
+partition's port budgets are split again so that each side keeps its share of
+what is left:
+
+.. table:: Port budgets of ``vsa_slice`` (``func``) at 855 ps
+
+   =========================================  ====================  =============================  =================
+   Ports                                      Outside delay         Left inside                    At 943 ps
+   =========================================  ====================  =============================  =================
+   ``ing_i``, ``rd_i``, ``rq_i``, ``ev_i``    540 ps input delay    285 ps, pin to edge register   650 ps, 263 ps
+   ``ing_o``, ``rd_o``, ``rq_o``, ``ev_o``    345 ps output delay   480 ps, register to pin        320 ps, 593 ps
+   ``rst_main_n``                             250 ps input delay    575 ps                         600 ps, 313 ps
+   ``slice_id``, ``scan_in``                  540 ps input delay    285 ps                         650 ps, 263 ps
+   ``scan_out``                               345 ps output delay   480 ps                         320 ps, 593 ps
+   =========================================  ====================  =============================  =================
+
+The two inside parts of a hop leave 825 - 480 - 285 = 60 ps for a channel of at
+most 12 um. In run 29 the worst chain input used 185 ps of its 263 ps and the
+worst chain output 372 ps of its 593 ps, so both fit their new share with
+about 100 ps to spare. The minimum input delays, which hold repair works to,
+do not change.
+
+Reset
+-----
+
+``rst_main_n`` reaches each partition from the top's reset pipe register for
+that partition, which stands beside the partition's reset pin. In run 29 that
+register reached the pin about 55 ps after its clock, and the partition spent
+309 ps from the pin to its latest endpoint, a fill-bank clock gate's enable
+whose clock arrives 131 ps before the registers that the budget counts from.
+The 600 ps outside budget at 943 ps left the partition only 313 ps, which was
+the margin of +3.8 ps. At 855 ps the outside budget is 250 ps, which covers
+the top's 55 ps four times over, and the partition keeps 575 ps. The reset's
+release timing, its minimum length and what a reset does are unchanged. The
+top's reset synchronizer to pipe paths are single-cycle ``clk_main`` paths
+and keep their run 29 slack less 88 ps (over +150 ps).
+
+SRAM read path
+--------------
+
+The read pipeline keeps its two cycles. A macro is clocked 30 to 40 ps ahead
+of the registers that drive it at SS, and about 20 ps ahead at FF, where the
+tree is faster. The macros need 55 ps of hold with the derate, so the lead
+alone does not cover it at FF, and hold repair puts delay cells on the macro
+inputs, as in release 1.2. The read path starts at the early macro clock, so it
+gains the lead: at 855 ps it has 855 - 30 + 35 = 860 ps for the macro's 240 ps
+clock to output (218 ps typical, derated 10%), the bank mux on the registered
+row select and the read-data register's setup, about 330 ps in all. The worst
+path into the read-data register is the row select itself, at +344.5 ps in
+run 29 and about +256 ps at 855 ps. The address and write data lose the 35 ps
+lead and keep +40 ps at 855 ps. The lead stays at 30 to 40 ps, because a
+smaller one costs hold buffers at every macro input and a larger one costs the
+address paths.
+
+Every figure through a macro is an estimate. The ``fakeram7_128x64`` view is
+typical only, and the kit's cells are 1.29 to 1.45 times slower at SS than at
+typical. Scaled by 1.45 instead of derated by 10%, the macro's clock to output
+would be 316 ps and its setup 73 ps, which leaves the read path about +180 ps
+and the address and write data +12 to +20 ps at 855 ps.
+
+Macro gate enable
+-----------------
+
+Each macro's clock gate sits ahead of the macro's clock pin by its own
+clock-to-output delay into the macro's 25 fF clock pin (62 ps for the LVT
+``ICGx4`` at SS) and by the buffer that hangs the pair on the tree. Its 48 to
+56 ps setup makes its enable the tightest path that feeds a macro. In run 29
+the worst macro gate enable, from the aligner's lane count through the lane
+sum's carry into ``access_row1``, had +71.2 ps at 943 ps (+74.4 ps flat). It
+was repaired only to 943 ps.
+
+Run 31, the partition at 855 ps through global route (runs 31 and later are
+in the run record of release 1.3), measured the leads on the built tree: each
+macro gate's clock pin 120 ps ahead of the registers that drive its enable,
+and the aligner's data gate, which has its own subtree below it, 148 ps ahead.
+Before the tree the flow gave the macro gates' clock pins a lead of 60 ps,
+so placement repaired these enables against half of the real lead. The
+flow now gives them the measured 120 ps. With repair at 855 ps after the tree,
+run 31 kept +8.3 ps on the macro gate and +6.5 ps on the data gate at global
+route.
+
+Bookkeeping loop
+----------------
+
+The admission check and the drop-table update for a chunk end take one cycle,
+because chunk ends of different slices in consecutive cycles must see each
+other's decisions. The loop reads and writes only registers of the
+bookkeeping unit in the west column: the credits of the eight slices, the
+drop table and the open chunk. The partitions' credit returns reach it over
+the event chain into registers, late but never early, so no part of the loop
+crosses the die. Its longest path runs from the chunk's word count
+(``loop_need``) through the credit comparison of the slice (a 9-bit compare),
+the slice select, the reservation decision and the credit multiplexer into
+``word_credit``, about 20 gate levels. The plan's estimate was 790 ps on LVT
+cells, which does not fit the 695 ps of nominal delay left at 855 ps.
+
+Run 29 met the loop at 943 ps with +76.4 ps. Its worst path starts at
+``loop_need[1]``, an RVT ``SDFHx2`` with 105.8 ps of clock to output, and takes
+708.7 ps of logic and wire, most of it on SLVT cells, to ``word_credit[55]``,
+whose 15.7 ps setup and 6.3 ps of clock path that the two do not share (after
+the 54.1 ps of reconvergence credit) complete the period:
+943 - 30 - 105.8 - 708.7 - 15.7 - 6.3 = +76.5 ps. With the same netlist the
+loop is 11.6 ps short at 855 ps. Two nets stand out in that path:
+``loop_need[1]`` drives 53 loads through one ``BUFx6f`` (135 ps to the first
+gate), and the reservation decision drives 16 loads through a ``BUFx3``, ahead
+of a gate with 10 more (124 ps for the two). An SLVT launching flip-flop gains
+38 ps, and repair that splits those two nets gains more, so synthesis and
+repair at 855 ps cover the loop. Run 31 placed the top at 855 ps with the
+loop at +18.7 ps before the tree.
+
+If a report at 855 ps still shows the loop short, the credit comparison
+leaves the loop: for each slice both outcomes (enough credit for the next
+chunk with this cycle's reservation made, and without it) are compared a
+cycle early from the next chunk's word count, and the decision only selects
+between them. Only a two-input multiplexer then stays in the loop, the chunk's
+word count takes one more register stage ahead of it, and the single-cycle
+decision and the ports are unchanged.
+
+Hold at FF
+----------
+
+Hold does not depend on the period. The partition keeps its 12 ps hold margin
+(``HOLD_SLACK_MARGIN``) for flat timing, and the top its 10 ps. Release 1.2's
+thinnest hold margins, +12.0 ps in the partition and +4.2 ps at the top
+(``in_data[39]`` into the ingress skid buffer, whose input minimum delay is
+0 ps), are read again on the new layouts, since both levels are placed and
+their trees built anew.
+
+Crossings and resets at the new clock ratio
+-------------------------------------------
+
+Every crossing keeps a ``set_max_delay -ignore_clock_latency`` bound with
+``set_false_path -hold``. For a Gray-coded pointer or a bus qualified by a
+synchronized level, the bound must keep the skew between the bits below one
+period of the clock that launches them. The pointers and levels that
+``clk_main`` launches would sit exactly at that limit with a bound of one
+855 ps period, and the bound leaves out the launching registers' clock skew
+(69 ps among the top's registers in run 29). The bound is therefore one
+``clk_main`` period less 100 ps, 755 ps, for every crossing; the sink and ring
+sides launch at 4 ns and 20 ns and have far more room. The minimum length of
+``rst_sink_n`` (four sink cycles and two main cycles) falls from 17.9 ns to
+17.7 ns, so the stated minimum covers both speed grades. ``rst_main_n`` and
+``rst_ring_n`` have minimum lengths in nanoseconds (80 ns) that do not depend
+on the main clock.
+
+A testbench runs the sustained workload with ``clk_main`` at 855 ps against
+the 4 ns and 20 ns clocks (Verification).
+
+Power and IR drop
+-----------------
+
+Dynamic power rises with the clock by 943/855 = 1.10. Run 29's 20.83 mW per
+partition and 174.30 mW for the block become about 23 mW and 192 mW, under
+the release 1.2 goals of 27.6 mW and 227 mW, which release 1.3 keeps. The
+static drop rises with the current: run 29's 0.47% and 0.30% inside the
+partition and 0.78% and 1.18% at the top become about 0.52%, 0.33%, 0.86% and
+1.30%, within the 1% and 2% shares. Sign-off measures both at 855 ps, on a
+workload run with ``clk_main`` at 855 ps.
+
+
 Sizing
 ======
 
@@ -1361,6 +1637,21 @@ testbench of their partition or unit instead.
 
 ``make counters-units-fault`` runs the unit testbenches on a copy of the
 release 1.1 RTL whose counters wrap, where every one of them must fail.
+
+The speed grade of release 1.3 has a testbench of its own,
+``tests/speed_grade/vsa_speed_grade_tb.sv`` (``make speed-grade-bench``, in
+CI and among ``make signoff``'s own scripts). It runs the sustained workload
+with ``clk_main`` at 855 ps against the 4 ns sink and 20 ns ring clocks, with
+sink credits returned in 60% of the sink's cycles and ring accesses
+throughout, then paced frames that must all commit, an early ``in_eof`` and a
+nonconforming line that must abort, and each reset alone and together,
+stepped across the FIFO pointer and ring crossings. It checks that every frame
+at the sink ends in exactly one marker, compares every committed frame byte
+for byte with the reference model, requires 100% ingress acceptance, and
+ignores the ``+period_ns`` that a sign-off run adds. The locked testbench
+keeps its 943 ps clock. ``make speed-grade-bench-fault`` runs it on two
+damaged copies of the RTL (``in_ready`` dropped after each word taken, and
+every merge marker written as a commit), where it must fail.
 
 Sign-off's mutant check draws 30 mutants over all logic and 20 over control
 logic at each level. In release 1.2's sign-off (run 29, on the release 1.2

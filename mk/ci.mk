@@ -21,6 +21,8 @@ test-function:
 	signoff run signoff/lautoka_vsa.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/ci_lautoka_vsa_function
 	@echo "test: four-state simulation of the top, and the same on a damaged copy"
 	$(MAKE) --no-print-directory four-state four-state-fault
+	@echo "test: workload at the 855 ps main clock, and the same on damaged copies"
+	$(MAKE) --no-print-directory speed-grade-bench speed-grade-bench-fault
 
 # Slice through placement, held to the floorplan and scan targets
 test-slice-placed: $(SLICE_RESULTS)/3_place.odb
