@@ -34,7 +34,7 @@
     {
       "port": "clk_main",
       "period_ns": 0.943,
-      "target_ns": 0.943
+      "target_ns": 0.855
     },
     {
       "port": "clk_sink",

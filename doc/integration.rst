@@ -185,7 +185,7 @@ every crossing itself.
      - Source and use
    * - ``clk_main``
      - south, middle
-     - 1.06 GHz
+     - 1.17 GHz (855 ps) from release 1.3; 1.06 GHz (943 ps) up to release 1.2
      - The chip's main clock. It clocks the ingress port, every partition
        and the write side of the egress FIFO.
    * - ``clk_sink``

@@ -26,7 +26,7 @@ Top ports
      - 1
      -
      - south
-     - Main clock, 1.06 GHz
+     - Main clock, 1.17 GHz (855 ps; 1.06 GHz up to release 1.2)
    * - ``rst_main_n``
      - in
      - 1

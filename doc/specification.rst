@@ -4,7 +4,7 @@ Lautoka-VSA specification
 
 Lautoka-VSA is the DisplayPort DSC ingress speed adapter of the emulator video
 interface chip. It takes the compressed stream of one receive port as 128-bit
-words at up to one word per ``clk_main`` cycle (1.06 GHz), keeps the whole
+words at up to one word per ``clk_main`` cycle (1.17 GHz), keeps the whole
 frames that the emulator-side frame store can take, and sends them to the store
 over a 64-bit credit link at 250 MHz. A frame that cannot be kept is dropped at
 chunk granularity and never reaches the store in part. Every frame that the
@@ -402,7 +402,8 @@ Throughput
 ==========
 
 ``in_ready`` is high in every cycle outside reset, so the ingress accepts 100%
-of the offered words at up to one word per cycle (16.96 GB/s). The egress link
+of the offered words at up to one word per cycle (18.71 GB/s at 855 ps, 16.96
+GB/s at 943 ps). The egress link
 carries 64 bits per ``clk_sink`` cycle, 2.0 GB/s. Whether a frame is committed
 therefore depends on how far the source runs ahead of the egress. This section
 states the rate and the burst at which every frame is committed.
@@ -415,12 +416,14 @@ link, and each frame adds 18 words (the frame header, 16 PPS words and the
 marker, 72 ns). The reads that feed the link take ``ceil(W/8)`` grants of at most
 ``20 + b`` cycles each. The egress time per chunk is the larger of the two:
 
-``t_c = max(4.0 ns * (ceil(L/8) + 1), 0.943 ns * (20 * ceil(W/8) + W))``
+``t_c = max(4.0 ns * (ceil(L/8) + 1), T * (20 * ceil(W/8) + W))``
 
 and the time for a frame of ``H`` lines is ``t_f = 72 ns + S * H * t_c``. The
 payload rate for long frames is ``R = L / t_c``, and for a frame of ``H``
-lines ``R_f = S * H * L / t_f``. The link term is the larger from 33 bytes up,
-and the read term below that.
+lines ``R_f = S * H * L / t_f``, where ``T`` is the ``clk_main`` period. The
+link term is the larger from 33 bytes up, and the read term below that. The
+table is at ``T`` = 0.943 ns. At 0.855 ns the read column is 9.3% shorter,
+which changes only the 16-byte row (``t_c`` 18.0 ns, ``R`` 0.89 GB/s).
 
 .. table:: Egress time and payload rate by chunk size (``DESC_DEPTH`` = 64)
 
@@ -502,8 +505,9 @@ Clocks and crossings
    ==============  ==========  ========  ======================================================
    Clock           Frequency   Period    Domain
    ==============  ==========  ========  ======================================================
-   ``clk_main``    1.06 GHz    0.943 ns  Ingress to the egress FIFO write side, every
+   ``clk_main``    1.17 GHz    0.855 ns  Ingress to the egress FIFO write side, every
                                          partition, the main side of the ring access
+                                         (1.06 GHz and 0.943 ns up to release 1.2)
    ``clk_sink``    250 MHz     4.0 ns    Egress FIFO read side and credit link
    ``clk_ring``    50 MHz      20 ns     Ring node
    ==============  ==========  ========  ======================================================
@@ -522,13 +526,14 @@ of three kinds:
   released, and is otherwise static.
 
 Every crossing is constrained by ``set_max_delay -ignore_clock_latency`` of one
-``clk_main`` period (0.943 ns) with ``set_false_path -hold``. This bound is
+``clk_main`` period less 100 ps (0.755 ns at 855 ps; one whole period, 0.943
+ns, up to release 1.2) with ``set_false_path -hold``. This bound is
 sufficient. For a Gray pointer it keeps the skew between its bits below the
-period of the fastest writer (``clk_main``), so a sampled pointer is either the
-old or the new value. For data qualified by a pointer or by a handshake, the
-qualifier passes two synchronizer stages, at least two receiving periods
-(1.886 ns or more), before the data is used, so data that arrives within
-0.943 ns is settled.
+period of the fastest writer (``clk_main``), with room for the writing
+registers' own clock skew, so a sampled pointer is either the old or the new
+value. For data qualified by a pointer or by a handshake, the qualifier passes
+two synchronizer stages, at least two receiving periods (1.71 ns or more),
+before the data is used, so data that arrives within the bound is settled.
 
 
 Resets
@@ -631,6 +636,9 @@ it has acted.
    ===============  ==========================================================  ========  ==========================
 
 The minima hold for each reset alone and for any combination, from any state.
+The table's ``clk_main`` terms are at 0.943 ns. At 0.855 ns they are shorter
+(15.4 ns needed for ``rst_sink_n``, 43.4 ns for ``rst_ring_n``), so the same
+minima hold for both speed grades.
 
 
 Modes and scan
@@ -641,7 +649,7 @@ Modes and scan
    ==========  ============  ==============  ===============================================
    Mode        ``scan_en``   ``test_mode``   Clocks
    ==========  ============  ==============  ===============================================
-   ``func``    0             0               ``clk_main`` 0.943 ns, ``clk_sink`` 4.0 ns,
+   ``func``    0             0               ``clk_main`` 0.855 ns, ``clk_sink`` 4.0 ns,
                                              ``clk_ring`` 20 ns
    ``shift``   1             1               Every clock 10 ns (100 MHz)
    ==========  ============  ==============  ===============================================
@@ -1183,6 +1191,9 @@ tree and gates 2.26 mW, flip-flops 1.35 mW, combinational 0.49 mW, leakage
 
 Timing budget
 =============
+
+This section gives the budgets of releases 1.0 to 1.2. Release 1.3 runs
+``clk_main`` at 855 ps, and its budgets are in Speed grade of release 1.3.
 
 At the slow corner (SS, 0.63 V, 100 C) the ``clk_main`` period is 943 ps, less
 30 ps of uncertainty, with a 5% derate on cells and nets. Hold closes at the

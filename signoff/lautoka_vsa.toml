@@ -17,6 +17,17 @@ gds = "$top/6_final.gds"
 figure = "power_mw"
 max = 227
 
+# Main clock of the release 1.3 speed grade
+[[goal]]
+figure = "period_ns"
+max = 0.855
+
+# Power on the workload with clk_main at the signed-off period; the locked
+# testbench takes the first +period_ns it is given, ahead of the one that the
+# sign-off command adds for the bench's own runs
+[power]
+workload = "+test=workload +period_ns=0.855"
+
 # Modes
 [[mode]]
 name = "func"

@@ -38,14 +38,14 @@ reason = "the top switches the reset for test mode, so the partition only carrie
 [[timing.port]]
 name = "rst_main_n"
 modes = ["func"]
-input_ns = [0.015, 0.600]
+input_ns = [0.015, 0.250]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.015, 0.650]
-output_ns = [0.0, 0.320]
+input_ns = [0.015, 0.540]
+output_ns = [0.0, 0.345]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
@@ -61,6 +61,15 @@ load_ff = 5
 [[goal]]
 figure = "power_mw"
 max = 27.6
+
+# Main clock of the release 1.3 speed grade
+[[goal]]
+figure = "period_ns"
+max = 0.855
+
+# Power on the workload with clk_main at the signed-off period
+[power]
+workload = "+test=workload +period_ns=0.855"
 
 # Counter tests, outside the bench's 40 s: the top-level
 # testbench's counter run, and the partition alone on its chains

@@ -35,7 +35,7 @@ export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(SLICE_LIB_FAST) $(SRAM_LIB)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_ARGS       = -noabc
 export ADDER_MAP_FILE   =
-export ABC_CLOCK_PERIOD_IN_PS = 943
+export ABC_CLOCK_PERIOD_IN_PS = 855
 
 # Floorplan
 # The east column is 39 um wide for the egress FIFO and the PPS store, which

@@ -9,7 +9,7 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # Main clock
-set main_period 943
+set main_period 855
 create_clock -name clk_main -period $main_period [get_ports clk_main]
 
 # Sink clock
@@ -17,6 +17,12 @@ create_clock -name clk_sink -period 4000 [get_ports clk_sink]
 
 # Ring clock
 create_clock -name clk_ring -period 20000 [get_ports clk_ring]
+
+# Crossing bound
+# Every crossing is bounded by one main period less 100 ps, so that the skew
+# between the bits of a pointer or level that clk_main launches stays under
+# one of its periods with the launching registers' clock skew added.
+set crossing_bound [expr {$main_period - 100}]
 
 # Uncertainty
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -76,46 +82,46 @@ set_false_path -hold -from $reset_ports -to $reset_stages
 # Egress FIFO pointers
 # Both pointers cross in Gray code, one step at a time, into two-stage synchronizers.
 set pointer_sync [get_pins {u_egress_fifo.u_write_ptr_sync.meta*/D u_egress_fifo.u_read_ptr_sync.meta*/D}]
-set_max_delay $main_period -ignore_clock_latency -to $pointer_sync
+set_max_delay $crossing_bound -ignore_clock_latency -to $pointer_sync
 set_false_path -hold -to $pointer_sync
 
 # Egress FIFO words
 # A row is read on the sink side only after its write pointer has passed the synchronizer, two sink
 # cycles after the row was written.
 set fifo_rows [get_cells {u_egress_fifo.g_row*.row_q*}]
-set_max_delay $main_period -ignore_clock_latency -from $fifo_rows -to [get_clocks clk_sink]
+set_max_delay $crossing_bound -ignore_clock_latency -from $fifo_rows -to [get_clocks clk_sink]
 set_false_path -hold -from $fifo_rows -to [get_clocks clk_sink]
 
 # Initial credit count
 # The sink side samples this ring register only when rst_sink_n is released, and treats it as
 # static configuration.
 set credit_init [get_cells {u_egress_merge.u_registers.credit_init*}]
-set_max_delay $main_period -ignore_clock_latency -from $credit_init -to [get_clocks clk_sink]
+set_max_delay $crossing_bound -ignore_clock_latency -from $credit_init -to [get_clocks clk_sink]
 set_false_path -hold -from $credit_init -to [get_clocks clk_sink]
 
 # Ring request and acknowledge
 # The four-phase handshake crosses as two levels, each into a two-stage synchronizer; the second bit
 # of the acknowledge synchronizer carries the main reset level.
 set handshake_sync [get_pins {u_ring_access.u_req_sync.meta*/D u_ring_node.u_main_sync.meta*/D}]
-set_max_delay $main_period -ignore_clock_latency -to $handshake_sync
+set_max_delay $crossing_bound -ignore_clock_latency -to $handshake_sync
 set_false_path -hold -to $handshake_sync
 
 # Ring request fields
 # The ring node holds the request fields while the request is up, and the main side takes them only
 # after the synchronized request is seen.
 set request_fields [get_cells {u_ring_node.access_*}]
-set_max_delay $main_period -ignore_clock_latency -from $request_fields -to [get_clocks clk_main]
+set_max_delay $crossing_bound -ignore_clock_latency -from $request_fields -to [get_clocks clk_main]
 set_false_path -hold -from $request_fields -to [get_clocks clk_main]
 
 # Ring answer fields
 # The main side holds the read data and error flag while the acknowledge is up, and the ring node
 # takes them only after the synchronized acknowledge is seen.
 set answer_fields [get_cells {u_ring_access.ring_rdata* u_ring_access.ring_error*}]
-set_max_delay $main_period -ignore_clock_latency -from $answer_fields -to [get_clocks clk_ring]
+set_max_delay $crossing_bound -ignore_clock_latency -from $answer_fields -to [get_clocks clk_ring]
 set_false_path -hold -from $answer_fields -to [get_clocks clk_ring]
 
 # Reset levels
 # Each side of the egress FIFO sees the other side's synchronized reset through a two-stage synchronizer.
 set reset_levels [get_pins {u_egress_fifo.u_sink_reset_sync.meta*/D u_egress_fifo.u_main_reset_sync.meta*/D}]
-set_max_delay $main_period -ignore_clock_latency -to $reset_levels
+set_max_delay $crossing_bound -ignore_clock_latency -to $reset_levels
 set_false_path -hold -to $reset_levels

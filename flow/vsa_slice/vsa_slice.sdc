@@ -1,7 +1,8 @@
 # vsa_slice flow constraints
 
 # Main clock
-create_clock -name clk_main -period 943 [get_ports clk_main]
+set main_period 855
+create_clock -name clk_main -period $main_period [get_ports clk_main]
 set_clock_uncertainty -setup 30 [get_clocks clk_main]
 set_clock_uncertainty -hold 8 [get_clocks clk_main]
 
@@ -16,14 +17,15 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
 
 # Macro clock gates before the tree
-# Once the tree is built, each macro's clock gate hangs about 60 ps ahead of
-# the registers, the macro's 35 ps lead and the gate's own delay.  Until
-# then the gates' clock pins are given that lead, so that placement and its
-# repair time the gate enables as they will be.
+# Once the tree is built, each macro's clock gate hangs about 120 ps ahead of
+# the registers that drive its enable: the macro's 35 ps lead, the buffer that
+# hangs the pair on the tree and the gate's own delay into the macro's clock
+# pin (run 31).  Until then the gates' clock pins are given that lead, so that
+# placement and its repair time the gate enables as they will be.
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
   set macro_gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG* && full_name =~ *u_clock_gate*"]
   if {[llength $macro_gates]} {
-    set_clock_latency -60 [get_pins -of_objects $macro_gates -filter "name == CLK"]
+    set_clock_latency -120 [get_pins -of_objects $macro_gates -filter "name == CLK"]
   }
 }
 
@@ -37,38 +39,37 @@ set outside [at_mean_arrival clk_main]
 
 # Chain ports
 # A hop runs from the edge register of one partition across it and one
-# channel to the edge register of the next, in the 913 ps left after
-# uncertainty.  The partition keeps 593 ps from its edge register to an
-# output pin and 263 ps from an input pin to its edge register, which leaves
-# 57 ps for a channel of 12 um, so 650 ps lie outside every chain input and
-# 320 ps outside every chain output.  The earliest outside arrival is a
+# channel to the edge register of the next, in the 825 ps left after
+# uncertainty.  The partition keeps 480 ps from its edge register to an
+# output pin and 285 ps from an input pin to its edge register, which leaves
+# 60 ps for a channel of 12 um, so 540 ps lie outside every chain input and
+# 345 ps outside every chain output.  The earliest outside arrival is a
 # fast-corner clock to output of 15 ps.  With the gated tree of release 1.2
 # the top read the hold of the event chain and scan inputs from the
 # partition's views up to 10 ps short of that (run 24: -10.4 ps at
 # scan_in[1], -0.4 ps at ev_i[7]), so the flow repairs those against 20 ps
-# less.  Repaired so, every chain input, at run 25's top, held from 12.2 ps
-# (scan_in) and 22.3 ps (ev_i) up to 34.4 ps (rq_i), 42.2 ps (ing_i) and
-# 106.1 ps (rd_i), so the ingress, read and request chains keep the 15 ps.
+# less.
 set chain_inputs [get_ports {ing_i* rd_i* rq_i* ev_i*}]
 set chain_outputs [get_ports {ing_o* rd_o* rq_o* ev_o*}]
-set_input_delay {*}$outside -max 650 $chain_inputs
+set_input_delay {*}$outside -max 540 $chain_inputs
 set_input_delay {*}$outside -min 15 [get_ports {ing_i* rd_i* rq_i*}]
 set_input_delay {*}$outside -min -5 [get_ports {ev_i*}]
-set_output_delay {*}$outside -max 320 $chain_outputs
+set_output_delay {*}$outside -max 345 $chain_outputs
 set_output_delay {*}$outside -min 0 $chain_outputs
 
 # Reset, strap and scan data ports
-# The reset comes from the top's synchronizer with 600 ps outside, the strap
-# and scan data from registers in the top with the chain budget.
-# Flat timing of run 27 read the reset 0.5 ps short of hold at FF, from the
-# top's reset pipeline into partition 1, so the flow repairs the reset
-# against 10 ps less.
-set_input_delay {*}$outside -max 600 [get_ports rst_main_n]
+# The reset comes from the top's reset pipeline register for the partition,
+# placed at its south edge, with 250 ps outside.  The strap and scan data
+# come from registers in the top with the chain budget.  Flat timing of
+# run 27 read the reset 0.5 ps short of hold at FF, from the top's reset
+# pipeline into partition 1, so the flow repairs the reset against 10 ps
+# less.
+set_input_delay {*}$outside -max 250 [get_ports rst_main_n]
 set_input_delay {*}$outside -min 5 [get_ports rst_main_n]
 set control_inputs [get_ports {slice_id* scan_in*}]
-set_input_delay {*}$outside -max 650 $control_inputs
+set_input_delay {*}$outside -max 540 $control_inputs
 set_input_delay {*}$outside -min -5 $control_inputs
-set_output_delay {*}$outside -max 320 [get_ports scan_out*]
+set_output_delay {*}$outside -max 345 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Input pin load
