@@ -20,7 +20,9 @@ are runs 20 and 21's. Run 20's top trial did not reach sign-off, and run
 its ECO step, whose later passes had not ended at this record. Run 22's is
 the router's check after its last trial pass, against the release's, on run
 21's databases. Runs 29 and 30's figures are from their sign-off runs;
-run 30 ran only the bench and mutant checks.
+run 30 ran only the bench and mutant checks. Run 31's slack is from
+global route; run 32's is from its ECO stage's extraction of the routed
+database.
 Sign-off's own figures for each level are in ``signoff.csv``, which
 ``signoff run --record`` writes.
 
@@ -70,6 +72,9 @@ Sign-off's own figures for each level are in ``signoff.csv``, which
    29   top        ``make signoff``, archived top       GDS, sign-off   +65.1     0     +4.2   0         0       partitions 52.7%       lautoka_vsa_8_clock_gating
    30   vsa_slice  Mutant tests, ``--only`` (dev)       bench, mutants  --        --    --     --        --      --                     lautoka_vsa_8_clock_gating
    30   top        Mutant tests, ``--only`` (dev)       bench, mutants  --        --    --     --        --      --                     lautoka_vsa_8_clock_gating
+   31   vsa_slice  855 ps trial, stock tree             global route    +6.5      0     +12.2  0         --      --                     lautoka_vsa_9_speed_grade
+   31   top        855 ps trial, run 31 tree views      global route    +0.05     0     +10.0  0         --      --                     lautoka_vsa_9_speed_grade
+   32   vsa_slice  855 ps, smaller tree buffers (dev)   GDS             +15.0     0     +11.9  0         --      --                     lautoka_vsa_9_speed_grade
    ===  =========  ===================================  ==============  ========  ====  =====  ========  ======  =====================  ===========================
 
 .. toctree::
@@ -89,4 +94,5 @@ Sign-off's own figures for each level are in ``signoff.csv``, which
    lautoka_vsa_6_release
    lautoka_vsa_7_counters_eco
    lautoka_vsa_8_clock_gating
+   lautoka_vsa_9_speed_grade
    own_checks

@@ -65,6 +65,15 @@ export SLEW_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/scan_stitch.tcl
 
 # Clock tree
+# Left to infer its buffers, the tree builder used BUFx24 alone, 615 of them
+# with 326 smaller cells as dummy loads (run 31: 302 um2 of clock cells,
+# 3.4% of the core, and 4.2 mW of clock power at placement).  BUFx4 to
+# BUFx12f with clusters of at most 30 registers within 20 um, about one
+# queue entry's registers under its gate, took 148 um2 and 2.2 mW at the
+# same timing after global route.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 20
 export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(SLICE_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
