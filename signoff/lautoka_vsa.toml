@@ -92,9 +92,14 @@ from = ["u_ring_access.ring_rdata", "u_ring_access.ring_error"]
 reason = "answer, held while the acknowledge is high and taken after its synchronizer"
 
 [[crossing]]
-scheme = "static"
-from = ["u_egress_merge.u_registers.credit_init"]
-reason = "CREDIT_INIT is loaded by the sink side only when its reset is released, and software writes it while the sink is in reset"
+scheme = "synchroniser"
+from = ["u_credit_offer.init_req", "u_credit_link.init_ack"]
+reason = "request and acknowledge of the CREDIT_INIT toggle handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_credit_offer.init_offer"]
+reason = "CREDIT_INIT as offered to the sink side, held while the request is open and taken after its synchronizer"
 
 # Own checks, each against a damaged copy of its input
 [[fault]]

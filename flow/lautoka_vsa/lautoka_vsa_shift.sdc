@@ -80,11 +80,16 @@ set_max_delay $shift_period -ignore_clock_latency -from $fifo_rows -to [get_cloc
 set_false_path -hold -from $fifo_rows -to [get_clocks clk_sink]
 
 # Initial credit count
-# The sink side samples this ring register only when rst_sink_n is released, and treats it as
-# static configuration.
-set credit_init [get_cells {u_egress_merge.u_registers.credit_init*}]
-set_max_delay $shift_period -ignore_clock_latency -from $credit_init -to [get_clocks clk_sink]
-set_false_path -hold -from $credit_init -to [get_clocks clk_sink]
+# CREDIT_INIT crosses by a toggle handshake: request and acknowledge each cross as a level into a
+# two-stage synchronizer, and the offered value is held from the request's toggle until the
+# acknowledge returns. The sink side takes it one sink cycle after the synchronized request
+# changes, at least two sink cycles after the value settled.
+set credit_sync [get_pins {u_credit_link.u_req_sync.meta*/D u_credit_offer.u_ack_sync.meta*/D}]
+set_max_delay $shift_period -ignore_clock_latency -to $credit_sync
+set_false_path -hold -to $credit_sync
+set credit_offer [get_cells {u_credit_offer.init_offer*}]
+set_max_delay $shift_period -ignore_clock_latency -from $credit_offer -to [get_clocks clk_sink]
+set_false_path -hold -from $credit_offer -to [get_clocks clk_sink]
 
 # Ring request and acknowledge
 # The four-phase handshake crosses as two levels, each into a two-stage synchronizer; the second bit

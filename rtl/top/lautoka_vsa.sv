@@ -346,6 +346,9 @@ module lautoka_vsa
   logic [65:0]     fifo_data0;
   logic [65:0]     fifo_data1;
   logic [15:0]     credit_init;
+  logic [15:0]     init_offer;
+  logic            init_req;
+  logic            init_ack;
   logic            fifo_valid;
   logic [65:0]     fifo_data;
   logic            fifo_take;
@@ -386,11 +389,22 @@ module lautoka_vsa
     .main_reset_seen (main_reset_seen)
   );
 
+  vsa_credit_offer u_credit_offer (
+    .clk_main    (clk_main),
+    .rst_n       (rst_egress_n),
+    .credit_init (credit_init),
+    .init_ack    (init_ack),
+    .init_offer  (init_offer),
+    .init_req    (init_req)
+  );
+
   vsa_credit_link u_credit_link (
     .clk_sink        (clk_sink),
     .rst_n           (rst_sink_sync_n),
     .scan_en         (scan_en),
-    .credit_init     (credit_init),
+    .credit_init     (init_offer),
+    .init_req        (init_req),
+    .init_ack        (init_ack),
     .fifo_valid      (fifo_valid),
     .fifo_data       (fifo_data),
     .fifo_take       (fifo_take),

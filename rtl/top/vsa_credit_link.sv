@@ -1,5 +1,40 @@
 // Egress credit link
 
+// Offer CREDIT_INIT to the sink side
+// The offered copy changes only while no request is open, so the sink side,
+// which takes it after the request's synchronizer, always sees one whole value.
+module vsa_credit_offer (
+  input  logic        clk_main,
+  input  logic        rst_n,
+  input  logic [15:0] credit_init,
+  input  logic        init_ack,
+  output logic [15:0] init_offer,
+  output logic        init_req
+);
+
+  localparam logic [15:0] CREDIT_RESET = 16'd32;
+
+  logic ack_main;
+
+  vsa_sync #(.WIDTH(1)) u_ack_sync (
+    .clk (clk_main),
+    .d   (init_ack),
+    .q   (ack_main)
+  );
+
+  // Offer a new value only once the last one has been acknowledged
+  always_ff @(posedge clk_main) begin
+    if (!rst_n) begin
+      init_offer <= CREDIT_RESET;
+      init_req   <= 1'b0;
+    end else if (init_req == ack_main && init_offer != credit_init) begin
+      init_offer <= credit_init;
+      init_req   <= !init_req;
+    end
+  end
+
+endmodule
+
 module vsa_credit_link
   import vsa_pkg::*;
 (
@@ -7,6 +42,8 @@ module vsa_credit_link
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic [15:0] credit_init,
+  input  logic        init_req,
+  output logic        init_ack,
   input  logic        fifo_valid,
   input  logic [65:0] fifo_data,
   output logic        fifo_take,
@@ -18,6 +55,7 @@ module vsa_credit_link
 );
 
   localparam logic [65:0] RESET_ABORT_WORD = {KIND_ABORT, ABORT_RESET, 56'd0};
+  localparam logic [15:0] CREDIT_RESET     = 16'd32;
 
   logic        credit_q;
   logic [15:0] credit_count;
@@ -46,11 +84,33 @@ module vsa_credit_link
                      && fifo_data[63:56] == HEADER_FRAME;
   assign closes_frame = fifo_take && fifo_data[65];
 
-  // Count credits. The initial count is a static crossing. It is loaded on every cycle of the
+  // Sink side of the CREDIT_INIT crossing: take the offered value once its
+  // request has passed the synchronizer. It runs through a sink reset, which
+  // loads the count from it, and follows the main reset.
+  logic        req_sink;
+  logic [15:0] init_sink;
+
+  vsa_sync #(.WIDTH(1)) u_req_sync (
+    .clk (clk_sink),
+    .d   (init_req),
+    .q   (req_sink)
+  );
+
+  always_ff @(posedge clk_sink) begin
+    if (main_reset_seen) begin
+      init_sink <= CREDIT_RESET;
+      init_ack  <= 1'b0;
+    end else if (req_sink != init_ack) begin
+      init_sink <= credit_init;
+      init_ack  <= req_sink;
+    end
+  end
+
+  // Count credits. The initial count is loaded on every cycle of the sink
   // reset, and only its value at the release is kept.
   always_ff @(posedge clk_sink) begin
     if (!rst_n) begin
-      credit_count <= credit_init;
+      credit_count <= init_sink;
     end else if (credit_q && !send && credit_count != 16'hffff) begin
       credit_count <= credit_count + 16'd1;
     end else if (send && !credit_q) begin
