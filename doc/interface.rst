@@ -975,7 +975,10 @@ Where requests meet
      - The write takes effect in the cycle in which its request reaches the
        register, between two beats of traffic. A chunk whose model result is
        settled after that cycle sees the new ``enforce``. A write to
-       ``CREDIT_INIT`` takes effect at the next sink reset release.
+       ``CREDIT_INIT`` takes effect at the next sink reset release, at the
+       latest at the first release of ``rst_sink_n`` after the write's
+       answer. A release during the write, or during a main reset, loads the
+       old or the new value.
    * - A register event and a write in one cycle
      - Top counters 2 to 4 take the written value. A W1C bit stays set. A
        "write clears" register is cleared, and the event is not counted.

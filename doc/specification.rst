@@ -513,7 +513,7 @@ Clocks and crossings
    ==============  ==========  ========  ======================================================
 
 The three clocks are asynchronous to each other, and every crossing is of one
-of three kinds:
+of four kinds:
 
 * The egress FIFO (``clk_main`` to ``clk_sink``, 64 words of 66 bits) passes Gray
   pointers through two-stage synchronizers, and its data words are read only
@@ -521,9 +521,15 @@ of three kinds:
 * The ring access uses a four-phase request and acknowledge handshake. The
   access fields are held while the request is high, and the answer while the
   acknowledge is high.
-* Reset and status levels pass a two-stage synchronizer (``vsa_sync``). The
-  initial credit count is sampled by the sink side only when its reset is
-  released, and is otherwise static.
+* ``CREDIT_INIT`` passes to the credit link by a toggle handshake. The main
+  side offers the register's value in a held copy and toggles a request,
+  and it changes the copy only once the last request has been acknowledged.
+  The sink side takes the copy after the request's synchronizer and returns
+  the toggle as the acknowledge. The sink copy runs through a sink reset, so
+  the count that the link loads at the release is always one whole value
+  that the register held. A main reset sets both copies to 32, the sink
+  copy through the main reset level synchronized into ``clk_sink``.
+* Reset and status levels pass a two-stage synchronizer (``vsa_sync``).
 
 Every crossing is constrained by ``set_max_delay -ignore_clock_latency`` of one
 ``clk_main`` period less 100 ps (0.755 ns at 855 ps; one whole period, 0.943
