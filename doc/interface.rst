@@ -330,8 +330,10 @@ Word kinds
      - ``chunk_size``
      - Byte length of the chunk
 
-The frame number counts the frame headers sent since the main reset, from 0,
-and wraps at 16 bits. A frame dropped before its first grant uses no number.
+The frame number counts the frame headers written into the egress FIFO since
+the main reset, from 0, and wraps at 16 bits. Headers flushed by a sink reset
+therefore leave gaps in the numbers seen at the link. A frame dropped before
+its first grant uses no number.
 
 Frame sequence
 --------------
@@ -398,6 +400,9 @@ W1 holds the write data, or for a read anything. The master sends packets with
 Node behaviour
 --------------
 
+The node's delays are counted in ``clk_ring`` cycles from the edge that samples
+W0 at ``ring_in`` to the edge that samples it at ``ring_out``.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -422,11 +427,14 @@ cycles. A write whose packet comes back with the error bit may or may not have
 been carried out.
 
 The node holds one packet at a time. Packets must start at least 16
-``clk_ring`` cycles apart at ``ring_in``. A packet that arrives while the node is
-still busy with an access is lost. With that spacing no two packets meet at
-``ring_out``, because a served packet leaves within 12 cycles and the next packet
-cannot leave before 18. The node can take a new access about 12 cycles after
-the previous one started, once the four-phase handshake has returned to idle.
+``clk_ring`` cycles apart at ``ring_in``. A packet that arrives while the node
+is still busy with an access is lost. With that spacing no two packets meet at
+``ring_out``, because a served packet leaves within 12 cycles and the next
+packet cannot leave before 18. The node can take a new access about 12 cycles
+after the previous one started, once the four-phase handshake has returned to
+idle. A ring reset restarts the spacing. A packet whose W0 is sampled at the
+third rising edge of ``clk_ring`` after ``rst_ring_n`` rises is handled,
+whatever was sent before the reset.
 
 A write has taken effect in its target before the node sends the packet on.
 Reads and writes go to the main domain through a four-phase handshake, then to
@@ -438,11 +446,13 @@ Registers
 =========
 
 All registers are 16 bits wide. An address without a register reads 0, and a
-write to it or to a read-only register is ignored. In a register whose access
-is W1C, writing 1 to a bit clears it, and an event in the same cycle wins over
-the clear. A register marked "write clears" is cleared by a write of any value,
-and the clear wins over an update in the same cycle. Every register returns to
-its reset value on ``rst_main_n`` and keeps its value through the other resets.
+write to it or to a read-only register is ignored. Bits that a register does
+not define read 0 and ignore writes (for example ``CONTROL`` bits 15:1). In a
+register whose access is W1C, writing 1 to a bit clears it, and an event in the
+same cycle wins over the clear. A register marked "write clears" is cleared by
+a write of any value, and the clear wins over an update in the same cycle.
+Every register returns to its reset value on ``rst_main_n`` and keeps its value
+through the other resets.
 
 The event counters (top registers 2 to 4, egress registers 1 and 2, slice
 registers 2, 3 and 5 to 8) add one for each event up to 0xFFFF and then stay
@@ -472,7 +482,8 @@ Top registers (target 15)
      - ``STATUS``
      - W1C
      - 0
-     - Bit 0: a parameter set that is not supported has been seen
+     - Bit 0: a parameter set that is not supported has been seen, also in a
+       frame dropped at ``in_sof`` that reached PPS word 7
    * - 2
      - ``FRAMES_STARTED``
      - RW
@@ -494,7 +505,8 @@ Top registers (target 15)
      - ``LAST_SLICES``
      - RO
      - 0
-     - ``S`` as derived from the last parameter set parsed, 0 to 8
+     - ``S`` as derived from the last parameter set parsed, 0 to 8. A frame
+       dropped at ``in_sof`` that reaches PPS word 7 updates it too.
 
 The counters at addresses 2 to 4 take the written value on a write, and the
 write wins over an event in the same cycle.
@@ -533,7 +545,8 @@ Egress registers (target 8)
      - write clears
      - 0
      - Highest egress FIFO occupancy in words (0 to 64), not counting cycles
-       in which the sink side is in reset
+       in which the sink side is in reset. A write clears it, and from the
+       next cycle it records the present level again.
 
 A marker that was written into the FIFO and then flushed by a reset is still
 counted in register 1 or 2.
@@ -576,7 +589,9 @@ Target ``s`` addresses the partition with ``slice_id`` ``s``.
      - ``DESC_HIGH``
      - write clears
      - 0
-     - Highest number of descriptors held at once (0 to ``DESC_DEPTH``)
+     - Highest number of descriptors held at once (0 to ``DESC_DEPTH``). A
+       write clears it, and from the next cycle it records the present level
+       again.
    * - 5
      - ``READS_R0H0``
      - write clears
@@ -609,11 +624,13 @@ Target ``s`` addresses the partition with ``slice_id`` ``s``.
      - 256 less the buffer words held by chunks that the partition has kept
        and not yet returned. It reads 256 whenever the partition is idle.
 
-Reads served from the partial-word register are not counted in registers 5 to
-8. A read always reads both halves of a row, so registers 5 and 6 count the
-same reads, and so do 7 and 8. Each register is cleared on its own, and the
-two of a pair are equal only while neither has been written since the main
-reset, or both have been written with no read of their row in between.
+Each grant reads once every buffer word that holds a byte of its beats, except
+a word served from the partial-word register, which is not counted in registers
+5 to 8. A word shared by two grants or two chunks is therefore read, and
+counted, by each. A read always reads both halves of a row, so registers 5 and
+6 count the same reads, and so do 7 and 8. Each register is cleared on its own,
+and the two of a pair are equal only while neither has been written since the
+main reset, or both have been written with no read of their row in between.
 
 
 Partition ports
@@ -640,7 +657,11 @@ top never overrides. The side is given for the partition in its own R0 frame.
      - in
      - 1
      - south
-     - Synchronous reset, low active, already synchronized at the top
+     - Synchronous reset, low active, already synchronized at the top. It
+       must be held low for at least four ``clk_main`` cycles, and the top
+       holds it for 80 ns and two cycles more. With three cycles or fewer,
+       the chunk buffer's read-latency assertion, which looks back four
+       cycles, fires after the release.
    * - ``slice_id``
      - in
      - 3
@@ -710,15 +731,16 @@ top never overrides. The side is given for the partition in its own R0 frame.
 
 Every chain input is registered at the edge and every chain output comes
 straight from a register, so each chain takes exactly one cycle through a
-partition. At the top the bookkeeping drives the same ingress beat into
-``u_slice0`` and ``u_slice4``, and the merge reads the end of row 0 (``ing_o`` of
-``u_slice3``). The read chains start from zero at ``u_slice0`` and ``u_slice4``
-and end at the merge, where ``rd_o`` of ``u_slice3`` and ``u_slice7`` are ORed
-(at most one is active). The merge drives the same request beat into
-``u_slice3`` and ``u_slice7``. It drives ``ev_i`` of ``u_slice3`` with its done
-notices and egress register data, and ``ev_i`` of ``u_slice7`` is zero. The
-``ev_o`` of ``u_slice0`` and ``u_slice4`` are ORed into the bookkeeping and the
-ring access.
+partition. A partition answers a register read on ``ev_o`` two cycles after its
+``ing_o`` carries the request. At the top the bookkeeping drives the same
+ingress beat into ``u_slice0`` and ``u_slice4``, and the merge reads the end of
+row 0 (``ing_o`` of ``u_slice3``). The read chains start from zero at
+``u_slice0`` and ``u_slice4`` and end at the merge, where ``rd_o`` of
+``u_slice3`` and ``u_slice7`` are ORed (at most one is active). The merge
+drives the same request beat into ``u_slice3`` and ``u_slice7``. It drives
+``ev_i`` of ``u_slice3`` with its done notices and egress register data, and
+``ev_i`` of ``u_slice7`` is zero. The ``ev_o`` of ``u_slice0`` and ``u_slice4``
+are ORed into the bookkeeping and the ring access.
 
 Chain fields
 ------------
@@ -982,6 +1004,10 @@ Where requests meet
    * - A register event and a write in one cycle
      - Top counters 2 to 4 take the written value. A W1C bit stays set. A
        "write clears" register is cleared, and the event is not counted.
+   * - A register write and a chunk end on one ingress beat of a partition
+     - The write takes effect first. The chunk's admission is counted after
+       it, and its decoder-model result (``NONCONFORMING``, ``STATUS`` bit 0)
+       up to four cycles later.
    * - A purge meeting a grant
      - The merge sends no purge while a grant is outstanding. The partition
        finishes any grant it has accepted, and pops purged descriptors only

@@ -93,6 +93,9 @@ still allocated, the new frame is dropped whole. It gets no entry, and none of
 its beats carry a PPS flag, parameters, segments or a verdict, so neither the
 slices nor the merge ever see it. A word that carries both ``in_sof`` and
 ``in_eof`` is treated the same way. Both cases are counted in top register 3.
+The parser still reads the PPS of a frame dropped at ``in_sof``, so such a
+frame that reaches PPS word 7 updates top register 5 (``LAST_SLICES``) and can
+set top status bit 0.
 
 An entry is freed once its verdict has been sent and the merge's done notice
 for it has come back on the event chain.
@@ -191,8 +194,15 @@ has been admitted. Before the frame's first grant it writes the frame header
 chunk header. Grants cover at most eight beats (``GRANT_BEATS``) and are sent
 only when the egress FIFO has room reserved for their data (two words per
 beat) and for any header written ahead of them. One grant is outstanding at a
-time, and a grant of ``b`` beats takes at most ``20 + b`` ``clk_main`` cycles
-from leaving the merge to the next grant leaving. The largest single
+time. Within a frame, a grant of ``b`` beats takes at most ``22 + b``
+``clk_main`` cycles from leaving the merge to the next grant leaving when the
+next grant begins another chunk, whose header the merge writes in between,
+and ``21 + b`` when it continues the same chunk. These bounds are set by
+``u_slice0`` and ``u_slice4``, and each partition further east takes two
+cycles less. A grant reads at most ``b + 1`` buffer words, because its beats
+need not start on a word boundary. While the slice is still taking ingress
+data, each of these reads can wait one cycle for a write (see Write priority),
+which adds up to ``b + 1`` cycles to the bound. The largest single
 reservation is a frame header, a chunk header and an eight-beat grant,
 17 + 1 + 16 = 34 words, and the Gray pointers want a power of two, so the
 egress FIFO holds 64 words.
@@ -413,35 +423,41 @@ Egress rate
 
 A chunk of ``L`` bytes takes ``ceil(L/8)`` data words and one header word on the
 link, and each frame adds 18 words (the frame header, 16 PPS words and the
-marker, 72 ns). The reads that feed the link take ``ceil(W/8)`` grants of at most
-``20 + b`` cycles each. The egress time per chunk is the larger of the two:
+marker, 72 ns). The reads that feed the link take ``ceil(W/8)`` grants with
+``W`` beats in all. By the bounds in Commit and abort, the grants of one chunk
+take at most ``22 + 21 * (ceil(W/8) - 1) + W`` cycles and read at most
+``W + ceil(W/8)`` buffer words. With a wait on every read, the reads of a chunk
+take at most ``22 * ceil(W/8) + 2W + 1`` cycles. The egress time per chunk is
+the larger of the two:
 
-``t_c = max(4.0 ns * (ceil(L/8) + 1), T * (20 * ceil(W/8) + W))``
+``t_c = max(4.0 ns * (ceil(L/8) + 1), T * (22 * ceil(W/8) + 2W + 1))``
 
 and the time for a frame of ``H`` lines is ``t_f = 72 ns + S * H * t_c``. The
 payload rate for long frames is ``R = L / t_c``, and for a frame of ``H``
 lines ``R_f = S * H * L / t_f``, where ``T`` is the ``clk_main`` period. The
-link term is the larger from 33 bytes up, and the read term below that. The
+link term is the larger from 41 bytes up, and the read term below that. The
 table is at ``T`` = 0.943 ns. At 0.855 ns the read column is 9.3% shorter,
-which changes only the 16-byte row (``t_c`` 18.0 ns, ``R`` 0.89 GB/s).
+which changes ``t_c`` and ``R`` only in the 16-byte row (21.4 ns, 0.75 GB/s)
+and the 37-byte row (24.8 ns, 1.49 GB/s).
 
 .. table:: Egress time and payload rate by chunk size (``DESC_DEPTH`` = 64)
 
    ===========  =====  =====  =========  =========  ============  ============
    ``L`` (B)    ``W``  ``K``  Link (ns)  Read (ns)  ``t_c`` (ns)  ``R`` (GB/s)
    ===========  =====  =====  =========  =========  ============  ============
-   16           1      64     12.0       19.8       19.8          0.81
-   37           3      64     24.0       21.7       24.0          1.54
-   128          8      32     68.0       26.4       68.0          1.88
-   480          30     8      244.0      103.7      244.0         1.97
-   1,000        63     4      504.0      210.3      504.0         1.98
-   4,096        256    1      2,052.0    844.9      2,052.0       2.00
+   16           1      64     12.0       23.6       23.6          0.68
+   37           3      64     24.0       27.3       27.3          1.35
+   128          8      32     68.0       36.8       68.0          1.88
+   480          30     8      244.0      140.5      244.0         1.97
+   1,000        63     4      504.0      285.7      504.0         1.98
+   4,096        256    1      2,052.0    1,147.6    2,052.0       2.00
    ===========  =====  =====  =========  =========  ============  ============
 
 The figures assume a prompt sink, one whose initial credit count is at least
 32 and which returns each credit within 24 ``clk_sink`` cycles of receiving the
-word. The block's own credit loop, from ``eg_credit`` sampled to a word sent on
-that credit, takes at most 8 cycles, so 32 credits keep the link busy.
+word. The block's own credit loop takes at most 8 cycles, counted from the
+``clk_sink`` edge that samples ``eg_credit`` to the edge at which the store
+samples the word sent on that credit, so 32 credits keep the link busy.
 
 Conditions for commitment
 -------------------------
@@ -459,7 +475,8 @@ Whole frames
    A frame of ``H <= K`` lines (so that every slice holds its whole share) is
    committed at any ingress rate, up to one word per cycle, if its ``in_sof``
    comes at least ``t_f + delta`` after the previous frame's ``in_eof``, where
-   ``t_f`` is the previous frame's egress time. Such a frame holds up to
+   ``t_f`` is the previous frame's egress time, and the previous frame met the
+   same condition or found the block idle. Such a frame holds up to
    ``S * K * L`` bytes, which is ``S * 4,096`` bytes when ``L`` is a power of
    two from 64 to 4,096. That is 4 KB with one slice per line, 8 KB with two,
    16 KB with four and 32 KB with eight. For example, a frame of eight slices of
@@ -473,16 +490,17 @@ Paced stream
    whole at its first byte, exceed ``R_f`` times the interval by no more than
    ``B = (S * K - 2) * L - R_f * delta``. ``B`` is the burst size. One chunk of
    the ``S * K`` is the chunk being received and one covers the chunk that has
-   ended but is not yet admitted. The table gives ``B`` for long frames, where
-   ``R_f`` is close to ``R``.
+   ended but is not yet admitted. The table gives ``B`` with the ``R`` of
+   ``T`` = 0.855 ns in place of ``R_f``. That rate is at least ``R_f`` at
+   either clock, so the table never allows more burst than the formula.
 
-.. table:: Burst size ``B`` in bytes for long frames (``DESC_DEPTH`` = 64)
+.. table:: Burst size ``B`` in bytes (``DESC_DEPTH`` = 64, ``T`` = 0.855 ns)
 
    ===========  ========  ========  ========  ========  ==============
    ``L`` (B)    ``S`` 1   ``S`` 2   ``S`` 4   ``S`` 8   Lines at least
    ===========  ========  ========  ========  ========  ==============
-   16           870       1,894     3,942     8,038     22
-   37           2,062     4,430     9,166     18,638    22
+   16           879       1,903     3,951     8,047     22
+   37           2,070     4,438     9,174     18,646    22
    128          3,557     7,653     15,845    32,229    11
    480          2,584     6,424     14,104    29,464    3
    1,000        1,702     5,702     13,702    29,702    2
@@ -574,11 +592,13 @@ What a reset of one domain does
    bookkeeping (credits back to 256 words and ``DESC_DEPTH`` descriptors),
    all partitions, the merge, the FIFO write side, the main side of the ring
    access and all top, egress and slice registers return to their reset
-   values. Frame numbers restart at 0. ``in_ready`` is low. The sink side
-   flushes the FIFO and, if a frame is open at the store (a frame header was
-   sent with no marker since), sends the reset abort marker. While the ring
-   node sees the main reset it answers packets with the error bit, and a
-   request in progress is withdrawn with the error bit.
+   values. Frame numbers restart at 0. ``in_ready`` is low. Words already in
+   the FIFO can still reach the store up to the third rising edge of
+   ``clk_sink`` after ``rst_main_n`` falls (the fourth at most). The sink side
+   then flushes the FIFO and, if a frame is open at the store (a frame header
+   was sent with no marker since), sends the reset abort marker after those
+   words. While the ring node sees the main reset it answers packets with the
+   error bit, and a request in progress is withdrawn with the error bit.
 ``rst_sink_n`` alone
    The credit link and the FIFO read side are reset. The same port resets the
    store's end of the link, so the store discards what it has of an open frame
@@ -604,13 +624,15 @@ What a reset of one domain does
    ``rst_ring_n``    ``ring_out_valid`` low                  ``ring_in_valid``, ``ring_in_data``
    ================  ======================================  ===========================================
 
-After ``rst_main_n`` rises, ``in_ready`` is high from the third rising edge of
-``clk_main`` (the fourth at most), and a word offered earlier waits under the
-valid and ready handshake. After ``rst_ring_n`` rises, a packet whose first
-word is sampled at the third rising edge of ``clk_ring`` or later is handled,
-and an earlier one is discarded. After ``rst_sink_n`` rises, ``eg_credit`` is
-counted from the third rising edge of ``clk_sink``, and the reset abort can
-appear from then on.
+After ``rst_main_n`` rises, ``in_ready`` is driven high at the third rising
+edge of ``clk_main`` (the fourth at most), so the first word is taken at the
+fourth edge (the fifth at most). A word offered earlier waits under the valid
+and ready handshake. After ``rst_ring_n`` rises, a packet whose first word is
+sampled at the third rising edge of ``clk_ring`` or later is handled, and an
+earlier one is discarded. After ``rst_sink_n`` rises, ``eg_credit`` is counted
+from the third rising edge of ``clk_sink``. The reset abort is driven from
+that edge (the fourth at most), so the store samples it first at the fourth
+edge (the fifth at most).
 
 Minimum reset lengths
 ---------------------
