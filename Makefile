@@ -191,3 +191,4 @@ check-slice-views: $(SLICE_VIEWS)/vsa_slice.lef
 -include mk/handoff.mk
 -include mk/gating.mk
 -include mk/speed_grade.mk
+-include mk/credit_cdc.mk

@@ -26,6 +26,7 @@
     "rtl/top/vsa_egress_registers.sv",
     "rtl/top/vsa_egress_merge.sv",
     "rtl/top/vsa_egress_fifo.sv",
+    "rtl/top/vsa_credit_offer.sv",
     "rtl/top/vsa_credit_link.sv",
     "rtl/top/lautoka_vsa.sv"
   ],

@@ -23,6 +23,8 @@ test-function:
 	$(MAKE) --no-print-directory four-state four-state-fault
 	@echo "test: workload at the 855 ps main clock, and the same on damaged copies"
 	$(MAKE) --no-print-directory speed-grade-bench speed-grade-bench-fault
+	@echo "test: CREDIT_INIT crossing around a sink reset release, and the same on damaged copies"
+	$(MAKE) --no-print-directory credit-cdc-bench credit-cdc-bench-fault
 
 # Slice through placement, held to the floorplan and scan targets
 test-slice-placed: $(SLICE_RESULTS)/3_place.odb

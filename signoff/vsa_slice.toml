@@ -91,6 +91,7 @@ files = [
   "rtl/top/vsa_egress_registers.sv",
   "rtl/top/vsa_egress_merge.sv",
   "rtl/top/vsa_egress_fifo.sv",
+  "rtl/top/vsa_credit_offer.sv",
   "rtl/top/vsa_credit_link.sv",
   "rtl/top/lautoka_vsa.sv",
   "tb/vsa_tb_pkg.sv",

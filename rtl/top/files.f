@@ -15,5 +15,6 @@ rtl/top/vsa_egress_format.sv
 rtl/top/vsa_egress_registers.sv
 rtl/top/vsa_egress_merge.sv
 rtl/top/vsa_egress_fifo.sv
+rtl/top/vsa_credit_offer.sv
 rtl/top/vsa_credit_link.sv
 rtl/top/lautoka_vsa.sv

@@ -1,40 +1,5 @@
 // Egress credit link
 
-// Offer CREDIT_INIT to the sink side
-// The offered copy changes only while no request is open, so the sink side,
-// which takes it after the request's synchronizer, always sees one whole value.
-module vsa_credit_offer (
-  input  logic        clk_main,
-  input  logic        rst_n,
-  input  logic [15:0] credit_init,
-  input  logic        init_ack,
-  output logic [15:0] init_offer,
-  output logic        init_req
-);
-
-  localparam logic [15:0] CREDIT_RESET = 16'd32;
-
-  logic ack_main;
-
-  vsa_sync #(.WIDTH(1)) u_ack_sync (
-    .clk (clk_main),
-    .d   (init_ack),
-    .q   (ack_main)
-  );
-
-  // Offer a new value only once the last one has been acknowledged
-  always_ff @(posedge clk_main) begin
-    if (!rst_n) begin
-      init_offer <= CREDIT_RESET;
-      init_req   <= 1'b0;
-    end else if (init_req == ack_main && init_offer != credit_init) begin
-      init_offer <= credit_init;
-      init_req   <= !init_req;
-    end
-  end
-
-endmodule
-
 module vsa_credit_link
   import vsa_pkg::*;
 (
