@@ -1692,6 +1692,21 @@ keeps its 943 ps clock. ``make speed-grade-bench-fault`` runs it on two
 damaged copies of the RTL (``in_ready`` dropped after each word taken, and
 every merge marker written as a commit), where it must fail.
 
+The ``CREDIT_INIT`` crossing has a testbench of its own,
+``tests/credit_cdc/vsa_credit_cdc_tb.sv`` (``make credit-cdc-bench``, in CI and
+among ``make signoff``'s own scripts), because RTL simulation samples a
+crossing cleanly and never shows a bitwise mix. It forces each bit of the
+credit link's ``credit_init`` input to follow its ``clk_main`` driver after a
+random delay of up to the crossing bound (755 ps), so that a ``clk_sink`` edge
+inside the bound can take some bits old and some new. With ``eg_credit`` held
+low, it lands a ring write of ``CREDIT_INIT``, a main reset, and a main reset
+inside a write's handshake in every ``clk_main`` cycle from 28 before to 6
+after the ``clk_sink`` edge at which the sink reset releases, at four phases a
+cycle (352 cases). In each case the link must send exactly the old or the new
+count of words. ``make credit-cdc-bench-fault`` runs it on two damaged copies
+(the count loaded straight from the port in reset, and the offered value set
+at once by a main reset), where it must fail and name the mixed count.
+
 Sign-off's mutant check draws 30 mutants over all logic and 20 over control
 logic at each level. In release 1.2's sign-off (run 29, on the release 1.2
 RTL) the locked testbench and the counter and gating benches catch 29 of 30

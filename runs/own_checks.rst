@@ -65,6 +65,18 @@ message.
      - ``[[fault]]`` entries in ``signoff/lautoka_vsa.toml``
      - wide channel, full partition, M7 wire on a band, SLVT cells
      - over 12 um; is over 52%; shapes on reserved M7 tracks; over 28%
+   * - Workload at 855 ps (``make speed-grade-bench``)
+     - ``speed-grade-bench-fault``
+     - ``in_ready`` dropped after every word taken; every merge marker
+       written as a commit
+     - ``in_ready low at clk_main edge``; a marker ``is kind 2``; BENCH FAIL
+       on each copy
+   * - ``CREDIT_INIT`` crossing (``make credit-cdc-bench``)
+     - ``credit-cdc-bench-fault``
+     - the credit count loaded straight from the port in reset; the offered
+       value set at once by a main reset
+     - ``a bitwise mix of the two`` (4 and 3 of 352 cases), BENCH FAIL on
+       each copy
    * - Result list of ``make signoff``
      - ``signoff-summary-fault``
      - a copy of run 18's results with an open verdict at the top and no

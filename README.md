@@ -82,7 +82,7 @@ sign-off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with
 
 | Command | What it does |
 |---|---|
-| `make test` | The continuous-integration test: sign-off's lock, design, bench and coverage checks at both levels (the partition with its counter, gating and fill extra benches) and the mutant check at the top (with its counter and directed extra benches), the four-state run and its damaged copy, the slice flow through placement with the floorplan, scan and withdrawn-macro checks, and the early sign-off of the placed slice and the synthesized top |
+| `make test` | The continuous-integration test: sign-off's lock, design, bench and coverage checks at both levels (the partition with its counter, gating and fill extra benches) and the mutant check at the top (with its counter and directed extra benches), the four-state run, the 855 ps workload and the `CREDIT_INIT` crossing testbenches, each with its damaged copies, the slice flow through placement with the floorplan, scan and withdrawn-macro checks, and the early sign-off of the placed slice and the synthesized top |
 | `make signoff` | Both levels from synthesis to GDS: the partition's clock tree views, then the top through detailed route beside the routed partition and its views, the top finished on them, the sign-off command on each level with `--record`, and the own scripts, with one result line each. `make signoff-summary` lists the last run's results again |
 | `make check-lef REFERENCE_LEF=FILE`, `make counters-units`, `make gating-bench`, `make slice-gates-picture` | The partition's LEF against an earlier release's; the counters' unit testbenches; the clock gate testbench; the routed partition's picture with its clock gates marked |
 | `make slice-final`, `make slice-views` | The slice partition to GDS, through the routed-database ECO in place of the fill step, and its LEF and one Liberty view per corner (slow, fast, typical) |
@@ -95,6 +95,7 @@ sign-off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with
 | `make scan-shift-slice`, `scan-shift-top` | Scan shift simulation through every chain of a level, from its netlist |
 | `make flat-timing`, `make clock-report` | Flat timing of both levels in sta (SS and FF, func and shift); insertion delay, skew and macro clock lead |
 | `make four-state` | Icarus run with every variable unknown at power-up, failing on an unknown control output after reset |
+| `make speed-grade-bench`, `make credit-cdc-bench` | The sustained workload with `clk_main` at 855 ps; the `CREDIT_INIT` crossing modelled bit by bit, with a write, a main reset and a main reset inside a write's handshake in every `clk_main` cycle around a sink reset release |
 | `python3 runs/release_figures.py excerpt`, `table`; `python3 flow/handoff/compare_models.py EARLIER LATER` | A short excerpt of a level's sign-off report into `runs/figures`, and a release's before-and-after table from two excerpts; the block's timing model of two hand-offs compared port by port (each fails on a line it cannot read) |
 | `make top-bumps` | Power bump feed points for the IR analysis, written from the top's grid into `signoff/lautoka_vsa.power.toml` |
 | `make model` | The Murphi models of the frame protocol and the admission loop (outside CI) |
@@ -102,8 +103,13 @@ sign-off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with
 Each own check has a target that plants a fault and must see the check fail:
 `scan-shift-fault`, `scan-shift-fault-top`, `flat-timing-fault`,
 `four-state-fault`, `check-handoff-fault`, `signoff-summary-fault`,
-`check-lef-fault`, `gating-bench-fault`, `eco-clock-spacing-fault`, `counters-units-fault`, and the `[[fault]]` entries of the sign-off
-configurations for the layout checks.
+`check-lef-fault`, `gating-bench-fault`, `eco-clock-spacing-fault`, `counters-units-fault`,
+`speed-grade-bench-fault`, `credit-cdc-bench-fault`, and the `[[fault]]`
+entries of the sign-off configurations for the layout checks.
+
+The scripts in `eco/` other than `compare_lef.py` and
+`clock_spacing_fault.tcl` are the physical stage of release 1.1's counter
+ECO. Neither the build nor CI runs them, and they run at commit d479617.
 
 The specification, interface, integration notes and review table are in
 `doc/` (reStructuredText). Run records are in `runs/`; `runs/signoff.csv`
