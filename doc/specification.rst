@@ -1703,9 +1703,10 @@ low, it lands a ring write of ``CREDIT_INIT``, a main reset, and a main reset
 inside a write's handshake in every ``clk_main`` cycle from 28 before to 6
 after the ``clk_sink`` edge at which the sink reset releases, at four phases a
 cycle (352 cases). In each case the link must send exactly the old or the new
-count of words. ``make credit-cdc-bench-fault`` runs it on two damaged copies
-(the count loaded straight from the port in reset, and the offered value set
-at once by a main reset), where it must fail and name the mixed count.
+count of words. ``make credit-cdc-bench-fault`` runs it on three damaged
+copies (the count loaded straight from the port in reset, the offered value
+set at once by a main reset, and a settle count that ends after 7 cycles),
+where it must fail and name the mixed count.
 
 Sign-off's mutant check draws 30 mutants over all logic and 20 over control
 logic at each level. In release 1.2's sign-off (run 29, on the release 1.2

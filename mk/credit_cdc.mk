@@ -49,12 +49,13 @@ credit-cdc-bench: $(CREDIT_CDC_WORK)/rtl/obj/bench
 	  { echo "credit-cdc-bench: failed" >&2; exit 1; }
 	@echo "credit-cdc-bench: passed"
 
-# Copy the RTL twice: with the credit count loaded from the port in reset,
-# as it was before the handshake, and with the offered value set at once by a
-# main reset, while a request may still be taken
+# Copy the RTL three times: with the credit count loaded from the port in
+# reset, as it was before the handshake; with the offered value set at once by
+# a main reset, while a request may still be taken; and with bit 3 of the
+# settle count's increment inverted, which ends the wait after 7 cycles
 credit-cdc-fault-src:
 	rm -rf $(CREDIT_CDC_FAULT)/src
-	for copy in port reset; do \
+	for copy in port reset settle; do \
 	  mkdir -p $(CREDIT_CDC_FAULT)/src/$$copy/tests && \
 	  cp -r rtl $(CREDIT_CDC_FAULT)/src/$$copy/ && \
 	  cp -r tests/four_state $(CREDIT_CDC_FAULT)/src/$$copy/tests/ || exit 1; \
@@ -63,6 +64,8 @@ credit-cdc-fault-src:
 	! cmp -s rtl/top/vsa_credit_link.sv $(CREDIT_CDC_FAULT)/src/port/rtl/top/vsa_credit_link.sv
 	sed -i "s/if (settle != SETTLE_CYCLES) begin/if (1'b0) begin/" $(CREDIT_CDC_FAULT)/src/reset/rtl/top/vsa_credit_offer.sv
 	! cmp -s rtl/top/vsa_credit_offer.sv $(CREDIT_CDC_FAULT)/src/reset/rtl/top/vsa_credit_offer.sv
+	sed -i "s/settle <= settle + 4'd1;/settle <= (settle + 4'd1) ^ 4'b1000;/" $(CREDIT_CDC_FAULT)/src/settle/rtl/top/vsa_credit_offer.sv
+	! cmp -s rtl/top/vsa_credit_offer.sv $(CREDIT_CDC_FAULT)/src/settle/rtl/top/vsa_credit_offer.sv
 
 # Run on each copy, where the testbench must fail and name a mixed count
 credit-cdc-fault-%: credit-cdc-fault-src
@@ -73,5 +76,5 @@ credit-cdc-fault-%: credit-cdc-fault-src
 	@grep -q '^ERROR.*a bitwise mix of the two' $(CREDIT_CDC_FAULT)/$*/run.log || \
 	  { echo "credit-cdc-bench-fault: no mixed count was named on the $* copy" >&2; exit 1; }
 
-credit-cdc-bench-fault: credit-cdc-fault-port credit-cdc-fault-reset
-	@echo "credit-cdc-bench-fault: the testbench failed on both damaged copies, as it must"
+credit-cdc-bench-fault: credit-cdc-fault-port credit-cdc-fault-reset credit-cdc-fault-settle
+	@echo "credit-cdc-bench-fault: the testbench failed on every damaged copy, as it must"

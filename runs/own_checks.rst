@@ -74,8 +74,9 @@ message.
    * - ``CREDIT_INIT`` crossing (``make credit-cdc-bench``)
      - ``credit-cdc-bench-fault``
      - the credit count loaded straight from the port in reset; the offered
-       value set at once by a main reset
-     - ``a bitwise mix of the two`` (4 and 3 of 352 cases), BENCH FAIL on
+       value set at once by a main reset; bit 3 of the settle count's
+       increment inverted
+     - ``a bitwise mix of the two`` (4, 3 and 2 of 352 cases), BENCH FAIL on
        each copy
    * - Result list of ``make signoff``
      - ``signoff-summary-fault``
