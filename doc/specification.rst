@@ -1709,13 +1709,16 @@ set at once by a main reset, and a settle count that ends after 7 cycles),
 where it must fail and name the mixed count.
 
 Sign-off's mutant check draws 30 mutants over all logic and 20 over control
-logic at each level. In release 1.2's sign-off (run 29, on the release 1.2
-RTL) the locked testbench and the counter and gating benches catch 29 of 30
-and 20 of 20 in the partition, and 27 of 30 (one more proved equivalent,
-one set aside) and 17 of 20 at the top. The directed benches in
-``tests/mutants`` were added after that run and catch four of the seven
-survivors (run 30: the partition 30 of 30 and 20 of 20, the top 27 of 30
-and 20 of 20):
+logic at each level, and the draw follows the RTL's text. In the
+partition's sign-off of run 33 every bench together catches 30 of 30 and
+20 of 20, the locked testbench alone 28 of 30 and 18 of 20. At the top, on
+the RTL of commit 2e9e5cc (CI's mutant check), every bench together
+catches 26 of 30 (one more proved equivalent, one set aside) and 20 of 20,
+and the locked testbench alone 25 of 30 and 16 of 20. The locked testbench
+alone is what counts at a release, and 25 of 30 is one short of the bar of
+26, so the top does not pass a ``--release`` run on this RTL. The directed
+benches in ``tests/mutants`` catch three of the top's mutants and the
+counter bench a fourth:
 
 .. table:: Directed mutant tests
 
@@ -1755,7 +1758,16 @@ a proof.
                                                                         no register reads an entry in its push
                                                                         cycle, since a push into an empty or
                                                                         one-entry queue goes to the head register
-   top     26     ``vsa_slice`` line 106 in ``u_slice0``: the reset     a parameter valid left over from before the
+   top     23     ``vsa_credit_offer`` line 34: bit 3 of the settle     the settle wait ends after 7 cycles (6.0 ns)
+                  count's increment inverted                            instead of 16, which matters only if a
+                                                                        ``clk_sink`` edge takes a bitwise mix of
+                                                                        the offered value. The locked testbench
+                                                                        samples cleanly. ``tests/credit_cdc``
+                                                                        fails on it (2 of 352 cases, a damaged
+                                                                        copy of ``make credit-cdc-bench-fault``),
+                                                                        but the mutant check does not run that
+                                                                        testbench
+   top     27     ``vsa_slice`` line 106 in ``u_slice0``: the reset     a parameter valid left over from before the
                   term stuck inactive in the parameter gate's enable    reset can only load the parameters again,
                                                                         and every frame sends its own before the
                                                                         model reads them
