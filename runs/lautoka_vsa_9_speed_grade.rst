@@ -1,5 +1,5 @@
-Runs 31 to 33: the 855 ps speed grade of release 1.3
-=====================================================
+Runs 31 and 32: the 855 ps speed grade of release 1.3
+======================================================
 
 Release 1.3 runs ``clk_main`` at 855 ps instead of 943 ps (specification,
 Speed grade of release 1.3). These runs build both levels again from

@@ -1,0 +1,142 @@
+Run 33: the CREDIT_INIT handshake, both levels at 855 ps
+=========================================================
+
+The credit link loaded its count from ``CREDIT_INIT``, a ``clk_main``
+register, on every ``clk_sink`` edge of the sink reset, with no synchronizer
+or qualifier, and the top's configuration declared the crossing static. A
+ring write of ``CREDIT_INIT``, or the first ``clk_main`` edge of a main reset,
+that lands within the crossing bound (755 ps) of the edge at which the sink
+reset releases can leave each of the 16 bits old, new or metastable. The
+link then starts from a count that the register never held: 0 hangs it, and
+a count above the store's room overruns the store. RTL simulation samples
+the crossing cleanly, so no testbench had shown it.
+
+Commit 127928c passed the value by a toggle handshake: ``vsa_credit_offer``
+holds an offered copy and toggles a request, the link takes the copy into a
+sink copy after the request's synchronizer and returns the acknowledge, and
+the main reset level that the egress FIFO already synchronizes into
+``clk_sink`` sets the sink copy to 32. The new crossing testbench
+(``tests/credit_cdc``, specification, Verification) models the port bit by
+bit and failed on the RTL before the handshake (3a13442)::
+
+   ERROR 88133.513 ns: write 0020 to 001f landing 320 ps before the release: the link sent 12 words, expected 32 or 31, a bitwise mix of the two
+   ERROR 269649.923 ns: main reset of CREDIT_INIT 001f landing 320 ps before the release: the link sent 13 words, expected 31 or 32, a bitwise mix of the two
+   BENCH FAIL credit_cdc: 3 of 272 cases, first: write 0020 to 001f landing 320 ps before the release
+
+A third sweep, a main reset landing inside a write's handshake, failed on
+127928c too (3 of 80 cases, counts of 49, 53, 40 and others). The main reset
+set the offered copy to 32 at its first edge while a request could still be
+taken, and the sink copy kept the mix for the two edges that the main reset
+level needs to reach ``clk_sink``. Commit 2e9e5cc clears the request at once
+and sets the offered copy only after 16 cycles of reset (13.7 ns at 855 ps,
+against the 8.8 ns that the sink side needs to see the reset). On it all 352
+cases pass at seeds 1 and 2, and CI passed on a clean clone of 2e9e5cc in
+33 min 6 s (beside run 33, at a lower priority).
+
+Run 33
+------
+
+Run 33 is ``make signoff`` in a clone of commit 2e9e5cc. The clone had
+first run ``make signoff`` on 127928c, which differs from 2e9e5cc only at
+the top, and that run was stopped once the partition's clock tree views
+were written. The second invocation found the partition's stages up to the
+views unchanged by content and did not rebuild them. Every later stage of
+both levels was built by the run on 2e9e5cc.
+
+The partition signs off at 855 ps (SIGNOFF PASS, 29 checks). Its netlist,
+tree and routing repeat run 32's, as its inputs are the same: after the
+routed-database ECO (22 ``BUFx2`` hold buffers) setup is +15.5 ps and hold
++11.2 ps at sign-off, and the clock tree reaches its 3,964 registers from
+234.6 to 293.0 ps at SS (skew 58.4 ps). The worst setup path now ends at
+the aligner's data gate enable, and release 1.2's thin margin (the reset
+port into the decoder model's fill-bank gate, +3.8 ps) is gone from the
+top of the list.
+
+The top was synthesized on those views and met setup after its tree (+2.2
+ps at the enable of an egress FIFO row gate, 1,870 hold buffers) and after
+global route::
+
+   [INFO GRT-0018] Total wirelength: 431410 um
+   Total          3852257        619887           16.09%             0 /  0 /  0
+   final |       1 |       8 |        1 |      0 |     1 |    +0.0% |    0.036 |  ...  | u_egress_fifo.g_row\[37\].u_gate.u_icg/ENA
+   [INFO RSZ-0032] Inserted 313 hold buffers.
+
+The partitions' insertion delay from their views is 236.8 ps (191.6 ps in
+release 1.2's partition, whose tree used ``BUFx24`` alone), and the top's
+registers are balanced to a target of 557.6 ps. Detailed route on twelve
+threads is the long stage::
+
+   Number of violations = 18948   (iteration 0, 57 min)
+   Number of violations = 3661    (iteration 1, 74 min 39 s)
+   Number of violations = 2559    (iteration 2, 55 min 32 s)
+   Number of violations = 89      (iteration 3, 37 min 59 s)
+
+At 00:04, 4 h 14 min after detailed route began, its fifth pass stood at
+90% with 33 markers, and the run was stopped there, unfinished, so that
+the project could land. The top's ECO stage, GDS and sign-off, and every
+own script that reads the routed top, did not run in run 33.
+
+
+.. table:: Run 33 steps
+
+   ===================================  ============  =================  ==========================
+   Step                                 Started       Ended              Result
+   ===================================  ============  =================  ==========================
+   Partition to its tree views          18:15 (127928c)  18:42          reused by content
+   Partition route, ECO, GDS, views     18:43         19:58              pass
+   Partition sign-off                   19:58         20:21              SIGNOFF PASS
+   Top synthesis to placement           18:43         19:01              done
+   Top clock tree                       19:01         19:31              done
+   Top global route                     19:31         19:50              done, no overflow
+   Top detailed route                   19:50         stopped at 00:04   33 markers, not finished
+   ===================================  ============  =================  ==========================
+
+The tables are written by ``runs/release_figures.py table`` from the
+excerpts in ``runs/figures``, which ``runs/release_figures.py excerpt``
+took from run 29's and run 33's sign-off folders and routed netlists. Run 29
+is release 1.2 at 943 ps, so every timing figure of run 33 is at the 855 ps
+period.
+
+.. table:: vsa_slice: Run 29 (8a61e77) against Run 33 (2e9e5cc)
+
+   =================================  ======================================================================  =================================================
+   Figure                             Run 29 (8a61e77)                                                        Run 33 (2e9e5cc)                                 
+   =================================  ======================================================================  =================================================
+   Power on the workload (mW)         20.83                                                                   19.98
+     macros                           16.73                                                                   16.66
+     clock tree and gates             2.26                                                                    1.29
+     flip-flops                       1.35                                                                    1.50
+     combinational                    0.49                                                                    0.54
+     leakage                          0.58                                                                    0.58
+   Setup, func, SS (ps)               +3.8                                                                    +15.5
+   Setup, shift, SS (ps)              +6598.2                                                                 +6413.4
+   Hold, func, FF (ps)                +12.0                                                                   +11.2
+   Hold, shift, FF (ps)               +12.0                                                                   +11.2
+   Worst signal slew, SS (ps)         281.3                                                                   261.0
+   Worst clock slew, TT (ps)          29.2                                                                    37.3
+   IR drop, VDD (%)                   0.47                                                                    0.29
+   IR drop, VSS (%)                   0.30                                                                    0.30
+   Placed cells                       20,243                                                                  20,042
+   Clock gates                        82                                                                      82
+   Synthesized cells                  16,777                                                                  16,777
+   Wire length (um)                   180,261                                                                 177,671
+   Utilization, sign-off's count (%)  52.7                                                                    50.9
+   Worst path, setup func SS          rst_main_n to u_model/u_fill_gate/u_icg                                 ing_o[147]$_DFF_P_ to u_aligner/u_data_gate/u_icg
+   Worst path, setup shift SS         ing_o[16]$_DFF_P_ to ing_o[16]                                          rst_main_n to u_buffer/u_count_row0_gate/u_icg
+   Worst path, hold func FF           u_queue/entry_value[1815]$_DFF_P_ to u_queue/entry_value[1118]$_DFF_P_  rq_i[9] to rq_o[9]$_DFF_P_
+   Worst path, hold shift FF          u_queue/entry_value[1815]$_DFF_P_ to u_queue/entry_value[1118]$_DFF_P_  rq_i[9] to rq_o[9]$_DFF_P_
+   =================================  ======================================================================  =================================================
+
+
+
+What was not run
+----------------
+
+The top's detailed route did not end, so the top has no routed database,
+no sign-off and no figures after global route in run 33, and flat timing,
+the clock report, scan shift of the top, the die, M7 and SLVT checks, the
+hand-off and ``--release`` runs were not run on the handshake RTL. A top
+detailed route of about five hours on twelve threads makes one ``make
+signoff`` of both levels longer than six hours. Which part of each pass
+takes the time was not measured. The markers of the first pass are mostly
+on M2 and M3 (end-of-line keep-out, short and spacing).

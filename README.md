@@ -53,19 +53,37 @@ limit.
 
 Release 1.2 is **signed off** at both levels (SIGNOFF PASS with `--record`
 and `--release`, every own script passes, `make check-handoff` PASS). The
-figures above come from its release run, run 29 on commit 8a61e77.
+figures above come from its release run, run 29 on commit 8a61e77. Release
+1.2 loads the credit link's initial count from `CREDIT_INIT` across clock
+domains with no qualifier, so a ring write or a main reset near a sink reset
+release can leave the link with a count that the register never held.
 
-Release 1.3, the 1.17 GHz speed grade (`clk_main` at 855 ps), is in
-progress. At this commit the repository no longer keeps release 1.1's routed
-top, and `make signoff` builds both levels from synthesis.
+Main differs from release 1.2 in three ways. Both levels are constrained at
+855 ps (the 1.17 GHz speed grade of release 1.3, in progress). `make
+signoff` builds both levels from synthesis. Since commit 2e9e5cc,
+`CREDIT_INIT` reaches the credit link by a toggle handshake (specification,
+Clocks and crossings), and `tests/credit_cdc` checks the crossing bit by bit.
+
+Run 33, `make signoff` on a clone of 2e9e5cc, signs off the partition at
+855 ps: vsa_slice SIGNOFF PASS (29 checks), setup +15.5 ps, hold +11.2 ps,
+19.98 mW on the workload. Its partition stages up to the clock tree views
+were built, from the same inputs, by the same clone's `make signoff` of
+127928c minutes before, and were not rebuilt.
+Its top reached detailed route (global route: setup +36 ps, hold +10 ps,
+no overflow) and was stopped in the fifth pass with 33 markers, after 4 h
+14 min of routing, to land.
 
 Open:
-- Release 1.3: the speed grade's plan and its review, the constraints at
-  855 ps, both levels implemented again, and its release run.
-- Three mutants survive every bench at the top (1, 16 and 26 of run 29's
-  draw); the specification (Verification) gives the reason for each. The
-  directed tests in `tests/mutants` came after run 29 and were run only in
-  run 30 (`--only`).
+- The top is not signed off on the handshake RTL. Run 33's top was stopped in
+  detailed route, so the next step is one `make signoff` that runs to its
+  end. The top's detailed route takes about five hours on twelve threads,
+  which puts a whole `make signoff` over six hours.
+- At the top, on this RTL, the locked testbench alone catches 25 of 30
+  drawn mutants, one short of the release bar of 26, so the top cannot pass
+  a `--release` run. Every bench together catches 26 of 30 and 20 of 20.
+  Four mutants survive every bench (1, 16, 23 and 27); the specification
+  (Verification) gives the reason for each. Mutant 23 fails
+  `tests/credit_cdc`, which the mutant check does not run.
 - The gating testbench's condition checks bind to the RTL modules; on the
   flattened design of the mutant check they find nothing, and the bench then
   judges only the gate cells, the macro pins, the per-gate counts and the
