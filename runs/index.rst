@@ -75,11 +75,8 @@ Sign-off's own figures for each level are in ``signoff.csv``, which
    30   vsa_slice  Mutant tests, ``--only`` (dev)       bench, mutants  --        --    --     --        --      --                     lautoka_vsa_8_clock_gating
    30   top        Mutant tests, ``--only`` (dev)       bench, mutants  --        --    --     --        --      --                     lautoka_vsa_8_clock_gating
    31   vsa_slice  855 ps trial, stock tree             global route    +6.5      0     +12.2  0         --      --                     lautoka_vsa_9_speed_grade
-   lautoka_vsa_10_credit_crossing
    31   top        855 ps trial, run 31 tree views      global route    +0.05     0     +10.0  0         --      --                     lautoka_vsa_9_speed_grade
-   lautoka_vsa_10_credit_crossing
    32   vsa_slice  855 ps, smaller tree buffers (dev)   GDS             +15.0     0     +11.9  0         --      --                     lautoka_vsa_9_speed_grade
-   lautoka_vsa_10_credit_crossing
    33   vsa_slice  ``CREDIT_INIT`` handshake, 855 ps    GDS, sign-off   +15.5     0     +11.2  0         0       50.9% routed           lautoka_vsa_10_credit_crossing
    33   top        ``CREDIT_INIT`` handshake, 855 ps    detailed route  +36       0     +10.0  0         33      --                     lautoka_vsa_10_credit_crossing
    ===  =========  ===================================  ==============  ========  ====  =====  ========  ======  =====================  ===========================

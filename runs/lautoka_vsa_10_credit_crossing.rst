@@ -79,17 +79,17 @@ own script that reads the routed top, did not run in run 33.
 
 .. table:: Run 33 steps
 
-   ===================================  ============  =================  ==========================
-   Step                                 Started       Ended              Result
-   ===================================  ============  =================  ==========================
-   Partition to its tree views          18:15 (127928c)  18:42          reused by content
-   Partition route, ECO, GDS, views     18:43         19:58              pass
-   Partition sign-off                   19:58         20:21              SIGNOFF PASS
-   Top synthesis to placement           18:43         19:01              done
-   Top clock tree                       19:01         19:31              done
-   Top global route                     19:31         19:50              done, no overflow
-   Top detailed route                   19:50         stopped at 00:04   33 markers, not finished
-   ===================================  ============  =================  ==========================
+   ================================  ===============  ================  ========================
+   Step                              Started          Ended             Result
+   ================================  ===============  ================  ========================
+   Partition to its tree views       18:15 (127928c)  18:42             reused by content
+   Partition route, ECO, GDS, views  18:43            19:58             pass
+   Partition sign-off                19:58            20:21             SIGNOFF PASS
+   Top synthesis to placement        18:43            19:01             done
+   Top clock tree                    19:01            19:31             done
+   Top global route                  19:31            19:50             done, no overflow
+   Top detailed route                19:50            stopped at 00:04  33 markers, not finished
+   ================================  ===============  ================  ========================
 
 The tables are written by ``runs/release_figures.py table`` from the
 excerpts in ``runs/figures``, which ``runs/release_figures.py excerpt``

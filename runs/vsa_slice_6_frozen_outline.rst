@@ -34,13 +34,13 @@ of the window (35 ps).
 
 .. table::
 
-   ======================  ===============  ===============  ===============
-   Macro clock lead (ps)   Run 10           Run 13           Run 14
-   ======================  ===============  ===============  ===============
-   Target at the tree      35               38               35
-   Estimated at the tree   33.8 to 35.3     36.3 to 38.3     34.8 to 37.6
-   Routed, partition alone --               38.9 to 39.8     36.1 to 38.2
-   ======================  ===============  ===============  ===============
+   =======================  ===============  ===============  ===============
+   Macro clock lead (ps)    Run 10           Run 13           Run 14
+   =======================  ===============  ===============  ===============
+   Target at the tree       35               38               35
+   Estimated at the tree    33.8 to 35.3     36.3 to 38.3     34.8 to 37.6
+   Routed, partition alone  --               38.9 to 39.8     36.1 to 38.2
+   =======================  ===============  ===============  ===============
 
 The figure that counts is the flat clock report on the routed top; it is
 given in the top's record.
