@@ -1716,7 +1716,12 @@ the RTL of commit 2e9e5cc (CI's mutant check), every bench together
 catches 26 of 30 (one more proved equivalent, one set aside) and 20 of 20,
 and the locked testbench alone 25 of 30 and 16 of 20. The locked testbench
 alone is what counts at a release, and 25 of 30 is one short of the bar of
-26, so the top does not pass a ``--release`` run on this RTL. The directed
+26, so the top does not pass a ``--release`` run on this RTL. A mutant
+check of commit 188cefb with the extra benches left out drew other
+replacements for the mutants set aside and also caught 25 of 30; its fifth
+survivor, the chunk buffer's read-counter clear inverted into its row-0
+count gate's enable, fails the locked testbench's counter test, which runs
+as an extra bench (36 s alone) and so does not count at a release. The directed
 benches in ``tests/mutants`` catch three of the top's mutants and the
 counter bench a fourth:
 

@@ -24,7 +24,10 @@ run 30 ran only the bench and mutant checks. Run 31's slack is from
 global route; run 32's is from its ECO stage's extraction of the routed
 database. Run 33's partition figures are from its sign-off run; its top
 was stopped in detailed route, so its slack is from global route and its
-DRC column gives the router's markers in the last pass reached.
+DRC column gives the router's markers in the last pass reached. Run 34's
+partition figures are from its sign-off run; its top figures are from the
+ECO stage's extraction of the routed database, before the ECO's repairs,
+and its DRC column from the router's last pass.
 Sign-off's own figures for each level are in ``signoff.csv``, which
 ``signoff run --record`` writes.
 
@@ -79,6 +82,8 @@ Sign-off's own figures for each level are in ``signoff.csv``, which
    32   vsa_slice  855 ps, smaller tree buffers (dev)   GDS             +15.0     0     +11.9  0         --      --                     lautoka_vsa_9_speed_grade
    33   vsa_slice  ``CREDIT_INIT`` handshake, 855 ps    GDS, sign-off   +15.5     0     +11.2  0         0       50.9% routed           lautoka_vsa_10_credit_crossing
    33   top        ``CREDIT_INIT`` handshake, 855 ps    detailed route  +36       0     +10.0  0         33      --                     lautoka_vsa_10_credit_crossing
+   34   vsa_slice  ``make signoff`` on 188cefb          GDS, sign-off   +15.5     0     +11.2  0         0       50.9% routed           lautoka_vsa_10_credit_crossing
+   34   top        ``make signoff`` on 188cefb          ECO stage       +6.2      0     +3.2   0         0       --                     lautoka_vsa_10_credit_crossing
    ===  =========  ===================================  ==============  ========  ====  =====  ========  ======  =====================  ===========================
 
 .. toctree::

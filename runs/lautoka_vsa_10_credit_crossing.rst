@@ -1,5 +1,5 @@
-Run 33: the CREDIT_INIT handshake, both levels at 855 ps
-=========================================================
+Runs 33 and 34: the CREDIT_INIT handshake, both levels at 855 ps
+=================================================================
 
 The credit link loaded its count from ``CREDIT_INIT``, a ``clk_main``
 register, on every ``clk_sink`` edge of the sink reset, with no synchronizer
@@ -129,8 +129,8 @@ period.
 
 
 
-What was not run
-----------------
+What run 33 did not run
+-----------------------
 
 The top's detailed route did not end, so the top has no routed database,
 no sign-off and no figures after global route in run 33, and flat timing,
@@ -140,3 +140,134 @@ detailed route of about five hours on twelve threads makes one ``make
 signoff`` of both levels longer than six hours. Which part of each pass
 takes the time was not measured. The markers of the first pass are mostly
 on M2 and M3 (end-of-line keep-out, short and spacing).
+
+
+Run 34: ``make signoff`` to its end
+-----------------------------------
+
+Run 34 is ``make signoff`` on commit 188cefb, in run 33's clone and build
+folder. The commits after 2e9e5cc change documents, run records and the
+crossing testbench's fault target only, so no stage input of either level
+changed. The make found the partition's stages and the top's stages up to
+global route built by run 33 and rebuilt none of them, so the top's
+detailed route started again from run 33's global route database (the
+router's result depends only on that database and its thread count, which
+is pinned at twelve; its passes gave run 33's marker counts again). The
+partition's sign-off, the top's detailed route, ECO stage, GDS and
+sign-off, and every own script ran in run 34. Nothing else ran on the
+machine except a mutant check at two cores and the partition's
+``--release`` run at three, both in the first two hours.
+
+.. table:: Run 34 steps
+
+   ==============================  =======  ===================  =====================================
+   Step                            Started  Ended                Result
+   ==============================  =======  ===================  =====================================
+   Partition build and tree views  01:10    01:10                unchanged, not rebuilt
+   Partition sign-off              01:10    01:28                SIGNOFF PASS, 29 checks
+   Top detailed route              01:11    05:38                0 markers after 8 passes
+   Top ECO stage                   05:38    stopped at 07:00  detailed route of the patch not ended
+   Top GDS, sign-off, own scripts  --       --                   not run
+   ==============================  =======  ===================  =====================================
+
+The top's detailed route took 4 h 19 min on twelve threads, 1 h 10 min
+less than run 33's unfinished one, which shared the machine with the
+partition's sign-off and a CI run. Its passes and their markers::
+
+   pass  0   18,948 markers   40.9 min
+   pass  1    3,661           58.1 min
+   pass  2    2,559           50.4 min
+   pass  3       89           34.5 min
+   pass  4       15           23.0 min
+   pass  5       15            5.3 min
+   pass  6        8           46.2 min   (stubborn tiles)
+   pass  7        0            0.3 min
+
+Within a pass the time is uneven: in pass 1, two tenths of the work took
+13 minutes each and the others under two, so a few regions hold most of
+the work. Global route had needed eleven extra iterations to remove
+overflow at 16% overall usage, which also points at local crowding. Where
+those regions are was not measured.
+
+.. figure:: lautoka_vsa_run34_routed.png
+   :width: 100%
+
+   Run 34's routed top before the ECO stage (``5_route.odb``, drawn by
+   ``flow/lautoka_vsa/picture.tcl`` with ``ROUTED=1``): the top's own logic
+   and wiring fill the east column, the west column and the centre
+   channel.
+
+The ECO stage read the extracted routed top at both corners::
+
+   ECO: before slow setup 6.2 ps, hold 24.3 ps
+   ECO: before fast setup 277.9 ps, hold 3.2 ps
+   ECO: before slew violations 0, capacitance violations 0
+   ECO: 3 clock nets split
+   ECO: 15 new or resized cells: 15 new buffers, 0 resized, 0 removed
+   ECO: 31 nets touched
+
+Setup fell from +36 ps at global route to +6.2 ps on the routed
+parasitics, against the 20 to 45 ps gain of earlier runs. On three
+leaf nets of the tree, 45 clock pins read 63.2 to 114.8 ps of clock slew
+at SS, above the stage's 63 ps: a ``clk_sink`` leaf and a ``clk_main``
+leaf of the east channel, 13 registers each (the credit link's count and
+sink copy, the egress FIFO's pointers, the egress merge's outputs and
+registers), and a leaf of the PPS parser's divided clock (20 registers).
+The stage split each in two. Twelve hold
+buffers mended ten endpoints.
+
+The stage's detailed route of the patch ran over the whole top again: its
+first pass stood at 40% with 240 markers after 15 minutes, when the router
+stopped with DRT-1231 at the scan enable pin of
+``u_egress_fifo.g_row[16].row_q[39]``, a net that repair had not touched.
+The stage unrouted that net and started the router again, as it is written
+to, and that second run had not ended when the run was stopped at
+07:00 to land. The routed database ``5_route.odb`` of run 34 stays in
+the build folder, and the stage starts from it.
+
+The partition's ``--release`` run (``signoff run signoff/vsa_slice.toml
+--release``, in the same clone after the recorded sign-off) gave SIGNOFF
+PASS with 30 checks. Its figures, and those of the recorded run, equal run
+33's: ``runs/release_figures.py excerpt`` wrote the same excerpt from both
+sign-off folders except for the run and commit
+(``runs/figures/run34_vsa_slice.json``).
+
+Mutants of the locked testbench alone
+-------------------------------------
+
+A release counts only the design's own bench against the mutant bars. To
+see where the top stands, the mutant check ran at 188cefb on a copy of the
+top's configuration without its three extra benches (``--only mutants``,
+two cores, 31 minutes)::
+
+   fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+
+with 16 of 20 caught in control logic. The survivors of the first draw are
+the decoder model's ``lines_end[8]`` stuck at 0 (1), the chunk buffer's
+``reads_clear[0]`` inverted into its row-0 count gate's enable (13), the
+clock input of a clock gate inverted, as seen at slice 5's queue entry 17
+(17), bit 3 of the handshake's settle
+count increment (23) and slice 0's ``rst_main_n`` stuck at 1 into the
+decoder model's parameter gate enable (27). The draw differs from the CI
+run's with every bench in the mutants that replace those set aside.
+
+The locked testbench's counter test runs as an extra bench because it
+takes 36 s alone. Run by hand on the mutant check's own build of the locked
+testbench, with each survivor switched on, it fails on mutant 13::
+
+   ERROR 37371.131 ns: slice 1 register 5 reads 37 after a write, expected 0
+   BENCH FAIL counters: stopped 20 us after the first error, 2 errors
+
+and passes with mutants 1, 17, 23 and 27 and with none. With the counter
+test in the design's own bench, the top would catch 26 of 30 in this draw,
+at the release bar; every gate-level and mutant run would then be about
+half as long again. This was not done in run 34.
+
+What run 34 did not run
+-----------------------
+
+The top's ECO stage did not end, so the top has no GDS and no sign-off on
+the handshake RTL, and flat timing, the clock report, scan shift of the
+top, the die, M7 and SLVT checks, the hand-off and the top's ``--release``
+run were not run on it. Where on the die the detailed route spends its
+time was not measured.

@@ -28,18 +28,18 @@ lautoka_vsa-eco,synth_cells,30395
 lautoka_vsa-eco,timed_endpoints,53124
 lautoka_vsa-eco,wire_length_um,352248
 vsa_slice,bench_ingress_accept_pct,100
-vsa_slice,cell_area_um2,3188.37
+vsa_slice,cell_area_um2,3020.63
 vsa_slice,core_area_um2,8856.42
 vsa_slice,die_area_um2,9270.72
 vsa_slice,excepted_endpoints,0
 vsa_slice,exceptions,4
-vsa_slice,hold_slack_ns,0.012005
-vsa_slice,period_ns,0.943
-vsa_slice,power_mw,20.8338
-vsa_slice,setup_slack_ns,0.003846
+vsa_slice,hold_slack_ns,0.011225
+vsa_slice,period_ns,0.855
+vsa_slice,power_mw,19.979
+vsa_slice,setup_slack_ns,0.015536
 vsa_slice,synth_cells,16777
 vsa_slice,timed_endpoints,17578
-vsa_slice,wire_length_um,180261
+vsa_slice,wire_length_um,177671
 vsa_slice-eco,bench_ingress_accept_pct,100
 vsa_slice-eco,cell_area_um2,3209.79
 vsa_slice-eco,core_area_um2,8856.42

@@ -64,26 +64,47 @@ signoff` builds both levels from synthesis. Since commit 2e9e5cc,
 `CREDIT_INIT` reaches the credit link by a toggle handshake (specification,
 Clocks and crossings), and `tests/credit_cdc` checks the crossing bit by bit.
 
-Run 33, `make signoff` on a clone of 2e9e5cc, signs off the partition at
-855 ps: vsa_slice SIGNOFF PASS (29 checks), setup +15.5 ps, hold +11.2 ps,
-19.98 mW on the workload. Its partition stages up to the clock tree views
-were built, from the same inputs, by the same clone's `make signoff` of
-127928c minutes before, and were not rebuilt.
-Its top reached detailed route (global route: setup +36 ps, hold +10 ps,
-no overflow) and was stopped in the fifth pass with 33 markers, after 4 h
-14 min of routing, to land.
+Run 34, `make signoff` on commit 188cefb (whose design, flow and constraints
+are 2e9e5cc's), continued run 33 in the same clone and build folder: it
+rebuilt no stage whose inputs were unchanged, so the top's detailed route
+started again from run 33's global route database. It signs off the
+partition at 855 ps: vsa_slice SIGNOFF PASS (29 checks), and SIGNOFF PASS
+with `--release` (30 checks), setup +15.5 ps, hold +11.2 ps, 19.98 mW on
+the workload (the same figures as run 33). The top's detailed route ended
+clean (0 markers after eight passes, 4 h 19 min on twelve threads). The
+top's ECO stage then read setup +6.2 ps at SS and hold +3.2 ps at FF on the
+extracted routed top, split three clock leaf nets whose registers read up
+to 114.8 ps of clock slew at SS, and added 15 buffers; its detailed route
+of that patch, which again passes over the whole top, had not ended when
+this landed, and was stopped. Run records: `runs/lautoka_vsa_10_credit_crossing.rst`.
 
 Open:
-- The top is not signed off on the handshake RTL. Run 33's top was stopped in
-  detailed route, so the next step is one `make signoff` that runs to its
-  end. The top's detailed route takes about five hours on twelve threads,
-  which puts a whole `make signoff` over six hours.
+- The top is not signed off on the handshake RTL: run 34's top has a
+  clean routed database but no ECO result, GDS or sign-off, and flat timing,
+  the clock report, scan shift of the top, the die, M7 and SLVT checks and
+  the hand-off were not run on it. The next step is the top's last stages
+  and sign-off from that routed database, in the same build folder (`make
+  signoff` rebuilds nothing before them). Two of its stages are slow and
+  not yet understood: a detailed-route pass over the top takes up to 58
+  minutes, most of it in a few of its work units, and the ECO stage's
+  detailed route of a 31-net patch passes over the whole top too.
 - At the top, on this RTL, the locked testbench alone catches 25 of 30
   drawn mutants, one short of the release bar of 26, so the top cannot pass
-  a `--release` run. Every bench together catches 26 of 30 and 20 of 20.
-  Four mutants survive every bench (1, 16, 23 and 27); the specification
-  (Verification) gives the reason for each. Mutant 23 fails
-  `tests/credit_cdc`, which the mutant check does not run.
+  a `--release` run. That figure is from a copy of the top's configuration
+  without the extra benches, mutants only, at 188cefb (16 of 20 in control
+  logic). Its survivors are the decoder model's line count bit, the chunk
+  buffer's read-counter clear into its row gate's enable, a clock gate's
+  clock pin, the handshake's settle count and slice 0's reset into a gate
+  enable. Every bench together catches 26 of 30 and 20 of 20, with four
+  survivors whose reasons the specification (Verification) gives; the two
+  draws differ in the mutants that replace those set aside. The settle
+  count mutant fails `tests/credit_cdc`, which the mutant check does not
+  run. The locked testbench's counter test, which runs as an extra bench
+  since it takes 36 s alone, catches the read-counter clear mutant ("slice
+  1 register 5 reads 37 after a write, expected 0") and passes the other
+  four, run by hand on the mutant check's own build of that draw. Moving it
+  into the design's bench would reach the bar in that draw, at the cost of
+  a longer bench in every gate-level and mutant run; not done yet.
 - The gating testbench's condition checks bind to the RTL modules; on the
   flattened design of the mutant check they find nothing, and the bench then
   judges only the gate cells, the macro pins, the per-gate counts and the
