@@ -166,7 +166,7 @@ machine except a mutant check at two cores and the partition's
    Partition build and tree views  01:10    01:10                unchanged, not rebuilt
    Partition sign-off              01:10    01:28                SIGNOFF PASS, 29 checks
    Top detailed route              01:11    05:38                0 markers after 8 passes
-   Top ECO stage                   05:38    stopped at 07:00  detailed route of the patch not ended
+   Top ECO stage                   05:38    stopped at 07:00     detailed route of the patch not ended
    Top GDS, sign-off, own scripts  --       --                   not run
    ==============================  =======  ===================  =====================================
 
