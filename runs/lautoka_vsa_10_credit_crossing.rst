@@ -153,10 +153,11 @@ global route built by run 33 and rebuilt none of them, so the top's
 detailed route started again from run 33's global route database (the
 router's result depends only on that database and its thread count, which
 is pinned at twelve; its passes gave run 33's marker counts again). The
-partition's sign-off, the top's detailed route, ECO stage, GDS and
-sign-off, and every own script ran in run 34. Nothing else ran on the
-machine except a mutant check at two cores and the partition's
-``--release`` run at three, both in the first two hours.
+partition's sign-off and the top's detailed route and ECO stage ran in run
+34. During the detailed route nothing else ran on the machine except a
+mutant check at two cores and the partition's ``--release`` run at three,
+both in its first two hours; a CI run shared the machine with the ECO stage
+at a lower priority.
 
 .. table:: Run 34 steps
 
