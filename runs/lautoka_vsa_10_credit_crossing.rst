@@ -151,8 +151,8 @@ crossing testbench's fault target only, so no stage input of either level
 changed. The make found the partition's stages and the top's stages up to
 global route built by run 33 and rebuilt none of them, so the top's
 detailed route started again from run 33's global route database (the
-router's result depends only on that database and its thread count, which
-is pinned at twelve; its passes gave run 33's marker counts again). The
+router repeats its result at a fixed thread count, pinned at twelve, and
+its first four passes gave run 33's marker counts again). The
 partition's sign-off and the top's detailed route and ECO stage ran in run
 34. During the detailed route nothing else ran on the machine except a
 mutant check at two cores and the partition's ``--release`` run at three,
@@ -171,9 +171,10 @@ at a lower priority.
    Top GDS, sign-off, own scripts  --       --                   not run
    ==============================  =======  ===================  =====================================
 
-The top's detailed route took 4 h 19 min on twelve threads, 1 h 10 min
-less than run 33's unfinished one, which shared the machine with the
-partition's sign-off and a CI run. Its passes and their markers::
+The top's detailed route took 4 h 19 min on twelve threads. Its first four
+passes took 3 h 4 min, against 3 h 45 min in run 33, which shared the
+machine with the partition's sign-off and a CI run. Its passes and their
+markers::
 
    pass  0   18,948 markers   40.9 min
    pass  1    3,661           58.1 min
@@ -185,8 +186,8 @@ partition's sign-off and a CI run. Its passes and their markers::
    pass  7        0            0.3 min
 
 Within a pass the time is uneven: in pass 1, two tenths of the work took
-13 minutes each and the others under two, so a few regions hold most of
-the work. Global route had needed eleven extra iterations to remove
+13 minutes each and the others under two, so a few work units hold most
+of the time. Global route had needed eleven extra iterations to remove
 overflow at 16% overall usage, which also points at local crowding. Where
 those regions are was not measured.
 
@@ -238,7 +239,7 @@ Mutants of the locked testbench alone
 
 A release counts only the design's own bench against the mutant bars. To
 see where the top stands, the mutant check ran at 188cefb on a copy of the
-top's configuration without its three extra benches (``--only mutants``,
+top's configuration without its two extra benches (``--only mutants``,
 two cores, 31 minutes)::
 
    fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
