@@ -95,13 +95,14 @@ $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_STAMPS)/route.s
 # Routed-database ECO in place of the fill step
 # It repairs what extraction shows on the routed database and writes the
 # 6_1_fill database that the final report and GDS read.  With nothing to
-# repair it copies the routed database.
+# repair it copies the routed database.  A level can give its own script
+# (the fourth argument), which wraps the flow's.
 ECO_SCRIPT  = $(CURDIR)/flow/common/eco_timing.tcl
 ECO_EXTRACT = $(CURDIR)/flow/common/eco_extract.tcl
 
 define eco_in_place
 	$(1) ECO_SOURCE_VARIANT=base RUN_SCRIPT=$(ECO_EXTRACT) RUN_LOG_NAME_STEM=6_0_eco_extract run
-	$(1) ECO_SOURCE_VARIANT=base ECO_ROUTE_THREADS=$(2) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco run
+	$(1) ECO_SOURCE_VARIANT=base ECO_ROUTE_THREADS=$(2) RUN_SCRIPT=$(or $(4),$(ECO_SCRIPT)) RUN_LOG_NAME_STEM=6_0_eco run
 	cp $(3)/6_1_fill.sdc $(3)/6_final.sdc
 	$(1) do-6_report do-gds
 endef

@@ -61,9 +61,11 @@ top-route: top-cts
 
 # The flow's own targets would synthesize again on the newer views, so the
 # last stages are called directly, with the routed-database ECO in place of
-# the fill step.
+# the fill step.  The top's ECO holds the clock tree's rule nets through
+# detailed route (flow/lautoka_vsa/eco_timing.tcl).
+TOP_ECO_SCRIPT = $(CURDIR)/flow/lautoka_vsa/eco_timing.tcl
 top-final: top-route $(TOP_FINAL_DEP)
-	$(call eco_in_place,$(TOP_FLOW) SLICE_VIEWS=$(abspath $(SLICE_VIEWS)),$(TOP_ROUTE_THREADS),$(TOP_RESULTS))
+	$(call eco_in_place,$(TOP_FLOW) SLICE_VIEWS=$(abspath $(SLICE_VIEWS)),$(TOP_ROUTE_THREADS),$(TOP_RESULTS),$(TOP_ECO_SCRIPT))
 	$(call top_merge,$(TOP_RESULTS))
 
 # Stream the top again with the partition's own layout
