@@ -10,7 +10,7 @@ define eco_stage
 	$(1) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS) ECO_SOURCE_VARIANT=$(notdir $(3)) \
 	  RUN_SCRIPT=$(ECO_EXTRACT) RUN_LOG_NAME_STEM=6_0_eco_extract run
 	$(1) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS) ECO_ROUTE_THREADS=$(2) \
-	  ECO_SOURCE_VARIANT=$(notdir $(3)) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco run
+	  ECO_SOURCE_VARIANT=$(notdir $(3)) RUN_SCRIPT=$(or $(4),$(ECO_SCRIPT)) RUN_LOG_NAME_STEM=6_0_eco run
 endef
 
 define eco_finish
@@ -36,8 +36,8 @@ TOP_ECO_FLOW    = $(TOP_FLOW) SLICE_VIEWS=$(abspath $(SLICE_VIEWS))
 $(TOP_RESULTS)/5_route.odb:
 	$(MAKE) --no-print-directory top-route
 
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb $(SLICE_VIEWS)/vsa_slice.lef $(ECO_SCRIPT) $(ECO_EXTRACT)
-	$(call eco_stage,$(TOP_ECO_FLOW),$(TOP_ROUTE_THREADS),$(TOP_RESULTS))
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb $(SLICE_VIEWS)/vsa_slice.lef $(ECO_SCRIPT) $(ECO_EXTRACT) $(TOP_ECO_SCRIPT)
+	$(call eco_stage,$(TOP_ECO_FLOW),$(TOP_ROUTE_THREADS),$(TOP_RESULTS),$(TOP_ECO_SCRIPT))
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(call eco_finish,$(TOP_ECO_FLOW),$(TOP_ECO_RESULTS))

@@ -96,6 +96,14 @@ export ECO_SDC_FILE = $(TOP_FLOW_DIR)/lautoka_vsa_func.sdc
 # SS, 47.9 ps at TT).
 export ECO_CLOCK_SLEW_SLOW = 63
 
+# Pins whose nets the top's ECO opens ahead of its first route: pins at
+# which its router stopped with DRT-1231 on unchanged nets (run 35).  The
+# router is started once: started again in the same session after DRT-1231,
+# it went on from the stopped run's partial wiring, and on run 34's routed
+# top its fifth start ended with 187 markers that 61 repair passes left.
+export ECO_OPEN_PINS = $(TOP_FLOW_DIR)/eco_open_pins.txt
+export ECO_ROUTE_STARTS = 1
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

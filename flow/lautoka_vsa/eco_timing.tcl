@@ -68,16 +68,84 @@ proc hold_rule_nets {} {
   return $held
 }
 
+# Unroute the net of a pin, so that the router routes it from its guides
+proc open_pin_net {pin} {
+  set cut [string last / $pin]
+  set inst [$::block findInst [string range $pin 0 [expr {$cut - 1}]]]
+  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$cut + 1}] end]]}]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "ECO: pin $pin is not in the database"
+  }
+  set net [$iterm getNet]
+  if {[$net isSpecial]} {
+    error "ECO: pin $pin is on the special net [$net getName]"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set ::touched [$net getName] $net
+  puts "ECO: pin $pin: net [$net getName] is routed again"
+}
+
+# Pins whose routed nets are opened ahead of the first route
+# The router stops with DRT-1231 where a pin of a net that it routes again
+# has all its access points outside the window at hand; a net routed from
+# its guides has not stopped it again.  ECO_OPEN_PINS names a file of such
+# pins, one a line, as the router's message gives them.
+set ::eco_open_pins {}
+if {[info exists ::env(ECO_OPEN_PINS)] && $::env(ECO_OPEN_PINS) ne ""} {
+  set in [open $::env(ECO_OPEN_PINS)]
+  foreach line [split [read $in] \n] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match "#*" $line]} {
+      lappend ::eco_open_pins $line
+    }
+  }
+  close $in
+}
+
+# Each call of the router
+# The flow's ECO starts the router again in the same session after each
+# DRT-1231, up to five times.  The router then goes on from the stopped
+# run's partial wiring: on run 34's routed top the fifth start ended with
+# 187 markers that its repair passes never cleared.  Here the starts are
+# counted up to ECO_ROUTE_STARTS (one unless given), and the flow's ECO sees
+# one start: its capture of the router's log, which it reads for the pin, is
+# paused while this runs and begun again afterwards, empty, so that it takes
+# a failure here as final.  A pin that stops the router goes into the list
+# of ECO_OPEN_PINS, and the stage runs again.
 rename detailed_route eco_detailed_route_unheld
 proc detailed_route {args} {
-  set held [hold_rule_nets]
-  release_router_halo $::env(MAX_ROUTING_LAYER)
-  set failed [catch {eco_detailed_route_unheld {*}$args} message options]
-  restore_router_halo
-  dict for {name pair} $held {
-    release_net $held $name
+  foreach pin $::eco_open_pins {
+    open_pin_net $pin
   }
-  puts "ECO: [dict size $held] held nets given back their wires"
+  set ::eco_open_pins {}
+  set limit [expr {[info exists ::env(ECO_ROUTE_STARTS)] ? $::env(ECO_ROUTE_STARTS) : 1}]
+  set captured [expr {![catch {utl::teeStringEnd}]}]
+  set starts 0
+  while 1 {
+    incr starts
+    set held [hold_rule_nets]
+    release_router_halo $::env(MAX_ROUTING_LAYER)
+    utl::teeStringBegin
+    set failed [catch {eco_detailed_route_unheld {*}$args} message options]
+    set log [utl::teeStringEnd]
+    restore_router_halo
+    dict for {name pair} $held {
+      release_net $held $name
+    }
+    puts "ECO: [dict size $held] held nets given back their wires"
+    if {!$failed || $starts >= $limit
+        || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
+      break
+    }
+    puts "ECO: router start $starts stopped with DRT-1231"
+    open_pin_net $pin
+  }
+  puts "ECO: router ran $starts times, [expr {$failed ? "failed" : "ended"}]"
+  if {$captured} {
+    utl::teeStringBegin
+  }
   return -options $options $message
 }
 

@@ -148,7 +148,10 @@ entries of the sign-off configurations for the layout checks.
 
 The scripts in `eco/` other than `compare_lef.py` and
 `clock_spacing_fault.tcl` are the physical stage of release 1.1's counter
-ECO. Neither the build nor CI runs them, and they run at commit d479617.
+ECO. Neither the build nor CI runs them as a stage, and they run at commit
+d479617. The top's ECO stage (`flow/lautoka_vsa/eco_timing.tcl`) reads the
+procedures of `eco/physical_held.tcl` that hold the clock tree's rule nets
+and narrow the router's halo.
 
 The specification, interface, integration notes and review table are in
 `doc/` (reStructuredText). Run records are in `runs/`; `runs/signoff.csv`
