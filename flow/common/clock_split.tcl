@@ -11,8 +11,15 @@
 # (two-means, seeded with the two registers farthest apart) and gives the
 # second group a copy of the leaf buffer, fed from the same net as the
 # original.  Both groups stay one buffer stage below the same net, so their
-# insertion delay changes by the smaller load only.  The copy stands at the
-# centre of its group and must be legalized by the caller.
+# insertion delay changes by the smaller load and the shorter wire only.
+# The copy stands at the centre of its group, and the original moves to the
+# centre of the registers that it keeps: on top run 35 a level-four buffer
+# of the east channel drove ten registers 35 um away and read 60.3 ps at
+# TT, which splitting alone would have left.  Both must be legalized by the
+# caller; the moved originals are listed in ::clock_split_moved.
+#
+# A dummy load of the tree builder (a buffer or inverter whose output drives
+# nothing) does not make a net an upper net: it stays on the original.
 
 proc clock_split_location {iterm} {
   lassign [$iterm getAvgXY] found x y
@@ -25,6 +32,20 @@ proc clock_split_location {iterm} {
   return [list $x $y]
 }
 
+# A buffer or inverter input whose cell drives nothing: a dummy load
+proc clock_split_dummy {iterm} {
+  set inst [$iterm getInst]
+  if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach out [$inst getITerms] {
+    if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [llength [[$out getNet] getITerms]] > 1} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # The leaf buffer and register pins of a clock net, or an empty list where
 # the net is not a leaf net driven by a buffer.
 proc clock_split_leaf {net} {
@@ -35,6 +56,9 @@ proc clock_split_leaf {net} {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
     } elseif {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+      if {[clock_split_dummy $iterm]} {
+        continue
+      }
       if {[$master isBlock] || [regexp {^(BUF|INV|CKINV|HB|ICG)} [$master getName]]} {
         return {}
       }
@@ -145,6 +169,15 @@ proc split_clock_net {net} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   puts [format "Clock split: %s drives %d of %d registers from (%.1f, %.1f) um, beside %s" \
     $name $moved [llength $loads] [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] [$buffer getName]]
+
+  # The original goes to the centre of the registers that it keeps
+  lassign [lindex $centres 0] ox oy
+  lassign [$buffer getLocation] bx by
+  $buffer setLocation $ox $oy
+  lappend ::clock_split_moved $buffer
+  puts [format "Clock split: %s moves from (%.1f, %.1f) to (%.1f, %.1f) um, beside its %d registers" \
+    [$buffer getName] [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}] \
+    [expr {double($ox) / $dbu}] [expr {double($oy) / $dbu}] [expr {[llength $loads] - $moved}]]
   return 1
 }
 
@@ -177,6 +210,7 @@ proc clock_rehang {iterm} {
     }
   }
   if {$best eq ""} {
+    puts "Clock split: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName] has no leaf net to move to, left as it is"
     return 0
   }
   $iterm disconnect
@@ -194,6 +228,7 @@ proc clock_rehang {iterm} {
 # a leaf net is split (split_clock_net).  Returns the number of changes.
 proc split_slow_clock_nets {limit} {
   set block [ord::get_db_block]
+  set ::clock_split_moved {}
   set nets {}
   set upper {}
   foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {

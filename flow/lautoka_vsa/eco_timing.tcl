@@ -68,6 +68,23 @@ proc hold_rule_nets {} {
   return $held
 }
 
+# Legalize the leaf buffers that the clock split moved
+# The flow's ECO locks every cell but the new and resized ones around its
+# legalization; a leaf buffer that clock_split.tcl moved to the centre of
+# its registers is freed for it.  The flow's ECO then marks it placed again
+# with the others, and routes its nets again, since it moved.
+set ::clock_split_moved {}
+rename detailed_placement eco_detailed_placement_locked
+proc detailed_placement {args} {
+  foreach inst $::clock_split_moved {
+    $inst setPlacementStatus PLACED
+  }
+  if {[llength $::clock_split_moved]} {
+    puts "ECO: [llength $::clock_split_moved] moved clock buffers legalized with the new cells"
+  }
+  return [eco_detailed_placement_locked {*}$args]
+}
+
 # Unroute the net of a pin, so that the router routes it from its guides
 proc open_pin_net {pin} {
   set cut [string last / $pin]
