@@ -78,8 +78,11 @@ export SETUP_SLACK_MARGIN = 0
 # setup +63.8 ps and hold +5.9 ps in both), so it repairs to small margins
 # and touches few nets.  Any change costs a detailed route of the whole top,
 # about 30 minutes a pass on eight threads, so the stages ahead of it leave
-# it nothing to do where they can.
-export ECO_HOLD_SLACK_MARGIN = 1
+# it nothing to do where they can.  Hold is repaired to 8 ps: a split clock
+# net is timed on estimates until it is routed, and on run 35 one endpoint
+# that the repair left at +1.1 ps read -4.0 ps at sign-off (the scan input of
+# u_egress_fifo.free_q[4], launched from a register on a split net).
+export ECO_HOLD_SLACK_MARGIN = 8
 export ECO_SLEW_MARGIN = 5
 
 # The ECO is timed on the functional mode's constraints, as sign-off times
