@@ -27,7 +27,8 @@ was stopped in detailed route, so its slack is from global route and its
 DRC column gives the router's markers in the last pass reached. Run 34's
 partition figures are from its sign-off run; its top figures are from the
 ECO stage's extraction of the routed database, before the ECO's repairs,
-and its DRC column from the router's last pass.
+and its DRC column from the router's last pass. Run 35's figures are from
+the sign-off runs of its last invocation (222b1be); the top fails on hold.
 Sign-off's own figures for each level are in ``signoff.csv``, which
 ``signoff run --record`` writes.
 
@@ -84,6 +85,8 @@ Sign-off's own figures for each level are in ``signoff.csv``, which
    33   top        ``CREDIT_INIT`` handshake, 855 ps    detailed route  +36       0     +10.0  0         33      --                     lautoka_vsa_10_credit_crossing
    34   vsa_slice  ``make signoff`` on 188cefb          GDS, sign-off   +15.5     0     +11.2  0         0       50.9% routed           lautoka_vsa_10_credit_crossing
    34   top        ``make signoff`` on 188cefb          ECO stage       +6.2      0     +3.2   0         0       --                     lautoka_vsa_10_credit_crossing
+   35   vsa_slice  ``make signoff`` on 222b1be          GDS, sign-off   +15.5     0     +11.2  0         0       50.9% routed           lautoka_vsa_10_credit_crossing
+   35   top        ``make signoff`` on 222b1be          GDS, sign-off   +6.2      0     -8.4   0         0       partitions 50.9%       lautoka_vsa_10_credit_crossing
    ===  =========  ===================================  ==============  ========  ====  =====  ========  ======  =====================  ===========================
 
 .. toctree::

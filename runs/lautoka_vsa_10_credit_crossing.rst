@@ -1,5 +1,5 @@
-Runs 33 and 34: the CREDIT_INIT handshake, both levels at 855 ps
-=================================================================
+Runs 33 to 35: the CREDIT_INIT handshake, both levels at 855 ps
+===============================================================
 
 The credit link loaded its count from ``CREDIT_INIT``, a ``clk_main``
 register, on every ``clk_sink`` edge of the sink reset, with no synchronizer
@@ -167,7 +167,7 @@ at a lower priority.
    Partition build and tree views  01:10    01:10                unchanged, not rebuilt
    Partition sign-off              01:10    01:28                SIGNOFF PASS, 29 checks
    Top detailed route              01:11    05:38                0 markers after 8 passes
-   Top ECO stage                   05:38    stopped at 07:00     detailed route of the patch not ended
+   Top ECO stage                   05:38    ended about 09:20    detailed route of the patch not ended
    Top GDS, sign-off, own scripts  --       --                   not run
    ==============================  =======  ===================  =====================================
 
@@ -223,8 +223,10 @@ first pass stood at 40% with 240 markers after 15 minutes, when the router
 stopped with DRT-1231 at the scan enable pin of
 ``u_egress_fifo.g_row[16].row_q[39]``, a net that repair had not touched.
 The stage unrouted that net and started the router again, as it is written
-to, and that second run had not ended when the run was stopped at
-07:00 to land. The routed database ``5_route.odb`` of run 34 stays in
+to, and that second run had not ended when the project landed at 07:00.
+The stage went on until the machine's session ended at about 09:20,
+through two more stops at DRT-1231, and left no result (run 35 below
+gives its log). The routed database ``5_route.odb`` of run 34 stays in
 the build folder, and the stage starts from it.
 
 The partition's ``--release`` run (``signoff run signoff/vsa_slice.toml
@@ -273,3 +275,139 @@ the handshake RTL, and flat timing, the clock report, scan shift of the
 top, the die, M7 and SLVT checks, the hand-off and the top's ``--release``
 run were not run on it. Where on the die the detailed route spends its
 time was not measured.
+
+Run 35: the top's ECO stage, and both levels signed off
+-------------------------------------------------------
+
+Run 35 is ``make signoff`` in run 34's clone and build folder, run four
+times on the commits of this section as the top's ECO stage was mended.
+No stage input of the partition and no stage of the top up to detailed
+route changed, so each invocation rebuilt none of them: the partition was
+signed off again each time, and the top started again from run 34's routed
+database (``5_route.odb``). The clone's files carried their commit times,
+so that the make judged the build folder by the content that made it.
+
+.. table:: Run 35 invocations
+
+   =========  ========  =========================================  =============================================
+   Commit     Started   Top ECO stage                              Result
+   =========  ========  =========================================  =============================================
+   36dba3d    15:22     five router starts after DRT-1231, 187     partition SIGNOFF PASS; the top's GDS built,
+                        markers left after 64 passes               its sign-off stopped
+   da31d99    16:38     trial into variant ``eco``: one start,     not signed off (trial)
+                        218, 29, 21, 1, 1, 0 markers (1,631 s)
+   cd753bd    17:13     five clock nets split, 24 buffers, 49      partition SIGNOFF PASS; top SIGNOFF FAIL on
+                        nets: 199, 26, 15, 0 markers (1,297 s)     hold alone (-4.0 ps at FF)
+   222b1be    18:41     the same five splits, 48 buffers (43 for   partition SIGNOFF PASS; top SIGNOFF FAIL on
+                        hold), 88 nets: 226, 29, 22, 0 (1,399 s)   hold alone (-8.4 ps at FF, -3.3 ps at TT)
+   =========  ========  =========================================  =============================================
+
+Why the ECO's router did not end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On run 34 the ECO's router passed over the whole top in about an hour a
+pass and stood at 999 markers after its second pass, 833 of them spacing
+markers on M1 and M2. Two causes had been met before, in the physical
+stage of release 1.1 (record of runs 19 to 23): the clock tree's wires
+with a non-default rule read back without the taper that brings them to
+the default rule at their pins, and the router sizes each window's halo
+to the largest spacing of any such rule, 4 um on the Pad layer. The top's
+ECO now runs through ``flow/lautoka_vsa/eco_timing.tcl``, which wraps the
+flow's ECO and, around each router call, holds the 177 routed nets with a
+rule as fixed special wiring and gives the rules their layer's own
+spacing above M7, with procedures of ``eco/physical_held.tcl``. The
+partition's ECO is unchanged. A round trip on run 34's routed top gave the
+177 nets back with unchanged wires. With it (36dba3d) a pass took about
+five minutes, and the first pass that ended left no marker on M1.
+
+The router still stopped with DRT-1231 (a pin whose access points all lie
+outside the router's window) at four scan pins of unchanged nets, the
+first three the same as in run 34, and the flow's ECO started it again in
+the same session each time. Each start went on from the stopped run's partial
+wiring (the second start began with 56 markers at 10%, where the first
+had none), and the fifth ended after 64 passes with 187 markers that its
+repair never cleared: shorts between rerouted clock nets and signal nets
+on M2 to M6, cut spacing on V4 and end-of-line keep-outs. The wrapper now
+opens the nets of the pins listed in ``flow/lautoka_vsa/eco_open_pins.txt``
+ahead of the first route and starts the router once a session
+(``ECO_ROUTE_STARTS``); a new pin goes into the list and the stage runs
+again. The trial in its own variant (da31d99) then routed clean in one
+start.
+
+The clock slew that the split left
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's timing checks (``--only timing``, in a folder of their own) on
+36dba3d's top passed slack, electrical and the rest, and failed clocks::
+
+   fail slew/func/TT: 88.897 ps (at most 60), u_egress_merge.ing_q[279]$_DFF_P_/CLK; 7 of 11471 pins over
+
+Two level-four buffers of the east channel's ``clk_main`` tree drive
+registers directly. ``clkbuf_4_15__f`` at (426.9, 94.2) um drove twelve
+registers near (418, 108) and two, ``ing_q[277]`` and ``ing_q[279]``, at
+y = 3.5 um, 90 um away (88.9 ps at TT). ``clkbuf_4_10__f`` at (423.0, 76.1)
+drove ten registers 35 um away (59.5 to 60.3 ps). The ECO's split left both
+nets alone, since each also carries a dummy load of the tree builder, and
+gave no message. ``flow/common/clock_split.tcl`` now passes over dummy
+loads, and moves the original buffer to the centre of the registers that
+it keeps; the top's wrapper frees the moved buffers for the ECO's
+legalization. At cd753bd the ECO split five nets and moved their buffers
+up to 52 um (the ``clk_sink`` leaf buffer from (423.0, 95.8) to (371.2,
+108.7) um), and sign-off's clocks check passed.
+
+The hold miss
+~~~~~~~~~~~~~
+
+At cd753bd sign-off failed only on hold at FF, in both modes::
+
+   fail hold/func/FF: -0.003987 ns (at least 0), u_egress_fifo.write_ptr[3]$_SDFF_PP0_/QN to u_egress_fifo.free_q[4]$_DFF_P_/SI; 1 of 26498 endpoints miss
+
+``write_ptr[3]`` sits on a split net. The ECO times the changed nets on
+estimates until they are routed, and its repair had left that endpoint at
++1.1 ps. At 222b1be the ECO repaired hold to 8 ps: 43 hold buffers, its
+own figure +8.1 ps at FF on estimates, and after routing and extraction
+-8.4 ps at FF and 3.3 ps at SS by its own timing. Sign-off failed on the
+same endpoint, worse::
+
+   fail hold/func/FF: -0.008394 ns (at least 0), u_egress_fifo.write_ptr[3]$_SDFF_PP0_/QN to u_egress_fifo.free_q[4]$_DFF_P_/SI; 2 of 26498 endpoints miss, by 0.01051 ns in all
+   fail hold/func/TT: -0.003279 ns (at least 0), u_egress_fifo.write_ptr[3]$_SDFF_PP0_/QN to u_egress_fifo.free_q[4]$_DFF_P_/SI; 1 of 26498 endpoints miss
+
+and the same in the shift mode. A larger margin on estimates did not
+reach that endpoint, which points at the estimate of its clocks, not at the
+margin; which of the split or moved nets carries the error was not
+measured.
+
+Where run 35 ends
+~~~~~~~~~~~~~~~~~
+
+On 222b1be the partition signs off (SIGNOFF PASS, 29 checks, the figures
+of runs 33 and 34: setup +15.5 ps, hold +11.2 ps). The top fails sign-off
+on hold alone: every other check passed (29 passed; frozen, antenna,
+rebuilt and record not applicable), DRC and LVS on the merged GDS among
+them, setup +6.2 ps at SS, clock slew at most 53.3 ps at TT, IR drop
+0.87% (VDD) and 1.13% (VSS), 168.51 mW on the workload
+(``runs/figures/run35_lautoka_vsa.json``). Of the own scripts, flat timing
+fails on the same hold endpoint, and the clock report fails: in every
+partition the macro ``u_buffer/u_ram_r0_h0`` leads its registers by 29.0
+ps, under the 30 ps floor (the other three macros 31.4 to 36.2 ps). That
+lead is the partition's own, from its tree at 855 ps, and no earlier run
+had reached the clock report on it. Every other own script passed: the
+die, M7, SLVT and view checks, both scan shifts, the four-state run, the
+counters, the gating, the 855 ps workload and the ``CREDIT_INIT`` crossing
+benches.
+
+.. figure:: lautoka_vsa_run35_routed.png
+   :width: 100%
+
+   Run 35's routed top after the ECO stage at 222b1be (``6_final.odb``,
+   ``make top-routed-picture``).
+
+What run 35 did not run
+~~~~~~~~~~~~~~~~~~~~~~~
+
+No second ECO round on the routed top's database, which would time the
+split nets on their extraction, was written or run. The hand-off, the
+top's ``--release`` run and the mutant figures of this RTL at the top were
+not run again. Run 35's invocations shared the machine with each other
+only where the table says so: the trial ran beside the 36dba3d
+invocation's top sign-off, which was then stopped.

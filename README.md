@@ -64,30 +64,37 @@ signoff` builds both levels from synthesis. Since commit 2e9e5cc,
 `CREDIT_INIT` reaches the credit link by a toggle handshake (specification,
 Clocks and crossings), and `tests/credit_cdc` checks the crossing bit by bit.
 
-Run 34, `make signoff` on commit 188cefb (whose design, flow and constraints
-are 2e9e5cc's), continued run 33 in the same clone and build folder: it
-rebuilt no stage whose inputs were unchanged, so the top's detailed route
-started again from run 33's global route database. It signs off the
-partition at 855 ps: vsa_slice SIGNOFF PASS (29 checks), and SIGNOFF PASS
-with `--release` (30 checks), setup +15.5 ps, hold +11.2 ps, 19.98 mW on
-the workload (the same figures as run 33). The top's detailed route ended
-clean (0 markers after eight passes, 4 h 19 min on twelve threads). The
-top's ECO stage then read setup +6.2 ps at SS and hold +3.2 ps at FF on the
-extracted routed top, split three clock leaf nets whose registers read up
-to 114.8 ps of clock slew at SS, and added 15 buffers; its detailed route
-of that patch, which again passes over the whole top, had not ended when
-this landed, and was stopped. Run records: `runs/lautoka_vsa_10_credit_crossing.rst`.
+Run 35, `make signoff` on commit 222b1be in run 34's clone and build
+folder, rebuilt no stage up to the top's detailed route and ran the top's
+ECO stage, GDS and both sign-offs from run 34's routed top. The partition
+signs off at 855 ps: vsa_slice SIGNOFF PASS (29 checks, setup +15.5 ps,
+hold +11.2 ps, the figures of runs 33 and 34). The top does not: SIGNOFF
+FAIL on hold alone, -8.4 ps at FF and -3.3 ps at TT at the scan input of
+`u_egress_fifo.free_q[4]`, launched from a register on a clock net that
+the ECO split; its 29 other checks pass, DRC and LVS among them (setup
++6.2 ps at SS, clock slew at most 53.3 ps at TT, 168.51 mW on the
+workload). The top's ECO now holds the clock tree's rule nets through its
+route, opens the nets of known DRT-1231 pins first, splits leaf nets with
+a dummy load and moves their buffers to their registers, and routes its
+patch clean in one start (about 23 minutes). Run records:
+`runs/lautoka_vsa_10_credit_crossing.rst`, figures in
+`runs/figures/run35_*.json`; `runs/signoff.csv` holds run 35's recorded
+figures, the top's from its failing run.
 
 Open:
-- The top is not signed off on the handshake RTL: run 34's top has a
-  clean routed database but no ECO result, GDS or sign-off, and flat timing,
-  the clock report, scan shift of the top, the die, M7 and SLVT checks and
-  the hand-off were not run on it. The next step is the top's last stages
-  and sign-off from that routed database, in the same build folder (`make
-  signoff` rebuilds nothing before them). Two of its stages are slow and
-  not yet understood: a detailed-route pass over the top takes up to 58
-  minutes, most of it in a few of its work units, and the ECO stage's
-  detailed route of a 31-net patch passes over the whole top too.
+- The top is not signed off on the handshake RTL (run 35, 222b1be): one
+  hold endpoint misses by 8.4 ps at FF. The ECO repairs hold on estimated
+  parasitics for the nets that it splits and moves, and repairing to 8 ps
+  in place of 1 ps made that endpoint worse. The next step is a second ECO
+  round on the routed top, timed on its own extraction, as a scripted
+  stage. Flat timing fails on the same endpoint; the hand-off and the
+  top's `--release` run were not run on this RTL.
+- The clock report fails in the partition: the macro `u_ram_r0_h0` of
+  every partition leads its registers by 29.0 ps, under the 30 to 40 ps
+  target (run 35, the partition's tree at 855 ps). Mending it needs the
+  partition's tree again.
+- A detailed-route pass over the top takes up to 58 minutes, most of it in
+  a few of its work units, whose location was not measured.
 - At the top, on this RTL, the locked testbench alone catches 25 of 30
   drawn mutants, one short of the release bar of 26, so the top cannot pass
   a `--release` run. That figure is from a copy of the top's configuration
