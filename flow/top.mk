@@ -63,9 +63,49 @@ top-route: top-cts
 # last stages are called directly, with the routed-database ECO in place of
 # the fill step.  The top's ECO holds the clock tree's rule nets through
 # detailed route (flow/lautoka_vsa/eco_timing.tcl).
+#
+# The ECO runs in two rounds.  The first repairs the routed top and splits
+# its slow clock leaf nets; it times the split nets and its own buffers on
+# estimates until they are routed.  The second reads the first round's
+# routed database as the routed database of a variant of its own
+# (eco1/5_route.odb), extracts it and repairs what that extraction shows,
+# with no clock split and no pins opened ahead of its route.  Its database
+# is the top's 6_1_fill, which the final report and GDS read.  Each round is
+# a file target, so a stopped build resumes after the last round it ended.
 TOP_ECO_SCRIPT = $(CURDIR)/flow/lautoka_vsa/eco_timing.tcl
+TOP_FINAL_FLOW = $(TOP_FLOW) SLICE_VIEWS=$(abspath $(SLICE_VIEWS))
+TOP_ECO1 = $(dir $(TOP_RESULTS))eco1
+TOP_ECO2 = $(dir $(TOP_RESULTS))eco2
+# Settings of the second round
+# The first round left one hold endpoint at -8.4 ps at FF on run 35, where
+# its estimate of a split clock net had read it over its 8 ps margin; the
+# extraction of its routed database read the same -8.4 ps as sign-off.  The
+# second round's own buffers' nets are estimates until routed, hence 3 ps
+# of margin.
+TOP_ECO2_SETTINGS = ECO_CLOCK_SLEW_SLOW= ECO_HOLD_SLACK_MARGIN=3 \
+  ECO_OPEN_PINS=$(CURDIR)/flow/lautoka_vsa/eco2_open_pins.txt
+
+# The partition's timing views are listed as files only, so that the top's
+# make never builds a stage of the partition.
+$(TOP_ECO1)/5_route.odb: $(TOP_RESULTS)/5_route.odb $(ECO_SCRIPT) $(ECO_EXTRACT) $(TOP_ECO_SCRIPT) \
+    $(wildcard $(SLICE_VIEWS)/vsa_slice_*.lib)
+	$(TOP_FINAL_FLOW) ECO_SOURCE_VARIANT=base RUN_SCRIPT=$(ECO_EXTRACT) RUN_LOG_NAME_STEM=6_0_eco_extract run
+	$(TOP_FINAL_FLOW) ECO_SOURCE_VARIANT=base ECO_ROUTE_THREADS=$(TOP_ROUTE_THREADS) \
+	  RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco run
+	@mkdir -p $(@D)
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(@D)/5_route.sdc
+	cp $(TOP_RESULTS)/6_1_fill.odb $@
+
+$(TOP_ECO2)/6_1_fill.odb: $(TOP_ECO1)/5_route.odb $(TOP_ECO_SCRIPT) $(CURDIR)/flow/lautoka_vsa/eco2_open_pins.txt
+	$(TOP_FINAL_FLOW) FLOW_VARIANT=eco2 ECO_SOURCE_VARIANT=eco1 RUN_SCRIPT=$(ECO_EXTRACT) RUN_LOG_NAME_STEM=6_0_eco_extract run
+	$(TOP_FINAL_FLOW) FLOW_VARIANT=eco2 ECO_SOURCE_VARIANT=eco1 ECO_ROUTE_THREADS=$(TOP_ROUTE_THREADS) \
+	  $(TOP_ECO2_SETTINGS) RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco run
+
 top-final: top-route $(TOP_FINAL_DEP)
-	$(call eco_in_place,$(TOP_FLOW) SLICE_VIEWS=$(abspath $(SLICE_VIEWS)),$(TOP_ROUTE_THREADS),$(TOP_RESULTS),$(TOP_ECO_SCRIPT))
+	$(MAKE) --no-print-directory $(TOP_ECO2)/6_1_fill.odb
+	cp $(TOP_ECO2)/6_1_fill.odb $(TOP_ECO2)/6_1_fill.sdc $(TOP_RESULTS)/
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc
+	$(TOP_FINAL_FLOW) do-6_report do-gds
 	$(call top_merge,$(TOP_RESULTS))
 
 # Stream the top again with the partition's own layout

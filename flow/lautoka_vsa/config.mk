@@ -83,7 +83,8 @@ export SETUP_SLACK_MARGIN = 0
 # that the repair left at +1.1 ps read -4.0 ps at sign-off (the scan input of
 # u_egress_fifo.free_q[4], launched from a register on a split net).  At
 # 8 ps that endpoint read -8.4 ps at sign-off (run 35): the margin does not
-# reach it, and a second round on the ECO's own extraction is still to do.
+# reach it.  A second round on the extraction of the first round's routed
+# database repairs it (flow/top.mk, which sets that round's margins).
 export ECO_HOLD_SLACK_MARGIN = 8
 export ECO_SLEW_MARGIN = 5
 
