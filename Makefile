@@ -36,7 +36,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 # A stamp is rewritten only when the settings, files or words that its stage
 # reads have changed in content, so a stage reruns after a real change only.
 # Comments in the settings do not count.
-SLICE_SECTIONS = Design|Macros|Libraries and corners|Synthesis|Floorplan|Placement|Clock tree|Routing|Run
+SLICE_SECTIONS = Design|Macros|Libraries and corners|Synthesis|Floorplan|Placement|Clock tree|Routing|Run|ECO
 
 define content_stamp
 	@mkdir -p $(@D)
@@ -68,6 +68,9 @@ $(SLICE_STAMPS)/cts.stamp: FORCE
 
 $(SLICE_STAMPS)/route.stamp: FORCE
 	$(call content_stamp,Routing,$(SLICE_FLOW)/grt_pre.tcl)
+
+$(SLICE_STAMPS)/eco.stamp: FORCE
+	$(call content_stamp,ECO,$(SLICE_FLOW)/eco_macro_lead.tcl)
 
 $(SLICE_STAMPS)/views.stamp: FORCE
 	$(call content_stamp,,$(SLICE_FLOW)/views.tcl $(SLICE_FLOW)/vsa_slice.sdc $(SLICE_FLOW)/abstract_outline.py)
@@ -107,7 +110,7 @@ define eco_in_place
 	$(1) do-6_report do-gds
 endef
 
-$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb $(ECO_SCRIPT) $(ECO_EXTRACT)
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb $(ECO_SCRIPT) $(ECO_EXTRACT) $(SLICE_STAMPS)/eco.stamp
 	$(call eco_in_place,$(SLICE_ORFS),$(SLICE_ROUTE_THREADS),$(SLICE_RESULTS))
 
 # Timing views, one session per corner

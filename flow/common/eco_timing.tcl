@@ -86,6 +86,14 @@ foreach net [$block getNets] {
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
+# A level's own edits
+# ECO_EDIT_TCL, where a level sets it, names a script that changes the
+# database on the extracted wires ahead of the repair.  The cells that it
+# resizes are legalized and their nets routed again with the repaired ones.
+if {[info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
+  source $::env(ECO_EDIT_TCL)
+}
+
 # Clock slew
 # Leaf clock nets whose registers read a clock slew over ECO_CLOCK_SLEW_SLOW
 # at the slow corner are split in two (clock_split.tcl).  Unset, no net is

@@ -93,3 +93,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/grt_pre.tcl
 export NUM_CORES = 4
 export OR_SEED = 17
 export SKIP_REPORT_METRICS = 1
+
+# ECO
+# The routed-database ECO brings each macro pair's clock lead back into its
+# window by the size of the pair's clock buffer (eco_macro_lead.tcl).
+export ECO_EDIT_TCL = $(SLICE_FLOW_DIR)/eco_macro_lead.tcl
