@@ -77,11 +77,9 @@ TOP_FINAL_FLOW = $(TOP_FLOW) SLICE_VIEWS=$(abspath $(SLICE_VIEWS))
 TOP_ECO1 = $(dir $(TOP_RESULTS))eco1
 TOP_ECO2 = $(dir $(TOP_RESULTS))eco2
 # Settings of the second round
-# The first round left one hold endpoint at -8.4 ps at FF on run 35, where
-# its estimate of a split clock net had read it over its 8 ps margin; the
-# extraction of its routed database read the same -8.4 ps as sign-off.  The
-# second round's own buffers' nets are estimates until routed, hence 3 ps
-# of margin.
+# No clock net is split and no pin is opened ahead of the route (the list is
+# empty).  The round's own buffers are timed on estimates until routed,
+# hence 3 ps of hold margin.
 TOP_ECO2_SETTINGS = ECO_CLOCK_SLEW_SLOW= ECO_HOLD_SLACK_MARGIN=3 \
   ECO_OPEN_PINS=$(CURDIR)/flow/lautoka_vsa/eco2_open_pins.txt
 

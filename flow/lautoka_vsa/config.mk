@@ -74,17 +74,13 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # Routed-database ECO
-# The ECO times the routed top on the same extraction as sign-off (run 15:
-# setup +63.8 ps and hold +5.9 ps in both), so it repairs to small margins
-# and touches few nets.  Any change costs a detailed route of the whole top,
-# about 30 minutes a pass on eight threads, so the stages ahead of it leave
-# it nothing to do where they can.  Hold is repaired to 8 ps: a split clock
-# net is timed on estimates until it is routed, and on run 35 one endpoint
-# that the repair left at +1.1 ps read -4.0 ps at sign-off (the scan input of
-# u_egress_fifo.free_q[4], launched from a register on a split net).  At
-# 8 ps that endpoint read -8.4 ps at sign-off (run 35): the margin does not
-# reach it.  A second round on the extraction of the first round's routed
-# database repairs it (flow/top.mk, which sets that round's margins).
+# The ECO times the routed top on the same extraction as sign-off, so it
+# repairs to small margins and touches few nets, and the stages ahead of it
+# leave it nothing to do where they can.  It runs in two rounds (flow/top.mk,
+# which sets the second round's margins).  The first repairs hold to 8 ps,
+# since the clock nets that it splits and the buffers that it adds are timed
+# on estimates until they are routed; the second times the first round's
+# routed database on its extraction.
 export ECO_HOLD_SLACK_MARGIN = 8
 export ECO_SLEW_MARGIN = 5
 
@@ -113,6 +109,10 @@ export ECO_ROUTE_STARTS = 1
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# The clock tree's non-default rules take their layer's own spacing above M7
+# while the detailed router runs, which sets its halo (route_halo.tcl).
+export PRE_DETAIL_ROUTE_TCL  = $(TOP_FLOW_DIR)/route_halo.tcl
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_halo.tcl
 
 # Final merge with the partition's layout
 SLICE_GDS              ?= $(PROJECT_ROOT)/build/vsa_slice/results/asap7/vsa_slice/base/6_final.gds
