@@ -890,7 +890,13 @@ with the 10% derate. A register with about 30 ps of clock-to-output, clocked
 35 ps after its macro, reaches the macro input 65 ps after the macro clock and
 meets the hold with about 10 ps to spare and no hold buffers. The address and
 write-data paths have about 700 ps of room to give up, and the read path gains
-the same time.
+the same time. Routing moves the leads by a few picoseconds, so the
+partition's routed-database ECO reads each pair's lead at SS on the
+extracted layout, over the mean clock arrival of the registers that drive
+its macros, and where a lead falls outside 32 to 40 ps gives the pair's
+clock buffer the size of its flavour whose lead comes nearest 35 ps. The
+floor of 32 ps covers the top's flat timing, which reads each lead 1.5 to
+2 ps below the partition's own.
 
 ``clk_sink`` enters on the east edge and only clocks the east column.
 ``clk_ring`` enters on the north edge and only clocks the ring node.

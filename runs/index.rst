@@ -29,6 +29,9 @@ partition figures are from its sign-off run; its top figures are from the
 ECO stage's extraction of the routed database, before the ECO's repairs,
 and its DRC column from the router's last pass. Run 35's figures are from
 the sign-off runs of its last invocation (222b1be); the top fails on hold.
+Run 36's are from its sign-off runs. Run 37's partition figures are from
+its ECO stage's timing after routing; the run did not end, and its build
+folder did not outlast the machine.
 Sign-off's own figures for each level are in ``signoff.csv``, which
 ``signoff run --record`` writes.
 
@@ -87,6 +90,10 @@ Sign-off's own figures for each level are in ``signoff.csv``, which
    34   top        ``make signoff`` on 188cefb          ECO stage       +6.2      0     +3.2   0         0       --                     lautoka_vsa_10_credit_crossing
    35   vsa_slice  ``make signoff`` on 222b1be          GDS, sign-off   +15.5     0     +11.2  0         0       50.9% routed           lautoka_vsa_10_credit_crossing
    35   top        ``make signoff`` on 222b1be          GDS, sign-off   +6.2      0     -8.4   0         0       partitions 50.9%       lautoka_vsa_10_credit_crossing
+   36   vsa_slice  Second top ECO round, d905bc2        GDS, sign-off   +15.5     0     +11.2  0         0       50.9% routed           lautoka_vsa_11_eco_rounds
+   36   top        Second top ECO round, d905bc2        GDS, sign-off   +6.2      0     +5.8   0         0       partitions 50.9%       lautoka_vsa_11_eco_rounds
+   37   vsa_slice  Macro lead in the ECO, ff814e8       ECO stage       +15.1     0     +11.9  0         --      --                     lautoka_vsa_11_eco_rounds
+   37   top        Macro lead in the ECO, ff814e8       ECO stage       --        --    --     --        --      --                     lautoka_vsa_11_eco_rounds
    ===  =========  ===================================  ==============  ========  ====  =====  ========  ======  =====================  ===========================
 
 .. toctree::
@@ -108,4 +115,5 @@ Sign-off's own figures for each level are in ``signoff.csv``, which
    lautoka_vsa_8_clock_gating
    lautoka_vsa_9_speed_grade
    lautoka_vsa_10_credit_crossing
+   lautoka_vsa_11_eco_rounds
    own_checks

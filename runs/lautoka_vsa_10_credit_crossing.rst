@@ -276,8 +276,8 @@ top, the die, M7 and SLVT checks, the hand-off and the top's ``--release``
 run were not run on it. Where on the die the detailed route spends its
 time was not measured.
 
-Run 35: the top's ECO stage, and both levels signed off
--------------------------------------------------------
+Run 35: the top's ECO stage; the top fails sign-off on one hold endpoint
+-------------------------------------------------------------------------
 
 Run 35 is ``make signoff`` in run 34's clone and build folder, run four
 times on the commits of this section as the top's ECO stage was mended.

@@ -1,18 +1,18 @@
 name,figure,value
 lautoka_vsa,bench_ingress_accept_pct,100
-lautoka_vsa,cell_area_um2,6566.45
+lautoka_vsa,cell_area_um2,6566.6
 lautoka_vsa,core_area_um2,100755
 lautoka_vsa,die_area_um2,102291
 lautoka_vsa,excepted_endpoints,738
 lautoka_vsa,exceptions,42
-lautoka_vsa,hold_slack_ns,-0.008394
+lautoka_vsa,hold_slack_ns,0.005756
 lautoka_vsa,max_delays_ns,11.61
 lautoka_vsa,period_ns,0.855
-lautoka_vsa,power_mw,168.51
+lautoka_vsa,power_mw,168.511
 lautoka_vsa,setup_slack_ns,0.006173
 lautoka_vsa,synth_cells,30645
 lautoka_vsa,timed_endpoints,53292
-lautoka_vsa,wire_length_um,351981
+lautoka_vsa,wire_length_um,351982
 lautoka_vsa-eco,bench_ingress_accept_pct,100
 lautoka_vsa-eco,cell_area_um2,6517.46
 lautoka_vsa-eco,core_area_um2,100755

@@ -1,0 +1,154 @@
+Runs 36 to 38: two ECO rounds at the top, the macro clock lead, a clean build
+=============================================================================
+
+Run 35 (record of runs 33 to 35) ended with the partition signed off at
+855 ps and the top failing sign-off on one hold endpoint, -8.4 ps at FF
+from ``u_egress_fifo.write_ptr[3]`` to the scan input of
+``u_egress_fifo.free_q[4]``. The top's ECO times the clock nets that it
+splits, and the buffers that it adds, on estimated parasitics until they
+are routed; on run 35 its own figure for that endpoint was +8.1 ps and
+the extraction of its routed database read -8.4 ps. The clock report
+also failed: the macro ``u_buffer/u_ram_r0_h0`` of every partition led
+its registers by 29.0 ps, under the 30 to 40 ps target.
+
+Two flow changes answer these, and this record gives the runs on them:
+
+- d905bc2: a second ECO round at the top (``flow/top.mk``). The first
+  round's routed database becomes the routed database of a variant of its
+  own (``eco1/5_route.odb``); the second round extracts it, repairs hold
+  to a 3 ps margin with no clock split, and routes its patch. Its database
+  is the top's ``6_1_fill``, which the final report and GDS read.
+- ff814e8: the partition's ECO sizes each macro pair's clock buffer
+  (``flow/vsa_slice/eco_macro_lead.tcl``). On the extraction of the
+  routed partition, ahead of repair, it reads each pair's lead at SS over
+  the mean clock arrival of the registers that drive the macros, and where
+  a lead falls outside 32 to 40 ps it gives ``macro_clkbuf_h<half>`` the
+  size of its flavour whose lead comes nearest 35 ps.
+
+
+Run 36: the second ECO round
+----------------------------
+
+Run 36 is ``make signoff`` on commit d905bc2 in run 35's build folder.
+The clone's files carried their commit times. No input of the partition changed, and of the top's first ECO round
+only comments changed since 222b1be, so the first round's result was run
+35's: the top's ``base/6_1_fill.odb`` and ``.sdc`` of run 35 were copied
+by hand to ``eco1/5_route.odb`` and ``.sdc`` ahead of the make, and
+``make -n`` showed that the make would rebuild nothing before the second
+round. The partition was signed off again. Run 36 ran the second round,
+the top's report, GDS and merge, both sign-offs with ``--record`` and
+every own script.
+
+The second round read -8.4 ps of hold at FF and +6.2 ps of setup at SS on
+the extracted routed top, the figures of run 35's sign-off. It added two
+hold buffers (``BUFx2_ASAP7_75t_R``) and touched four nets. The router ran
+once, left no marker after its first pass and ended in 1,169 s. The
+round's own timing after routing and extraction read +5.8 ps hold at FF,
+22.1 ps hold at SS and +6.2 ps setup at SS.
+
+The partition: vsa_slice SIGNOFF PASS (29 checks passed; setup +15.5 ps,
+hold +11.2 ps, the figures of runs 33 to 35). The top: lautoka_vsa SIGNOFF
+PASS (30 checks passed; frozen, antenna, rebuilt and record not
+applicable), DRC and LVS on the merged GDS among them (DRC 3,070 s).
+Sign-off's mutant check, on the design's bench with its extra benches,
+gave 83.3% of all and 80.0% of control logic. The sign-off figures
+(``runs/figures/run36_*.json``, ``runs/signoff.csv``):
+
+.. table:: lautoka_vsa: Run 35 (222b1be) against Run 36 (d905bc2)
+
+   =================================  ===============================================================================  ===============================================================================
+   Figure                             Run 35 (222b1be)                                                                 Run 36 (d905bc2)                                                               
+   =================================  ===============================================================================  ===============================================================================
+   Power on the workload (mW)         168.51                                                                           168.51
+     macros                           159.83                                                                           159.83
+     clock tree and gates             3.38                                                                             3.38
+     flip-flops                       4.24                                                                             4.24
+     combinational                    1.06                                                                             1.06
+     leakage                          0.09                                                                             0.09
+   Setup, func, SS (ps)               +6.2                                                                             +6.2
+   Setup, shift, SS (ps)              +3534.5                                                                          +3534.5
+   Hold, func, FF (ps)                -8.4                                                                             +5.8
+   Hold, shift, FF (ps)               -8.4                                                                             +5.8
+   Worst signal slew, SS (ps)         260.5                                                                            260.5
+   Worst clock slew, TT (ps)          53.3                                                                             53.3
+   IR drop, VDD (%)                   0.87                                                                             0.87
+   IR drop, VSS (%)                   1.13                                                                             1.13
+   Placed cells                       35,858                                                                           35,860
+   Clock gates                        730                                                                              730
+   Synthesized cells                  30,645                                                                           30,645
+   Wire length (um)                   351,981                                                                          351,982
+   Utilization, sign-off's count (%)  80.4                                                                             80.4
+   Worst path, setup func SS          u_pps_parser.slice_width[2]$_DFF_P_ to u_pps_parser.width_multiple[129]$_DFF_P_  u_pps_parser.slice_width[2]$_DFF_P_ to u_pps_parser.width_multiple[129]$_DFF_P_
+   Worst path, setup shift SS         rst_main_n to in_ready                                                           rst_main_n to in_ready
+   Worst path, hold func FF           u_egress_fifo.write_ptr[3]$_SDFF_PP0_ to u_egress_fifo.free_q[4]$_DFF_P_         u_egress_fifo.write_ptr[3]$_SDFF_PP0_ to u_egress_fifo.free_q[4]$_DFF_P_
+   Worst path, hold shift FF          u_egress_fifo.write_ptr[3]$_SDFF_PP0_ to u_egress_fifo.free_q[4]$_DFF_P_         u_egress_fifo.write_ptr[3]$_SDFF_PP0_ to u_egress_fifo.free_q[4]$_DFF_P_
+   =================================  ===============================================================================  ===============================================================================
+
+Of the own scripts, every one passed but the clock report: in every
+partition ``u_buffer/u_ram_r0_h0`` leads its registers by 29.0 ps, the
+other three macros 31.4 to 36.2 ps, as in run 35, since the partition's
+layout had not changed. Flat timing passed, the hold endpoint among its
+paths.
+
+.. table:: Run 36 steps
+
+   ====================  =======  =====  ==========================================
+   Step                  Started  Ended  Result
+   ====================  =======  =====  ==========================================
+   Partition build       21:20    21:20  unchanged, not rebuilt
+   Partition sign-off    21:20    21:41  SIGNOFF PASS, 29 checks
+   Top second ECO round  21:20    21:49  2 hold buffers, 4 nets, routed clean
+   Top sign-off          21:49    22:42  SIGNOFF PASS, 30 checks
+   ====================  =======  =====  ==========================================
+
+.. figure:: lautoka_vsa_run36_routed.png
+   :width: 100%
+
+   Run 36's routed top after the second ECO round (``6_final.odb``,
+   ``make top-routed-picture``).
+
+What run 36 did not run
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 36 is not one ``make signoff`` from synthesis: its first ECO round is
+run 35's, carried over by hand, and its top up to detailed route is run
+34's. The hand-off and its check and the top's ``--release`` run were not
+run. The clock report fails, so run 36 does not sign off the block.
+
+
+Run 37: the macro clock lead in the partition's ECO
+---------------------------------------------------
+
+Run 37 is ``make signoff`` on commit ff814e8, in a clone of its own with a
+copy of run 36's build folder. The partition's ECO stage ran again, since
+its inputs changed, and so did its views and every top stage after
+detailed route. A probe on run 35's routed partition had read the h0
+pair's leads at 30.8 and 32.9 ps through its ``BUFx8_ASAP7_75t_L``, and
+34.6 and 36.7 ps with ``BUFx10_ASAP7_75t_L`` in its place; the h1 pair's
+leads, 38.4 and 38.1 ps, lie within the window. The flat clock report
+reads each lead 1.5 to 1.9 ps below the partition's own, which is why the
+window of the partition's ECO starts at 32 ps. The partition's ECO of run
+37 gave the h0 buffer the ``BUFx10`` size, left h1's, added 15 hold
+buffers (22 in runs 33 to 36) and touched 32 nets, and routed its patch in
+2,298 s on a loaded machine; after routing it read setup +15.1 ps and hold
+29.6 ps at SS, hold 11.9 ps at FF. The top's first ECO round then ran
+again on the new views: five clock nets split, 48 buffers and 88 nets.
+
+Run 37 did not end in its session, and its build folder and logs did not
+outlast the machine, so it has no sign-off result, no clock report and no
+figure beyond those above, which were read off its logs while it ran.
+
+
+Run 38: ``make signoff`` from synthesis
+---------------------------------------
+
+With no build folder left, run 38 is ``make signoff`` from synthesis in a
+clean clone with an empty build folder, started at 06:45 on commit
+ff814e8. The clone was brought to commit b8c2d41 while the partition's
+clock tree ran, before the top's first stage began. b8c2d41 changes only
+the top's files: its detailed route stage gives the clock tree's
+non-default rules their layer's own spacing above M7 while the router runs
+(``flow/lautoka_vsa/route_halo.tcl``). The router takes the largest
+spacing of any rule on any layer as the halo of each work unit, and the
+rules' 4 um on the Pad layer doubled its 2 um default; the top's ECO
+already lowered it. So every stage of run 38 ran on b8c2d41's content.

@@ -64,35 +64,33 @@ signoff` builds both levels from synthesis. Since commit 2e9e5cc,
 `CREDIT_INIT` reaches the credit link by a toggle handshake (specification,
 Clocks and crossings), and `tests/credit_cdc` checks the crossing bit by bit.
 
-Run 35, `make signoff` on commit 222b1be in run 34's clone and build
-folder, rebuilt no stage up to the top's detailed route and ran the top's
-ECO stage, GDS and both sign-offs from run 34's routed top. The partition
-signs off at 855 ps: vsa_slice SIGNOFF PASS (29 checks, setup +15.5 ps,
-hold +11.2 ps, the figures of runs 33 and 34). The top does not: SIGNOFF
-FAIL on hold alone, -8.4 ps at FF and -3.3 ps at TT at the scan input of
-`u_egress_fifo.free_q[4]`, launched from a register on a clock net that
-the ECO split; its 29 other checks pass, DRC and LVS among them (setup
-+6.2 ps at SS, clock slew at most 53.3 ps at TT, 168.51 mW on the
-workload). The top's ECO now holds the clock tree's rule nets through its
-route, opens the nets of known DRT-1231 pins first, splits leaf nets with
-a dummy load and moves their buffers to their registers, and routes its
-patch clean in one start (about 23 minutes). Run records:
-`runs/lautoka_vsa_10_credit_crossing.rst`, figures in
-`runs/figures/run35_*.json`; `runs/signoff.csv` holds run 35's recorded
-figures, the top's from its failing run.
+No layout of this RTL is signed off yet. The last layout that finished is
+run 36, `make signoff` on commit d905bc2 in run 35's build folder (the
+partition's layout and the top's first ECO round carried over from runs 34
+and 35). Both sign-offs pass: vsa_slice SIGNOFF PASS (29 checks, setup
++15.5 ps, hold +11.2 ps) and lautoka_vsa SIGNOFF PASS (30 checks, setup
++6.2 ps at SS, hold +5.8 ps at FF, clock slew at most 53.3 ps at TT,
+168.51 mW on the workload), since the top's ECO now runs a second round on
+the extraction of the first round's routed database. Run 36 fails the
+clock report: `u_buffer/u_ram_r0_h0` of every partition leads its
+registers by 29.0 ps, under the 30 ps floor. The hand-off and its check
+and the top's `--release` run were not run on it. Run records:
+`runs/lautoka_vsa_11_eco_rounds.rst`, figures in
+`runs/figures/run36_*.json`; `runs/signoff.csv` holds run 36's recorded
+figures.
+
+Since run 36 the partition's ECO sizes each macro pair's clock buffer to
+bring its lead into 32 to 40 ps (ff814e8), and the top's detailed route
+lowers the clock tree rules' spacing above M7, which sets the router's
+halo (b8c2d41). Run 37 (ff814e8) did not end and left no result. Run 38,
+`make signoff` from synthesis on b8c2d41, is the run that is to sign off
+this RTL; it had not ended at this commit.
 
 Open:
-- The top is not signed off on the handshake RTL (run 35, 222b1be): one
-  hold endpoint misses by 8.4 ps at FF. The ECO repairs hold on estimated
-  parasitics for the nets that it splits and moves, and repairing to 8 ps
-  in place of 1 ps made that endpoint worse. The next step is a second ECO
-  round on the routed top, timed on its own extraction, as a scripted
-  stage. Flat timing fails on the same endpoint; the hand-off and the
-  top's `--release` run were not run on this RTL.
-- The clock report fails in the partition: the macro `u_ram_r0_h0` of
-  every partition leads its registers by 29.0 ps, under the 30 to 40 ps
-  target (run 35, the partition's tree at 855 ps). Mending it needs the
-  partition's tree again.
+- This RTL has no signed-off layout. Run 36 (d905bc2) passes both
+  sign-offs and fails the clock report on the macro lead (29.0 ps); run 38
+  (b8c2d41) has not ended. Flat timing passes on run 36; the hand-off, its
+  check and the top's `--release` run have not run on this RTL.
 - A detailed-route pass over the top takes up to 58 minutes, most of it in
   a few of its work units, whose location was not measured.
 - At the top, on this RTL, the locked testbench alone catches 25 of 30
@@ -133,7 +131,7 @@ sign-off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with
 | `make check-lef REFERENCE_LEF=FILE`, `make counters-units`, `make gating-bench`, `make slice-gates-picture` | The partition's LEF against an earlier release's; the counters' unit testbenches; the clock gate testbench; the routed partition's picture with its clock gates marked |
 | `make slice-final`, `make slice-views` | The slice partition to GDS, through the routed-database ECO in place of the fill step, and its LEF and one Liberty view per corner (slow, fast, typical) |
 | `make slice-tree-views` | Views from the partition's clock tree database, for starting the top before the partition is routed |
-| `make top-final` | The top level to GDS: through detailed route on the partition's tree views, finished through the ECO stage on the routed partition's views |
+| `make top-final` | The top level to GDS: through detailed route on the partition's tree views, finished on the routed partition's views through two ECO rounds, the second on the extraction of the first's routed database |
 | `make slice-eco`, `make top-eco` | The ECO stage into a variant of its own, for trials on a routed level |
 | `make handoff`, `make check-handoff` | The chip-integration views (GDS, LEF abstract, Liberty per corner, netlists, SPEF, SDC) in `build/handoff`, and their check against the routed top and flat timing |
 | `make top-routed-picture` | The routed top's layout picture, with signal wiring and M7 |
@@ -158,7 +156,8 @@ The scripts in `eco/` other than `compare_lef.py` and
 ECO. Neither the build nor CI runs them as a stage, and they run at commit
 d479617. The top's ECO stage (`flow/lautoka_vsa/eco_timing.tcl`) reads the
 procedures of `eco/physical_held.tcl` that hold the clock tree's rule nets
-and narrow the router's halo.
+and narrow the router's halo, and the top's detailed route
+(`flow/lautoka_vsa/route_halo.tcl`) reads the latter.
 
 The specification, interface, integration notes and review table are in
 `doc/` (reStructuredText). Run records are in `runs/`; `runs/signoff.csv`
