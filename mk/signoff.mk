@@ -68,7 +68,7 @@ endef
 
 # The own scripts read both levels' builds
 SIGNOFF_SCRIPTS = check-die check-m7 check-slvt check-views flat-timing clock-report scan-shift-slice \
-  scan-shift-top four-state counters-units gating-bench speed-grade-bench credit-cdc-bench
+  scan-shift-top four-state counters-units gating-bench speed-grade-bench credit-cdc-bench check-handoff
 
 # The top's sub-makes leave out the partition's views as prerequisites,
 # which the steps ahead of them built, so that the two levels' makes never
@@ -109,3 +109,4 @@ signoff-scripts: signoff-top
 	$(call signoff_step,gating-bench,$(MAKE) --no-print-directory gating-bench)
 	$(call signoff_step,speed-grade-bench,$(MAKE) --no-print-directory speed-grade-bench)
 	$(call signoff_step,credit-cdc-bench,$(MAKE) --no-print-directory credit-cdc-bench)
+	$(call signoff_step,check-handoff,$(MAKE) --no-print-directory check-handoff)

@@ -127,7 +127,7 @@ sign-off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with
 | Command | What it does |
 |---|---|
 | `make test` | The continuous-integration test: sign-off's lock, design, bench and coverage checks at both levels (the partition with its counter, gating and fill extra benches) and the mutant check at the top (with its counter and directed extra benches), the four-state run, the 855 ps workload and the `CREDIT_INIT` crossing testbenches, each with its damaged copies, the slice flow through placement with the floorplan, scan and withdrawn-macro checks, and the early sign-off of the placed slice and the synthesized top |
-| `make signoff` | Both levels from synthesis to GDS: the partition's clock tree views, then the top through detailed route beside the routed partition and its views, the top finished on them, the sign-off command on each level with `--record`, and the own scripts, with one result line each. `make signoff-summary` lists the last run's results again |
+| `make signoff` | Both levels from synthesis to GDS: the partition's clock tree views, then the top through detailed route beside the routed partition and its views, the top finished on them, the sign-off command on each level with `--record`, and the own scripts with the hand-off and its check, with one result line each. `make signoff-summary` lists the last run's results again |
 | `make check-lef REFERENCE_LEF=FILE`, `make counters-units`, `make gating-bench`, `make slice-gates-picture` | The partition's LEF against an earlier release's; the counters' unit testbenches; the clock gate testbench; the routed partition's picture with its clock gates marked |
 | `make slice-final`, `make slice-views` | The slice partition to GDS, through the routed-database ECO in place of the fill step, and its LEF and one Liberty view per corner (slow, fast, typical) |
 | `make slice-tree-views` | Views from the partition's clock tree database, for starting the top before the partition is routed |
