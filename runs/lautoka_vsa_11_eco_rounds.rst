@@ -152,3 +152,18 @@ non-default rules their layer's own spacing above M7 while the router runs
 spacing of any rule on any layer as the halo of each work unit, and the
 rules' 4 um on the Pad layer doubled its 2 um default; the top's ECO
 already lowered it. So every stage of run 38 ran on b8c2d41's content.
+
+Run 38 did not end in its session. Its build folder and logs were lost with
+the machine, so it has no result. Before it was lost, its partition's clock
+tree views were written and passed their step (tree leads of 32.9 ps for
+``u_ram_r0_h0`` and 34.3 ps for ``u_ram_r1_h0``), and the top had reached
+placement.
+
+Run 39: ``make signoff`` from synthesis with the hand-off
+--------------------------------------------------------
+
+Run 39 is ``make signoff`` from synthesis in a clean clone of commit
+fafa85a, with an empty build folder, started at 15:42. fafa85a differs from
+b8c2d41 in the sign-off's own steps only: ``make signoff`` now builds the
+hand-off and runs ``make check-handoff`` after the own scripts, and the
+clock report stands in ``signoff/pending`` at run 36's figure.

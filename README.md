@@ -82,14 +82,18 @@ figures.
 Since run 36 the partition's ECO sizes each macro pair's clock buffer to
 bring its lead into 32 to 40 ps (ff814e8), and the top's detailed route
 lowers the clock tree rules' spacing above M7, which sets the router's
-halo (b8c2d41). Run 37 (ff814e8) did not end and left no result. Run 38,
-`make signoff` from synthesis on b8c2d41, is the run that is to sign off
-this RTL; it had not ended at this commit.
+halo (b8c2d41). Runs 37 (ff814e8) and 38 (`make signoff` from synthesis
+on b8c2d41) did not end: their build folders were lost with the machine,
+and they left no result. Run 39, `make signoff` from synthesis in a clean
+clone of fafa85a, which also builds the hand-off and runs its check, is the
+run that is to sign off this RTL; it had not ended at this commit. Until a
+layout passes the clock report, it stands in `signoff/pending` at run 36's
+figure.
 
 Open:
 - This RTL has no signed-off layout. Run 36 (d905bc2) passes both
-  sign-offs and fails the clock report on the macro lead (29.0 ps); run 38
-  (b8c2d41) has not ended. Flat timing passes on run 36; the hand-off, its
+  sign-offs and fails the clock report on the macro lead (29.0 ps); run 39
+  (fafa85a) has not ended. Flat timing passes on run 36; the hand-off, its
   check and the top's `--release` run have not run on this RTL.
 - A detailed-route pass over the top takes up to 58 minutes, most of it in
   a few of its work units, whose location was not measured.
