@@ -167,3 +167,28 @@ fafa85a, with an empty build folder, started at 15:42. fafa85a differs from
 b8c2d41 in the sign-off's own steps only: ``make signoff`` now builds the
 hand-off and runs ``make check-handoff`` after the own scripts, and the
 clock report stands in ``signoff/pending`` at run 36's figure.
+
+The partition's clock tree views passed at 16:12, and the partition was
+built by 17:26. Its ECO gave the h0 macro pair's clock buffer the
+``BUFx10_ASAP7_75t_L`` size (leads of 34.6 and 36.7 ps by the ECO's own
+reading, against 30.8 and 32.9 ps with ``BUFx8_ASAP7_75t_L``) and left h1
+at 38.4 and 38.1 ps. The partition's sign-off passed at 17:44: vsa_slice
+SIGNOFF PASS, 29 checks, setup +15.5 ps at SS, hold +11.3 ps at FF
+(``runs/figures/run39_vsa_slice.json``).
+
+The top's detailed route took 1 h 39 min on 12 threads, against 4 h 19 min
+in run 34, with the clock tree rules' spacing above M7 lowered while it ran
+(264 rules). Its passes took 26, 27, 23, 17 and 6 minutes and left 18,975,
+3,590, 2,562, 119, 1 and 0 markers.
+
+The top's first ECO round found setup +5.1 ps at SS and hold +3.2 ps at FF
+before its repair, split 5 clock nets and added 49 buffers (44
+``BUFx2_ASAP7_75t_R``, one ``BUFx8_ASAP7_75t_L``, four
+``BUFx12f_ASAP7_75t_L``) on 90 nets. Its router stopped at 19:13 with
+DRT-1231 on ``u_egress_fifo.g_row[59].row_q[37]$_DFF_P_/D``, a net the
+round had not changed. The pin was added to
+``flow/lautoka_vsa/eco_open_pins.txt`` (commit 52ca11a), the clone was
+brought to 52ca11a, and ``make signoff`` was started again at 19:31 in the
+same build folder. Its partition stages and the top's route were up to
+date and were not run again; the top's ECO rounds, the top's sign-off, the
+partition's sign-off and the own scripts ran again.
