@@ -63,7 +63,7 @@ Review of the plan
        registers that drive them.
      - Hold report on the routed partition, with the hold buffers on macro
        inputs counted
-     - closed: after routing, the flat clock report of top run 15 with partition run 14 reads every pair of every partition 34.3 to 36.3 ps ahead of its registers; run 10's h1 pairs had lost 9 ps in routing from a far tree net, and the tree step now tries nets near the channel head first
+     - closed: after routing, the flat clock report of run 39 (commit 52ca11a, 855 ps) reads every pair of every partition 32.6 to 36.4 ps ahead of its registers; the tree step tries nets near the channel head first, and the partition's ECO sizes each macro pair's clock buffer to bring its lead into 32 to 40 ps (run 36, before the sizing, read 29.0 ps on the h0 pairs)
    * - R5
      - Macros stacked in two pairs at the east corners leave a 13.6 um window
        for about 360 east-edge pins, past macros that block M1 to M4.

@@ -31,7 +31,8 @@ and its DRC column from the router's last pass. Run 35's figures are from
 the sign-off runs of its last invocation (222b1be); the top fails on hold.
 Run 36's are from its sign-off runs. Run 37's partition figures are from
 its ECO stage's timing after routing; the run did not end, and its build
-folder did not outlast the machine.
+folder did not outlast the machine. Run 38 did not end either and left no
+figures. Run 39's are from its sign-off runs.
 Sign-off's own figures for each level are in ``signoff.csv``, which
 ``signoff run --record`` writes.
 
@@ -94,6 +95,9 @@ Sign-off's own figures for each level are in ``signoff.csv``, which
    36   top        Second top ECO round, d905bc2        GDS, sign-off   +6.2      0     +5.8   0         0       partitions 50.9%       lautoka_vsa_11_eco_rounds
    37   vsa_slice  Macro lead in the ECO, ff814e8       ECO stage       +15.1     0     +11.9  0         --      --                     lautoka_vsa_11_eco_rounds
    37   top        Macro lead in the ECO, ff814e8       ECO stage       --        --    --     --        --      --                     lautoka_vsa_11_eco_rounds
+   38   top        ``make signoff`` on b8c2d41          placement       --        --    --     --        --      --                     lautoka_vsa_11_eco_rounds
+   39   vsa_slice  ``make signoff`` on 52ca11a          GDS, sign-off   +15.5     0     +11.3  0         0       50.8% routed           lautoka_vsa_11_eco_rounds
+   39   top        ``make signoff`` on 52ca11a          GDS, sign-off   +5.1      0     +5.8   0         0       partitions 50.8%       lautoka_vsa_11_eco_rounds
    ===  =========  ===================================  ==============  ========  ====  =====  ========  ======  =====================  ===========================
 
 .. toctree::

@@ -192,3 +192,128 @@ brought to 52ca11a, and ``make signoff`` was started again at 19:31 in the
 same build folder. Its partition stages and the top's route were up to
 date and were not run again; the top's ECO rounds, the top's sign-off, the
 partition's sign-off and the own scripts ran again.
+
+The second start ran the first ECO round again from the top's routed
+database: the same repair (5 clock nets split, 49 buffers, 90 nets), with
+the fifth pin's net routed from its guides. Its router ran once and ended
+in 1,555 s with 95 nets routed again. The round's own timing after routing
+and extraction read +5.1 ps setup at SS and -8.2 ps hold at FF. The second
+round, on the extraction of the first round's routed database, added two
+hold buffers (``BUFx2_ASAP7_75t_R``) on four nets; its router ran once and
+ended in 992 s, and its own timing read +5.1 ps setup at SS, 22.2 ps hold
+at SS and +5.8 ps hold at FF.
+
+Both levels sign off. The partition: vsa_slice SIGNOFF PASS (29 checks
+passed; frozen, antenna, rebuilt, levels and record not applicable),
+setup +15.5 ps, hold +11.3 ps. The top: lautoka_vsa SIGNOFF PASS (30
+checks passed; frozen, antenna, rebuilt and record not applicable), DRC
+(1,954 s) and LVS (823 s) on the merged GDS among them. Sign-off's mutant
+check at the top, on every bench, caught 26 of 30 (one more proved
+equivalent, one set aside) and 20 of 20; the design's own bench alone
+83.3% and 80.0%, under the release bar, so the top's ``--release`` run was
+not run. At the partition it caught 30 of 30 and 20 of 20 (93.3% and
+90.0% by the design's bench alone). The sign-off figures
+(``runs/figures/run39_*.json``, ``runs/signoff.csv``) against run 36:
+
+.. table:: lautoka_vsa: Run 36 (d905bc2) against Run 39 (52ca11a)
+
+   =================================  ===============================================================================  ===============================================================================
+   Figure                             Run 36 (d905bc2)                                                                 Run 39 (52ca11a)                                                               
+   =================================  ===============================================================================  ===============================================================================
+   Power on the workload (mW)         168.51                                                                           168.52
+     macros                           159.83                                                                           159.84
+     clock tree and gates             3.38                                                                             3.38
+     flip-flops                       4.24                                                                             4.24
+     combinational                    1.06                                                                             1.06
+     leakage                          0.09                                                                             0.09
+   Setup, func, SS (ps)               +6.2                                                                             +5.1
+   Setup, shift, SS (ps)              +3534.5                                                                          +3532.7
+   Hold, func, FF (ps)                +5.8                                                                             +5.8
+   Hold, shift, FF (ps)               +5.8                                                                             +5.8
+   Worst signal slew, SS (ps)         260.5                                                                            256.4
+   Worst clock slew, TT (ps)          53.3                                                                             53.0
+   IR drop, VDD (%)                   0.87                                                                             0.87
+   IR drop, VSS (%)                   1.13                                                                             1.13
+   Placed cells                       35,860                                                                           35,861
+   Clock gates                        730                                                                              730
+   Synthesized cells                  30,645                                                                           30,645
+   Wire length (um)                   351,982                                                                          351,973
+   Utilization, sign-off's count (%)  80.4                                                                             80.4
+   Worst path, setup func SS          u_pps_parser.slice_width[2]$_DFF_P_ to u_pps_parser.width_multiple[129]$_DFF_P_  u_pps_parser.slice_width[2]$_DFF_P_ to u_pps_parser.width_multiple[129]$_DFF_P_
+   Worst path, setup shift SS         rst_main_n to in_ready                                                           rst_main_n to in_ready
+   Worst path, hold func FF           u_egress_fifo.write_ptr[3]$_SDFF_PP0_ to u_egress_fifo.free_q[4]$_DFF_P_         u_egress_fifo.write_ptr[3]$_SDFF_PP0_ to u_egress_fifo.free_q[4]$_DFF_P_
+   Worst path, hold shift FF          u_egress_fifo.write_ptr[3]$_SDFF_PP0_ to u_egress_fifo.free_q[4]$_DFF_P_         u_egress_fifo.write_ptr[3]$_SDFF_PP0_ to u_egress_fifo.free_q[4]$_DFF_P_
+   =================================  ===============================================================================  ===============================================================================
+
+.. table:: vsa_slice: Run 36 (d905bc2) against Run 39 (52ca11a)
+
+   =================================  =================================================  =================================================
+   Figure                             Run 36 (d905bc2)                                   Run 39 (52ca11a)                                 
+   =================================  =================================================  =================================================
+   Power on the workload (mW)         19.98                                              19.98
+     macros                           16.66                                              16.66
+     clock tree and gates             1.29                                               1.29
+     flip-flops                       1.50                                               1.50
+     combinational                    0.54                                               0.54
+     leakage                          0.58                                               0.58
+   Setup, func, SS (ps)               +15.5                                              +15.5
+   Setup, shift, SS (ps)              +6413.4                                            +6413.4
+   Hold, func, FF (ps)                +11.2                                              +11.3
+   Hold, shift, FF (ps)               +11.2                                              +11.3
+   Worst signal slew, SS (ps)         261.0                                              261.0
+   Worst clock slew, TT (ps)          37.3                                               37.3
+   IR drop, VDD (%)                   0.29                                               0.29
+   IR drop, VSS (%)                   0.30                                               0.30
+   Placed cells                       20,042                                             20,035
+   Clock gates                        82                                                 82
+   Synthesized cells                  16,777                                             16,777
+   Wire length (um)                   177,671                                            177,665
+   Utilization, sign-off's count (%)  50.9                                               50.8
+   Worst path, setup func SS          ing_o[147]$_DFF_P_ to u_aligner/u_data_gate/u_icg  ing_o[147]$_DFF_P_ to u_aligner/u_data_gate/u_icg
+   Worst path, setup shift SS         rst_main_n to u_buffer/u_count_row0_gate/u_icg     rst_main_n to u_buffer/u_count_row0_gate/u_icg
+   Worst path, hold func FF           rq_i[9] to rq_o[9]$_DFF_P_                         rq_i[9] to rq_o[9]$_DFF_P_
+   Worst path, hold shift FF          rq_i[9] to rq_o[9]$_DFF_P_                         rq_i[9] to rq_o[9]$_DFF_P_
+   =================================  =================================================  =================================================
+
+Every own script passed. The clock report reads every macro of every
+partition 32.6 to 36.4 ps ahead of the registers that drive it, in the
+flat reading from the top's ``clk_main`` port: ``u_ram_r0_h0`` 32.6 ps,
+``u_ram_r1_h0`` 35.0 ps, ``u_ram_r0_h1`` 36.2 ps and ``u_ram_r1_h1`` 36.3
+to 36.4 ps. The h0 pair's ``BUFx10_ASAP7_75t_L`` raised its lead from the
+29.0 ps of run 36. Flat timing passed with setup +5.1 ps at SS and hold
++5.8 ps at FF, both in the top's logic. The hand-off was built and
+its check passed: the block's timing model against flat timing within
+0.6 ps on clock to output and within 0.1 ps on setup and hold at SS and
+FF (the typical model is read, not compared).
+
+.. table:: Run 39 steps
+
+   =======================  =======  =====  ==============================================
+   Step                     Started  Ended  Result
+   =======================  =======  =====  ==============================================
+   Partition tree views     15:42    16:12  pass
+   Partition build          16:12    17:26  pass, h0 clock buffer sized to BUFx10
+   Partition sign-off       17:26    17:44  SIGNOFF PASS, 29 checks
+   Top through route        16:12    19:02  pass, detailed route 1 h 39 min
+   Top ECO, first start     19:02    19:13  stopped, DRT-1231 on a fifth pin
+   Partition sign-off       19:31    19:52  SIGNOFF PASS, 29 checks (second start)
+   Top ECO rounds           19:31    20:26  49 buffers, then 2 hold buffers, routed clean
+   Top sign-off             20:26    20:59  SIGNOFF PASS, 30 checks
+   Own scripts              20:26    21:15  every one passes, the hand-off's check last
+   =======================  =======  =====  ==============================================
+
+.. figure:: lautoka_vsa_run39_routed.png
+   :width: 100%
+
+   Run 39's routed top after the second ECO round (``6_final.odb``,
+   ``make top-routed-picture``).
+
+What run 39 did not run
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's ``--release`` run was not run: the design's own bench alone
+catches 83.3% of the top's drawn mutants, under the release bar of 85%.
+Run 39 is one ``make signoff`` from synthesis in a clean clone, started
+twice in the same build folder: the second start, at 52ca11a, kept the
+stages whose inputs had not changed and ran the top's ECO rounds, both
+sign-offs and the own scripts again.
